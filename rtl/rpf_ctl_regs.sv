@@ -1,0 +1,236 @@
+// ===========================================================================
+// rpf_ctl_regs.sv : AXI4-Lite control port and CTRL register
+// ===========================================================================
+
+module rpf_ctl_regs (
+  input  logic        ctl_clk,
+  input  logic        core_reset,
+  input  logic        scan_en,
+
+  // AXI4-Lite slave
+  input  logic        axi_aresetn,
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [11:0] axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [11:0] axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+
+  // Enables to the core domain
+  output logic        miss_en,
+  output logic        install_en,
+  output logic        lookup_en,
+  output logic        count_en,
+
+  // Status and counters
+  input  logic        sweep_busy,
+  input  logic [7:0]  slots_in_use,
+  output logic [3:0]  counter_index,
+  input  logic [31:0] counter_value
+);
+
+  // -------------------------------------------------------------------------
+  // Register map
+  // -------------------------------------------------------------------------
+
+  localparam logic [31:0] IDENT_VALUE  = 32'h5250_4601;
+  localparam logic [3:0]  CTRL_RESET   = 4'hF;
+  localparam logic [9:0]  WORD_IDENT   = 10'h000;
+  localparam logic [9:0]  WORD_CTRL    = 10'h001;
+  localparam logic [9:0]  WORD_STATUS  = 10'h002;
+  localparam logic [5:0]  BLOCK_COUNTS = 6'h04;
+  localparam logic [1:0]  RESP_OKAY    = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR  = 2'b10;
+
+  // -------------------------------------------------------------------------
+  // Control-domain reset
+  // -------------------------------------------------------------------------
+
+  // core_reset comes from a clk register. The two clocks are synchronous and
+  // ctl_clk runs at the clk rate during a core reset, so it is used directly.
+  logic aresetn_port;
+  logic control_reset;
+
+  always_ff @(posedge ctl_clk) begin
+    aresetn_port <= axi_aresetn;
+  end
+
+  assign control_reset = core_reset | ~aresetn_port;
+
+  // -------------------------------------------------------------------------
+  // Write channels
+  // -------------------------------------------------------------------------
+
+  logic        write_address_held;
+  logic        write_data_held;
+  logic [9:0]  write_word;
+  logic [3:0]  write_data;
+  logic        write_strobe;
+  logic        write_address_taken;
+  logic        write_data_taken;
+  logic        write_commit;
+  logic        write_done;
+  logic        write_address_held_next;
+  logic        write_data_held_next;
+  logic        bvalid_next;
+
+  assign write_address_taken = axi_awvalid & axi_awready;
+  assign write_data_taken    = axi_wvalid & axi_wready;
+  assign write_commit        = write_address_held & write_data_held & ~axi_bvalid;
+  assign write_done          = axi_bvalid & axi_bready;
+
+  assign write_address_held_next = (write_address_held | write_address_taken) & ~write_done;
+  assign write_data_held_next    = (write_data_held | write_data_taken) & ~write_done;
+  assign bvalid_next             = (axi_bvalid & ~axi_bready) | write_commit;
+
+  always_ff @(posedge ctl_clk) begin
+    if (write_address_taken) begin
+      write_word <= axi_awaddr[11:2];
+    end
+    if (write_data_taken) begin
+      write_data   <= axi_wdata[3:0];
+      write_strobe <= axi_wstrb[0];
+    end
+  end
+
+  // Write decode
+  logic       write_to_ctrl;
+  logic       write_mapped;
+  logic [3:0] ctrl;
+
+  assign write_to_ctrl = write_word == WORD_CTRL;
+  assign write_mapped  = write_word == WORD_IDENT
+                       || write_word == WORD_CTRL
+                       || write_word == WORD_STATUS
+                       || write_word[9:4] == BLOCK_COUNTS;
+
+  always_ff @(posedge ctl_clk) begin
+    if (control_reset) begin
+      write_address_held <= 1'b0;
+      write_data_held    <= 1'b0;
+      axi_awready        <= 1'b0;
+      axi_wready         <= 1'b0;
+      axi_bvalid         <= 1'b0;
+      axi_bresp          <= RESP_OKAY;
+      ctrl               <= CTRL_RESET;
+    end else begin
+      write_address_held <= write_address_held_next;
+      write_data_held    <= write_data_held_next;
+      axi_awready        <= ~write_address_held_next;
+      axi_wready         <= ~write_data_held_next;
+      axi_bvalid         <= bvalid_next;
+      if (write_commit) begin
+        axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+      end
+      if (write_commit && write_to_ctrl && write_strobe) begin
+        ctrl <= write_data;
+      end
+    end
+  end
+
+  assign miss_en    = ctrl[0];
+  assign install_en = ctrl[1];
+  assign lookup_en  = ctrl[2];
+  assign count_en   = ctrl[3];
+
+  // -------------------------------------------------------------------------
+  // Read channels
+  // -------------------------------------------------------------------------
+
+  logic       read_address_held;
+  logic [9:0] read_word;
+  logic       read_address_taken;
+  logic       read_load;
+  logic       read_done;
+  logic       read_address_held_next;
+  logic       rvalid_next;
+
+  assign read_address_taken = axi_arvalid & axi_arready;
+  assign read_load          = read_address_held & ~axi_rvalid;
+  assign read_done          = axi_rvalid & axi_rready;
+
+  assign read_address_held_next = (read_address_held | read_address_taken) & ~read_done;
+  assign rvalid_next            = (axi_rvalid & ~axi_rready) | read_load;
+
+  // Read decode. The counter multiplexer is addressed from read_word, a
+  // register, so a counter read samples the count at the loading edge.
+  logic [31:0] read_value;
+  logic        read_mapped;
+
+  assign counter_index = read_word[3:0];
+
+  always_comb begin
+    read_value  = '0;
+    read_mapped = 1'b1;
+    if (read_word == WORD_IDENT) begin
+      read_value = IDENT_VALUE;
+    end else if (read_word == WORD_CTRL) begin
+      read_value[3:0] = ctrl;
+    end else if (read_word == WORD_STATUS) begin
+      read_value[0]    = sweep_busy;
+      read_value[15:8] = slots_in_use;
+    end else if (read_word[9:4] == BLOCK_COUNTS) begin
+      read_value = counter_value;
+    end else begin
+      read_mapped = 1'b0;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (control_reset) begin
+      read_address_held <= 1'b0;
+      read_word         <= '0;
+      axi_arready       <= 1'b0;
+      axi_rvalid        <= 1'b0;
+      axi_rdata         <= '0;
+      axi_rresp         <= RESP_OKAY;
+    end else begin
+      read_address_held <= read_address_held_next;
+      axi_arready       <= ~read_address_held_next;
+      axi_rvalid        <= rvalid_next;
+      if (read_address_taken) begin
+        read_word <= axi_araddr[11:2];
+      end
+      if (read_load) begin
+        axi_rdata <= read_value;
+        axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Unused inputs
+  // -------------------------------------------------------------------------
+
+  // CTRL is the only writable register and sits in byte 0. scan_en opens
+  // clock gates only, and this unit has none.
+  logic unused_inputs;
+
+  assign unused_inputs = ^{scan_en, axi_wdata[31:4], axi_wstrb[3:1], axi_awaddr[1:0], axi_araddr[1:0]};
+
+  // -------------------------------------------------------------------------
+  // Protocol checks
+  // -------------------------------------------------------------------------
+
+  response_after_both_writes : assert property (
+    @(posedge ctl_clk) disable iff (control_reset)
+    axi_bvalid |-> write_address_held && write_data_held
+  );
+
+  response_after_read_address : assert property (
+    @(posedge ctl_clk) disable iff (control_reset)
+    axi_rvalid |-> read_address_held
+  );
+
+endmodule

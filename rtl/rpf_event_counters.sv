@@ -1,0 +1,84 @@
+// ===========================================================================
+// rpf_event_counters.sv : sixteen event counters and their read port
+// ===========================================================================
+
+module rpf_event_counters
+  import rpf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        core_reset,
+  input  logic        scan_en,
+  input  logic        count_en,
+
+  // Events of the cycle
+  input  logic        ev_miss,
+  input  logic        ev_miss_tracked,
+  input  logic        ev_miss_off,
+  input  logic        ev_request,
+  input  logic        ev_line,
+  input  logic        ev_fill_drop,
+  input  logic [2:0]  ev_records,
+  input  logic [4:0]  ev_rec_cap,
+  input  logic [4:0]  ev_rec_range,
+  input  logic [2:0]  ev_rec_off,
+  input  logic [2:0]  ev_installs,
+  input  logic        ev_inst_stall,
+  input  logic        ev_lookup,
+  input  logic        ev_hit,
+  input  logic        ev_multi_hit,
+
+  // Read port
+  input  logic [3:0]  read_index,
+  output logic [31:0] read_value
+);
+
+  // -------------------------------------------------------------------------
+  // Increments
+  // -------------------------------------------------------------------------
+
+  logic [COUNTER_COUNT-1:0][4:0] increment;
+
+  always_comb begin
+    increment                   = '0;
+    increment[CNT_CYCLES]       = 5'd1;
+    increment[CNT_MISSES]       = {4'd0, ev_miss};
+    increment[CNT_MISS_TRACKED] = {4'd0, ev_miss_tracked};
+    increment[CNT_MISS_OFF]     = {4'd0, ev_miss_off};
+    increment[CNT_REQUESTS]     = {4'd0, ev_request};
+    increment[CNT_LINES]        = {4'd0, ev_line};
+    increment[CNT_FILLS_DROP]   = {4'd0, ev_fill_drop};
+    increment[CNT_RECORDS]      = {2'd0, ev_records};
+    increment[CNT_REC_CAP]      = ev_rec_cap;
+    increment[CNT_REC_RANGE]    = ev_rec_range;
+    increment[CNT_REC_OFF]      = {2'd0, ev_rec_off};
+    increment[CNT_INSTALLS]     = {2'd0, ev_installs};
+    increment[CNT_INST_STALL]   = {4'd0, ev_inst_stall};
+    increment[CNT_LOOKUPS]      = {4'd0, ev_lookup};
+    increment[CNT_HITS]         = {4'd0, ev_hit};
+    increment[CNT_MULTI_HITS]   = {4'd0, ev_multi_hit};
+  end
+
+  // -------------------------------------------------------------------------
+  // Counters
+  // -------------------------------------------------------------------------
+
+  logic [COUNTER_COUNT-1:0][31:0] count;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < COUNTER_COUNT; index++) begin
+      if (core_reset) begin
+        count[index] <= '0;
+      end else if (count_en) begin
+        count[index] <= count[index] + 32'(increment[index]);
+      end
+    end
+  end
+
+  assign read_value = count[read_index];
+
+  // scan_en opens clock gates only, and this unit has none
+  logic unused_scan_en;
+
+  assign unused_scan_en = scan_en;
+
+endmodule
