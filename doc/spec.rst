@@ -92,13 +92,15 @@ outputs.
 3.1 Clocks
 ----------
 
-=========  ========  ===============================================================
-Clock      Period    Source
-=========  ========  ===============================================================
-clk        1,111 ps  Port ``clk``
-ctl_clk    2,222 ps  Clock gate on ``clk``, enabled every second cycle by a register
-clk        10,000 ps Scan shift, port ``clk``, every clock gate held open by ``scan_en``
-=========  ========  ===============================================================
+The block has one clock pin. The following table gives the clocks.
+
+=========  =========  ===================================================================
+Clock      Period     Source
+=========  =========  ===================================================================
+clk        1,111 ps   Port ``clk``
+ctl_clk    2,222 ps   Clock gate on ``clk``, enabled every second cycle by a register
+clk        10,000 ps  Scan shift, port ``clk``, every clock gate held open by ``scan_en``
+=========  =========  ===================================================================
 
 The divider register toggles every core cycle outside reset and drives the
 enable of the gate that makes ``ctl_clk``. The same register drives
@@ -115,23 +117,26 @@ Both resets are synchronous and active low, and each is registered once at
 the port before it fans out: ``rst_n`` on ``clk`` and ``axi_aresetn`` on
 ``ctl_clk``. A reset therefore acts from the second edge of its clock after
 the port samples it low, and ends at the second edge after the port samples
-it high.
+it high. Every ready and valid output is the AND of its register with the
+inverted reset register of its domain, so no port completes a transfer at
+an edge at which the logic behind it is in reset. The following table gives what each reset does.
 
-=============  ====================================  ===================================================  =======================================================
-Reset          Resets                                While asserted                                       After release
-=============  ====================================  ===================================================  =======================================================
-``rst_n``      the whole block, the control domain   ``miss_ready``, ``l2_req_valid``, ``l2_fill_ready``,  The sweep writes every row of every tier macro invalid,
-               included                              ``lkp_resp_valid``, ``lkp_hit`` and every AXI ready   one row a cycle for 256 cycles. Lookups are answered
-                                                     and valid output are low. ``ctl_phase`` is high       with no hit and ``miss_ready`` is low until the sweep
-                                                     every cycle. Lookups get no response. Outstanding    ends. Fills are taken and dropped, because no request
-                                                     AXI transactions are cancelled.                      is outstanding. ``miss_ready`` is high no later than
-                                                                                                          260 cycles after ``rst_n`` is sampled high, and a
-                                                                                                          miss in that first cycle is accepted.
-``axi_aresetn`` the control domain alone              Control register ``CTRL`` returns to its reset      An AXI request presented in the first ``ctl_clk`` cycle
-                                                     value (all enabled). Every AXI ready and valid       after release is accepted.
-                                                     output is low. The engine and its counters keep
-                                                     running.
-=============  ====================================  ===================================================  =======================================================
+===============  ========================  ============================================  ==================================================
+Reset            Resets                    While asserted                                After release
+===============  ========================  ============================================  ==================================================
+``rst_n``        the whole block, the      ``miss_ready``, ``l2_req_valid``,             The sweep writes every row of every tier macro
+                 control domain included   ``l2_fill_ready``, ``lkp_resp_valid``,        invalid, one row a cycle for 256 cycles. Lookups
+                                           ``lkp_hit`` and every AXI ready and valid     are answered with no hit and ``miss_ready`` is low
+                                           output are low. ``ctl_phase`` is high every   until the sweep ends. Fills are taken and dropped,
+                                           cycle. Lookups get no response. Outstanding   because no request is outstanding. ``miss_ready``
+                                           AXI transactions are cancelled.               is high no later than 260 cycles after ``rst_n``
+                                                                                         is sampled high, and a miss in that first cycle is
+                                                                                         accepted.
+``axi_aresetn``  the control domain alone  Control register ``CTRL`` returns to its      An AXI request presented in the first ``ctl_clk``
+                                           reset value (all enabled). Every AXI ready    cycle after release is accepted.
+                                           and valid output is low. The engine and its
+                                           counters keep running.
+===============  ========================  ============================================  ==================================================
 
 A core reset cancels every outstanding AXI transaction. The master of the
 control port is in the core's reset domain and must discard its outstanding
@@ -141,6 +146,9 @@ sweep, or be reset with the engine.
 
 3.3 Modes
 ---------
+
+The block has two modes, selected by ``scan_en`` as the following table
+gives.
 
 ======  =========  ============================================================
 Mode    scan_en    Clocks
@@ -157,12 +165,13 @@ shift   1          ``clk`` at 10,000 ps, every clock gate open
 
 A miss is accepted at an edge that samples ``miss_valid`` and ``miss_ready``
 high. Its region is PC[47:8]. The region tracker holds eight region slots. An
-accepted miss is dropped when ``CTRL.MISS_EN`` is 0, or when its region equals
-the region of a slot in use or of an earlier accepted miss that is still
-being allocated. Otherwise it takes the lowest free slot, and the slot's
+accepted miss is dropped when ``CTRL.MISS_EN`` is 0 (counted in
+``MISS_OFF``), or else when its region equals the region of a slot in use or
+of an earlier accepted miss that is still being allocated (counted in
+``MISS_TRACKED``). Otherwise it takes the lowest free slot, and the slot's
 missed line is PC[7:6].
 
-``miss_ready`` is a register output. It is high only outside reset and the
+``miss_ready`` is a register output gated with the reset register. It is high only outside reset and the
 sweep, and only when a slot is certain to be free for any miss that it
 accepts.
 
@@ -299,8 +308,11 @@ R3     way select and merge with the pending-install match (registered at *n*\ +
 R4     output register (*n*\ +4), driven in cycle *n*\ +5
 =====  =============================================================================
 
-A way hits when its entry is valid and its tag equals PC[31:12]. When more
-than one way hits, the lowest way wins whole and ``MULTI_HITS`` counts one.
+A way hits when its entry is valid and its tag equals PC[31:12]. The tag
+leaves out PC[47:32], so two regions that differ only there share entries.
+When more than one way hits, the lowest way wins whole and ``MULTI_HITS``
+counts one, also when a pending record wins. With ``CTRL.LOOKUP_EN`` at 0
+no hit and no multi-hit is counted.
 The pending set of a lookup is every entry of its bank's install queue in
 the cycle of its R1, plus every write issued to its bank in the two cycles
 after R1. A pending record with the lookup's set and tag wins over a macro
@@ -309,7 +321,9 @@ every lookup whose R1 comes after the cycle in which the record enters its
 bank queue, until a later write into its bank, set and way replaces it.
 
 On a hit, ``lkp_type`` is the entry's type and ``lkp_target`` is
-{lookup PC[47:42], target[41:2], 2'b00}. Without a hit, during the sweep, or
+{lookup PC[47:42], target[41:2], 2'b00}. An indirect branch (types 4 to 6)
+has the target field 0, so its ``lkp_target`` holds only the lookup's
+PC[47:42] and carries no meaning. Without a hit, during the sweep, or
 when ``CTRL.LOOKUP_EN`` is 0, ``lkp_hit``, ``lkp_type`` and ``lkp_target``
 are 0. When ``lkp_resp_valid`` is low all three are 0.
 
@@ -320,7 +334,7 @@ The records of a region are returned by every lookup sampled at edge
 *c*\ +12 or later, where edge *c* accepts the region's last line, provided
 that no bank queue is full in that time. The budget follows from the record
 queue: the line enters it behind at most 16 records, and the compactor moves
-four records a cycle (see 7.2).
+four records a cycle (section 7.2).
 
 4.9 Reset sweep
 ---------------
@@ -345,30 +359,30 @@ ignored with SLVERR. Writes to read-only registers are ignored with OKAY.
 
 The register map is given in the following table.
 
-=======  ===========  ======  ===========  =================================================
-Offset   Name         Access  Reset        Content
-=======  ===========  ======  ===========  =================================================
-0x000    IDENT        RO      0x52504601   Block identifier
-0x004    CTRL         RW      0x0000000F   [0] MISS_EN, [1] INSTALL_EN, [2] LOOKUP_EN,
-                                           [3] COUNT_EN; other bits read 0
-0x008    STATUS       RO      --           [0] sweep in progress, [15:8] slots in use
-0x100    CYCLES       RO      0            Core cycles
-0x104    MISSES       RO      0            Misses accepted on the port
-0x108    MISS_TRACKED RO      0            Misses dropped, region already tracked
-0x10C    MISS_OFF     RO      0            Misses dropped, MISS_EN 0
-0x110    REQUESTS     RO      0            Line request handshakes
-0x114    LINES        RO      0            Fills accepted with an outstanding tag
-0x118    FILLS_DROP   RO      0            Fills dropped, tag not outstanding
-0x11C    RECORDS      RO      0            Records written into the region buffers
-0x120    REC_CAP      RO      0            Records dropped by the region cap
-0x124    REC_RANGE    RO      0            Records dropped, target[47:42] out of range
-0x128    REC_OFF      RO      0            Records discarded, INSTALL_EN 0
-0x12C    INSTALLS     RO      0            Writes into the tier, sweep excluded
-0x130    INST_STALL   RO      0            Cycles in which the installer waited for a bank queue
-0x134    LOOKUPS      RO      0            Lookups answered
-0x138    HITS         RO      0            Lookups answered with a hit
-0x13C    MULTI_HITS   RO      0            Lookups in which more than one way hit
-=======  ===========  ======  ===========  =================================================
+=======  ============  ======  ===========  =================================================
+Offset   Name          Access  Reset        Content
+=======  ============  ======  ===========  =================================================
+0x000    IDENT         RO      0x52504601   Block identifier
+0x004    CTRL          RW      0x0000000F   [0] MISS_EN, [1] INSTALL_EN, [2] LOOKUP_EN,
+                                            [3] COUNT_EN; other bits read 0
+0x008    STATUS        RO      --           [0] sweep in progress, [15:8] slots in use
+0x100    CYCLES        RO      0            Core cycles
+0x104    MISSES        RO      0            Misses accepted on the port
+0x108    MISS_TRACKED  RO      0            Misses dropped, region already tracked
+0x10C    MISS_OFF      RO      0            Misses dropped, MISS_EN 0
+0x110    REQUESTS      RO      0            Line request handshakes
+0x114    LINES         RO      0            Fills accepted with an outstanding tag
+0x118    FILLS_DROP    RO      0            Fills dropped, tag not outstanding
+0x11C    RECORDS       RO      0            Records written into the region buffers
+0x120    REC_CAP       RO      0            Records dropped by the region cap
+0x124    REC_RANGE     RO      0            Records dropped, target[47:42] out of range
+0x128    REC_OFF       RO      0            Records discarded, INSTALL_EN 0
+0x12C    INSTALLS      RO      0            Writes into the tier, sweep excluded
+0x130    INST_STALL    RO      0            Cycles in which the installer waited for a bank queue
+0x134    LOOKUPS       RO      0            Lookups answered
+0x138    HITS          RO      0            Lookups answered with a hit
+0x13C    MULTI_HITS    RO      0            Lookups in which more than one way hit
+=======  ============  ======  ===========  =================================================
 
 The counters are 32 bits wide, wrap, count in the core domain while
 ``CTRL.COUNT_EN`` is 1 and are cleared only by ``rst_n``. A read of a counter
@@ -383,6 +397,8 @@ response handshake at the latest.
 
 6 Memories
 ==========
+
+The block holds twenty macros of two kinds, listed in the following table.
 
 =========================  =====================  =====  ============  ============================
 Use                        Macro                  Count  Size (um)     Ports
@@ -404,13 +420,247 @@ cycle returns the old word.
 7.1 Lookup latency
 ------------------
 
-The five register edges R0 to R4 meet the five-cycle limit from PC at the
-port to hit at the port.
+A lookup crosses five register edges between the port and its answer. The
+following table counts them for a lookup sampled at edge *n*.
+
+=====  ===========  ==================================================================
+Stage  Edge         Register
+=====  ===========  ==================================================================
+R0     *n*          port register of ``lkp_valid`` and ``lkp_pc``
+R1     *n*\ +1      address and enable capture inside the four way macros of the bank
+R2     *n*\ +2      read word and tag compare result, one per way, in the bank's channel
+R3     *n*\ +3      way and bank select merged with the pending-install match
+R4     *n*\ +4      output register, driving the ports in cycle *n*\ +5
+=====  ===========  ==================================================================
+
+The PC is at the port in cycle *n* and the hit is at the port in cycle
+*n*\ +5, which is the five-cycle limit from PC at the port to hit at the
+port. R0 and R4 are port registers, which every input and output must have,
+and R1 is the macro's own capture of its address. The two remaining edges
+separate the 20-bit tag compare, which stays in the bank's channel beside
+its four macros, from the select over all sixteen macros and the pending
+match, which reach across the whole tier. Removing either edge would put
+the compare or the select into the cycle of the macro read.
+
+The pending set of section 4.7 follows from the same count. A write issued
+to the bank in cycle *n* or earlier is captured by the macro before its
+read at edge *n*\ +1, and no write is issued to the bank in cycle *n*\ +1,
+which the lookup holds. Writes issued in cycles *n*\ +2 and *n*\ +3 reach
+the macro after the read and no later than the edge of the R3 register, so
+they are matched as they leave the queue. Every later write comes from an entry that the
+queue snapshot of cycle *n*\ +1 already holds, or from a record that
+entered the queue after R1, which the visibility rule does not require.
 
 7.2 Visibility budget
 ---------------------
 
-(Derived in full in the final document; the design must meet 12.)
+Let edge *c* accept the last line of a region on the fill bus. The budget
+is worked back from the lookup side. A lookup sampled at edge *c*\ +12 has
+its R1 in the cycle that ends at edge *c*\ +13, so by section 4.7 it returns
+every record that entered its bank queue at edge *c*\ +12 or earlier.
+
+The installer reads a record from the ring no earlier than the edge after
+the one that wrote it, because a region-buffer read of a row in the cycle
+of its write returns the old word. The read word is out of the macro in the
+following cycle, where the installer completes it with its region and
+appends it to its bank queue. A record written into the ring at edge *e*
+is therefore in its bank queue at edge *e*\ +2, and this is the installer's
+budget. The last record of the line must then be in the ring by edge
+*c*\ +10.
+
+The line enters the record queue behind at most 16 records and brings at
+most 16 of its own. The compactor moves four records a cycle, so the 32
+records take eight write edges. Written at edges *c*\ +3 to *c*\ +10, they
+require the line to be in the record queue at edge *c*\ +2, which leaves
+the predecoder the two cycles after acceptance for the slot decode, the
+target add, the tag check and the region cap. The following table gives
+the complete chain.
+
+===============  ===========================================================
+Edge             Event
+===============  ===========================================================
+*c*              last line accepted into the fill register
+*c*\ +2          line's kept records in the record queue, at most 16 ahead
+*c*\ +3 to +10   four records written into the ring at each edge
+*c*\ +11         last record read from the ring
+*c*\ +12         last record in its bank queue, lookup sampled at the port
+*c*\ +13         end of that lookup's R1, the record is in the queue snapshot
+===============  ===========================================================
+
+The budget holds only while no bank queue is full, because the installer
+stops reading the ring while a bank queue lacks room (section 4.6). A line
+of 16 records enters the record queue only when the queue has room for all
+of it, so the rule that it waits behind at most 16 records also limits the
+record queue to 32 records. Its depth therefore lies between 16 and 32.
+
+7.3 Outline
+-----------
+
+The outline is fixed by the starting utilization of 52% and a
+width-to-height ratio of 1.6. The macro area is counted from the kit's
+abstracts in the following table.
+
+=====================  =====  ============  ==========
+Macro                  Count  Size (um)     Area (um2)
+=====================  =====  ============  ==========
+``fakeram_256x64``     16     16.72 x 42.0  11,235.84
+``fakeregfile_64x64``  4      8.36 x 28.0   936.32
+Total                  20                   12,172.16
+=====================  =====  ============  ==========
+
+The core area is (synthesized cell area + 12,172 um2) / 0.52. At the
+estimated 7,000 um2 of cells for about 50,000 cells, that is 36,870 um2,
+and a ratio of 1.6 gives a width of sqrt(1.6 x 36,870) = 242.9 um and a
+height of 151.8 um, about 243 x 152 um.
+
+The tier fits that outline as four bank slices side by side. A slice is two
+macros with their pin edges facing a 16 um channel, 2 x 16.72 + 16 =
+49.44 um wide, and two rows of macros, 84.0 um high. Four slices take
+197.8 x 84 um, which leaves a west strip of 45 um and 68 um of height for
+the north band and the south band with its 28 um region buffers.
+
+The final outline follows at RTL freeze from the synthesized cell area by
+the same formula.
+
+7.4 Port budgets
+----------------
+
+The external delays count from the mean clock arrival at the block's
+registers, so the time left inside the block is the period less the
+external delay and the setup uncertainty of 35 ps. It is the same for an
+input (pin to port register, setup included) and for an output (port
+register clock to pin). The following table gives it for each interface.
+
+========================================  =========  ========  ======
+Interface                                 Period     External  Inside
+========================================  =========  ========  ======
+Fetch lookup (``lkp_*``)                  1,111 ps   390 ps    686 ps
+BTB miss (``miss_*``)                     1,111 ps   440 ps    636 ps
+L2 request and fill (``l2_*``)            1,111 ps   555 ps    521 ps
+Core reset, ``ctl_phase``, scan in func   1,111 ps   555 ps    521 ps
+AXI4-Lite (``axi_*``, on ``ctl_clk``)     2,222 ps   1,000 ps  1,187 ps
+Every port in shift                       10,000 ps  4,000 ps  5,965 ps
+========================================  =========  ========  ======
+
+The tightest figure, 521 ps for the L2 ports, has to hold a flop's clock to
+output at SS (about 70 to 115 ps into 1 to 6 fF for an RVT flop in the
+kit's Liberty), the output buffer into the 5 fF port load, and the wire to
+the pin. Port registers are therefore placed beside their pins. The AXI
+ports are timed against the mean arrival of ``ctl_clk`` at the control
+flops, not of ``clk``.
+
+The minimum external delay of every port is 0 ps, so an input may change at
+the mean clock arrival. Each port register must then hold for the 8 ps hold
+uncertainty plus its own lateness against the mean, which is why port
+registers stay at the mean arrival.
+
+7.5 Clock insertion and hold
+----------------------------
+
+The insertion delay is held to 350 ps at the core flops and the macro clock
+pins and to 420 ps at the control flops, with at most 80 ps of skew within
+each domain. The control flops sit behind the divider's clock gate, whose
+clock to output at SS is about 40 to 65 ps into 6 to 12 fF (ICGx2, RVT, in
+the kit's Liberty). The 70 ps between the two caps pays for the gate, so
+that the control subtree can be buffered like the core's.
+
+Every macro input needs 50 ps of hold (the macros' Liberty, every corner),
+and sign-off adds the 8 ps hold uncertainty, so the data must arrive 58 ps
+after the macro's clock. At FF the shortest launch is a flop's clock to
+output into a short wire, about 40 ps (RVT flop, 1 to 3 fF), so with
+the macro clocked at the mean the shortest paths miss hold by about 18 ps.
+The macro clock pins are therefore placed about 30 ps early, inside the
+80 ps skew band. That turns the 18 ps shortfall into about 12 ps of margin
+and costs 30 ps of setup on the paths into the macros (the R1 address and
+the install writes), while the read paths out of them, which carry the tag
+compare, gain the same 30 ps.
+
+The following table compares the hold buffering that the macro inputs need
+with the macro clock 30 ps early and 30 ps late. A hold buffer (HB1xp67)
+is 0.058 um2 and delays about 14 ps at FF.
+
+==================================  ========  =========
+Macro inputs                        Early     Late
+==================================  ========  =========
+16 x 74 (``fakeram_256x64``)        1,184     1,184
+4 x 78 (``fakeregfile_64x64``)      312       312
+Shortfall on the shortest path      none      48 ps
+Buffers an input                    0 to 1    4
+Buffer area                         87 um2    349 um2
+Share of 7,000 um2 of cells         1.2%      5.0%
+==================================  ========  =========
+
+The write masks of the region buffers are tied high and need no buffer. The
+limit is 10% of standard-cell area, 700 um2 at the estimate. With the
+early macro clock the macro inputs use at most an eighth of it, and the
+rest is left for the port inputs, the paths between the two clock domains
+(the control flops are clocked up to 70 ps after the core flops) and the
+scan shift paths.
+
+7.6 IR drop
+-----------
+
+The static drop is limited to 2% per rail, 12.6 mV at 0.63 V on VDD and on
+VSS. The macros are taken at 4 mW for each ``fakeram_256x64`` and 2 mW for
+each ``fakeregfile_64x64``, 16 x 4 + 4 x 2 = 72 mW in all. The macros'
+Liberty already charges 1.345 pJ for every rising and every falling edge
+at a clock pin, 2.4 mW a pin at 900 MHz. The power added for a macro in the
+analysis is therefore the stated figure less Liberty's own at the workload,
+and never negative. The region buffers have two clock pins each, so their
+Liberty power alone is above their stated 2 mW, and the macro total in the
+analysis must come to at least 72 mW.
+
+The macro power is not spread evenly. Over the core of 36,870 um2 the
+72 mW come to 1.95 W/mm2, but the sixteen tier macros put 64 mW into the
+tier's 197.8 x 84 um, which is 3.85 W/mm2 before the channel logic. The
+tier spans about five by two bump sites, so the bumps over it carry its
+current with little help from the rest of the core, and the grid is sized
+for the tier's density.
+
+Measurements made on this machine and recorded in the sign-off tool's notes
+for ASAP7 give the drop of an ASAP7 grid up to M9 at 1.6 W/mm2 with each
+rail's bumps 50 um apart. With one source point for each bump the drop read
+2.7%. With the sources spread over the straps under a 16 um pad it read
+1.3%. The drop grows with the power density and with the square of the
+pitch, because each bump feeds an area of pitch squared through straps
+whose length grows with the pitch. The following table scales both
+figures to the tier.
+
+====================================  =============  ==============
+Case                                  Point sources  Pad-size sources
+====================================  =============  ==============
+Measured, 1.6 W/mm2, 50 um            2.7%           1.3%
+Tier, 3.85 W/mm2, 50 um               6.5%           3.1%
+Tier, 3.85 W/mm2, 40 um               4.2%           2.0%
+Pitch for 2% at 3.85 W/mm2            27.7 um        40.0 um
+====================================  =============  ==============
+
+With pad-size sources the pitch for 2% is 50 x sqrt(2 / 3.13) = 40 um.
+Sign-off therefore feeds the grid at bump sites the size of their landing
+pads, on an array of at most 40 um pitch per rail. At 40 um each site over
+the tier carries 3.85 W/mm2 x 1,600 um2 = 6.2 mW, about 10 mA. The channel
+logic adds to the tier's density and 40 um leaves no margin for it, so
+the M5 to M7 straps are denser over the bank slices than over the rest of
+the core, and M8 and M9 are sized for the tier. The figures are scaled from
+a grid of another design, and sign-off's ir check with the stated sources
+decides.
+
+7.7 Threshold voltage mix
+-------------------------
+
+At most 35% of the cells may be SLVT, and LVT is unrestricted. At SS an
+SLVT inverter leaks 38.8 nW against 6.2 nW for LVT and 1.0 nW for RVT
+(INVx1 in one input state, in the kit's Liberty), and is about 16% faster than the LVT one
+over the usual range of loads. A mix of 35% SLVT and 65% LVT therefore
+leaks 0.35 x 6.3 + 0.65 = 2.85 times as much as an all-LVT block, which
+bounds the leakage that timing repair may spend.
+
+The cap is a ceiling for repair, not a design point. The sign-off tool's
+notes record another flat ASAP7 design of 20,000 cells or more that met
+800 ps after the clock tree with 16% SLVT. At 1,111 ps this block is
+expected to need SLVT only on its longest stages (the lookup's R2 and R3 and the
+predecoder's target add), and the share is measured on the routed design
+by the project's own script.
 
 8 Units and internal interfaces
 ===============================
@@ -419,7 +669,8 @@ port to hit at the port.
 ---------
 
 The top level ``menkib_rpf`` only connects the units. The core reset port
-register (``core_reset``, active high) is its only logic.
+register (``core_reset``, active high) is its only logic. The following
+table lists the modules.
 
 ==========================  ==================================================================
 Module                      Content
@@ -483,11 +734,14 @@ installer and the lookup, are internal to those pairs of units.
 8.3 Wrappers
 ------------
 
-================================================================  ======================================
-Wrapper ports                                                     Cell
-================================================================  ======================================
-``rpf_clock_gate (clk, enable, test_enable, gated_clk)``          ``ICGx2_ASAP7_75t_R`` (CLK, ENA, SE, GCLK)
-``rpf_sram_sp_256x64 (clk, ce, we, addr[7:0], wdata, rdata)``     ``fakeram_256x64``
-``rpf_sram_tp_64x64 (clk, wen, waddr[5:0], wdata, ren,            ``fakeregfile_64x64``, write mask all ones,
-raddr[5:0], rdata)``                                              ``wclk`` and ``rclk`` on ``clk``
-================================================================  ======================================
+Every macro and clock gate is instantiated through a wrapper, as the
+following table gives.
+
+=============================================================================  =========================================
+Wrapper ports                                                                  Cell
+=============================================================================  =========================================
+``rpf_clock_gate (clk, enable, test_enable, gated_clk)``                       ``ICGx2_ASAP7_75t_R`` (CLK, ENA, SE, GCLK)
+``rpf_sram_sp_256x64 (clk, ce, we, addr[7:0], wdata, rdata)``                  ``fakeram_256x64``
+``rpf_sram_tp_64x64 (clk, wen, waddr[5:0], wdata, ren, raddr[5:0], rdata)``    ``fakeregfile_64x64``, write mask all ones,
+                                                                               ``wclk`` and ``rclk`` on ``clk``
+=============================================================================  =========================================

@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. design_review.rst : Menkib-RPF design review findings
+.. ===========================================================================
+
+========================
+Menkib-RPF design review
+========================
+
+1 First review
+==============
+
+The architecture plan of Menkib-RPF was reviewed against the requirements
+before design work started. The review worked concrete cases through the
+plan (area and pins against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards) and kept
+only faults that a failing case showed. Every fault was fixed, and the
+block specification states the result.
+
+The following table lists the findings. The last column names the
+testbench runs by their plusarg, the model checks run by ``make model``,
+and the sign-off checks by name.
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+1    ``ctl_clk`` was stopped during ``rst_n``, so    high      The divider's gate is held open during the      test=resets, four-state reset
+     no control flop was clocked at power-on. The              core reset, so ``ctl_clk`` runs at the ``clk``  simulation
+     AXI ready and valid outputs stayed unknown,               rate and the control domain resets with the
+     and the core read enable bits that had never              core. Every clock gate is enabled in reset.
+     been reset.                                               ``axi_aresetn`` is registered on ``ctl_clk``,
+                                                               because the AXI budget leaves no room for a
+                                                               capture on ``clk``.
+2    A fill for a request made before a core reset,  high      An outstanding bit per slot and line. A fill    test=resets, test=directed
+     held valid across it, was taken as line 2 of              without it, a second fill included, is dropped  (unknown and duplicate tags),
+     the new region in slot 0 and installed another            and counted. No request is made until the       ``make model`` (tag protocol
+     region's branches under its tags.                         sweep ends, and the L2 returns or drops its     with reset)
+                                                               lines within the sweep or is reset with the
+                                                               engine.
+3    The grid was sized for 72 mW over the whole     high      Denser straps over the bank slices, M8 and M9   ``signoff`` power and ir
+     core (1.95 W/mm2), but the tier macros put 64             sized for the tier, and bump sources of pad
+     mW into 198 x 84 um (3.9 W/mm2), about 3.1% of            size at most 40 um apart per rail (block
+     drop when scaled. The macro power given to                specification, section 7.6). The power added
+     sign-off also came on top of the macros' own              per macro is its stated figure less Liberty's
+     Liberty power.                                            own, and a locked goal keeps the macro total
+                                                               at 72 mW or more.
+4    The compactor took one line at a time and kept  high      A record queue of at least 16 records, filled   test=pattern, test=workload,
+     regions apart, so a 5, 1, 1, 1 branch pattern             a line at a time, from which four records a     test=random, and the 12-cycle
+     (mean 2) gave 800 lines per 1,000 cycles                  cycle are compacted whatever their lines and    visibility assertion in every
+     against the goal of 990.                                  regions. The region buffers form one ring in    run
+                                                               compaction order.
+5    With one write per bank a cycle and a lookup    medium    Up to two writes per bank a cycle into          test=workload (dense phase),
+     holding one bank every cycle, installs were               different ways, four in all. The pending set    ``make model`` (install and
+     capped at three a cycle against four records              of a lookup covers both writes.                 lookup pipeline)
+     compacted, and the line rate fell to 750 per
+     1,000 cycles.
+6    The throughput figure counted only cycles in    medium    Lines accepted per 1,000 cycles over the whole  test=workload
+     which the L2 offered a line, so a stall inside            window, with an L2 of fixed 10-cycle latency    (``fill_lines_per_kcycle``
+     the engine still read about 1,000.                        that always has requested lines ready and a     against the locked goal)
+                                                               miss to a new region every four cycles.
+7    Branch counts drawn binomially with mean 2 put  medium    The line-rate phase uses lines of 0 to 4        test=workload, test=random
+     4% of lines above four branches, which                    branches (mean 2), the record queue absorbs
+     one-line compaction could not reach 990 with.             bursts, and the dense phase is measured apart.
+8    Misses and fills were taken during the          medium    ``miss_ready`` stays low until the sweep ends,  test=resets (miss in the first
+     256-cycle sweep while installs waited, so                 and lookups are answered with no hit during     cycle after the sweep, 1-cycle
+     records sat in the region buffers about 230               it.                                             L2)
+     cycles past the 12-cycle limit, or the bank
+     queues needed 128 entries.
+9    A refill of an installed region wrote its tags  medium    The lowest hitting way wins whole and           test=directed (refill with one
+     into a second way. With changed code both ways            ``MULTI_HITS`` counts the lookup. The older     target changed, ``MULTI_HITS``
+     hit, and the AND-OR way select returned                   copy of a changed branch can be returned until  read over AXI)
+     neither target.                                           it is replaced. The plan also dropped misses
+                                                               to recently completed regions, which the
+                                                               second review removed (case S1).
+10   With the 32-record cap, lines 0 to 2 of 11      medium    Every record of the missed line is kept, and    test=directed (that return
+     branches each, returned before the missed line            the other three lines share 16.                 order, then a lookup of the
+     3, used every record, so the branch that                                                                  missed PC)
+     missed was never installed.
+11   Fetch PCs aligned to 16 bytes all fell in bank  medium    The bank is PC[3:2] xor PC[5:4]. A bank that    test=conflict
+     0 (PC[3:2]), which starved bank 0 of installs             lookups hold every cycle takes no install, and
+     and the other banks behind it.                            its full queue stops the installer, as the
+                                                               specification states.
+12   Chains stitched by location began or ended on   medium    The first and last flop of every chain are      ``signoff`` clocks and port
+     AXI port flops, which the divider's gate                  core flops clocked near the mean.               skew in func and shift, scan
+     clocks 44 to 73 ps late at SS, outside the                                                                shift simulation
+     port-register window.
+===  ==============================================  ========  ==============================================  ==============================
+
+The review recomputed the following and found no fault: the core area and
+outline (243 x 152 um at 7,000 um2 of cells), the fit of the 197.8 x 84 um
+tier beside a 45 um west strip, the pin counts per edge (154 north, 568
+south at about 0.43 um pitch, 141 west), the port budgets after uncertainty
+(686, 636, 521 and 1,187 ps), the five register edges of the lookup, the
+12-cycle count from the acceptance of the last line, the pending-install
+window at every offset, and hold at the macro inputs (about -18 ps at FF
+with equal clocks, closed by about 30 ps of early macro clock within the
+80 ps skew).
+
+2 Second review
+===============
+
+Four decisions of the block specification change the plan, and they were
+reviewed in the same way. Each case in the following table fails in the
+plan and is fixed in the specification.
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+S1   Five regions share a set and the program loops  high      No history. A miss is dropped only when its     test=directed (region evicted
+     over them. Each refill evicts another region,             region is in a slot in use. Two copies of a     and needed again)
+     and the evicted region's miss is dropped                  branch in two ways are allowed, the lowest way
+     because the history of the last 16 completed              wins and a multi-hit is counted.
+     regions holds it, so it is never refilled.
+S2   The sweep and demand lookups both claimed the   high      The sweep owns every bank until it ends, and    test=resets, ``make model``
+     banks. If lookups won every conflict, a core              lookups in that time are answered on schedule   (install and lookup pipeline)
+     that looks up every cycle kept the sweep from             with no hit.
+     ever ending. If the sweep skipped a row that a
+     lookup held, that row stayed stale.
+S3   A slot was reused while records of its old      high      A slot is released only after all four lines    test=directed, ``make model``
+     region still needed its address, so region A's            are predecoded and the region's last record     (tag protocol)
+     records were installed under region B's tag.              has entered a bank queue.
+S4   A core reset alone reset the control port, and  high      ``rst_n`` cancels every outstanding AXI         test=resets
+     the AXI master, outside that reset, waited for            transaction. The master is in the core's reset
+     ever for a response that was lost.                        domain and discards and reissues them.
+===  ==============================================  ========  ==============================================  ==============================
