@@ -68,6 +68,20 @@ module rpf_ctl_regs (
 
   assign control_reset = core_reset | ~aresetn_port;
 
+  // Handshake outputs. Each is gated with the reset, so that no transfer
+  // completes at an edge at which this domain is in reset.
+  logic awready_reg;
+  logic wready_reg;
+  logic bvalid_reg;
+  logic arready_reg;
+  logic rvalid_reg;
+
+  assign axi_awready = awready_reg & ~control_reset;
+  assign axi_wready  = wready_reg & ~control_reset;
+  assign axi_bvalid  = bvalid_reg & ~control_reset;
+  assign axi_arready = arready_reg & ~control_reset;
+  assign axi_rvalid  = rvalid_reg & ~control_reset;
+
   // -------------------------------------------------------------------------
   // Write channels
   // -------------------------------------------------------------------------
@@ -119,17 +133,17 @@ module rpf_ctl_regs (
     if (control_reset) begin
       write_address_held <= 1'b0;
       write_data_held    <= 1'b0;
-      axi_awready        <= 1'b0;
-      axi_wready         <= 1'b0;
-      axi_bvalid         <= 1'b0;
+      awready_reg        <= 1'b0;
+      wready_reg         <= 1'b0;
+      bvalid_reg         <= 1'b0;
       axi_bresp          <= RESP_OKAY;
       ctrl               <= CTRL_RESET;
     end else begin
       write_address_held <= write_address_held_next;
       write_data_held    <= write_data_held_next;
-      axi_awready        <= ~write_address_held_next;
-      axi_wready         <= ~write_data_held_next;
-      axi_bvalid         <= bvalid_next;
+      awready_reg        <= ~write_address_held_next;
+      wready_reg         <= ~write_data_held_next;
+      bvalid_reg         <= bvalid_next;
       if (write_commit) begin
         axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end
@@ -191,14 +205,14 @@ module rpf_ctl_regs (
     if (control_reset) begin
       read_address_held <= 1'b0;
       read_word         <= '0;
-      axi_arready       <= 1'b0;
-      axi_rvalid        <= 1'b0;
+      arready_reg       <= 1'b0;
+      rvalid_reg        <= 1'b0;
       axi_rdata         <= '0;
       axi_rresp         <= RESP_OKAY;
     end else begin
       read_address_held <= read_address_held_next;
-      axi_arready       <= ~read_address_held_next;
-      axi_rvalid        <= rvalid_next;
+      arready_reg       <= ~read_address_held_next;
+      rvalid_reg        <= rvalid_next;
       if (read_address_taken) begin
         read_word <= axi_araddr[11:2];
       end
