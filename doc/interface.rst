@@ -117,9 +117,8 @@ as the following table gives.
 Output                        Over a core reset
 ============================  ============================================================
 Core ready and valid outputs  Low from cycle *a*\ +1 to cycle *b*\ +1
-``lkp_resp_valid``            Low from cycle *a*\ +1 to cycle *b*\ +5
-``lkp_hit``, ``lkp_type``,    0 from cycle *a*\ +2 to cycle *b*\ +5
-``lkp_target``
+``lkp_*`` outputs             0 from cycle *a*\ +1 to cycle *b*\ +5 (gated with the
+                              reset register like the valid outputs)
 ``miss_ready``                Low from cycle *a*\ +1 until the sweep ends, high no later
                               than cycle *b*\ +260
 ``l2_fill_ready``             Low from cycle *a*\ +1 to cycle *b*\ +1, high from cycle

@@ -244,23 +244,34 @@ module rpf_lookup
   // R4: output register
   // -------------------------------------------------------------------------
 
-  logic r4_multi;
+  logic        r4_multi;
+  logic        r4_valid;
+  logic        r4_hit;
+  logic [2:0]  r4_type;
+  logic [47:0] r4_target;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      lkp_resp_valid <= 1'b0;
-      lkp_hit        <= 1'b0;
-      lkp_type       <= '0;
-      lkp_target     <= '0;
+      r4_valid       <= 1'b0;
+      r4_hit         <= 1'b0;
+      r4_type        <= '0;
+      r4_target      <= '0;
       r4_multi       <= 1'b0;
     end else begin
-      lkp_resp_valid <= r3_valid;
-      lkp_hit        <= r3_hit;
-      lkp_type       <= r3_hit ? r3_type : 3'd0;
-      lkp_target     <= r3_hit ? {r3_high, r3_target, 2'b00} : '0;
+      r4_valid       <= r3_valid;
+      r4_hit         <= r3_hit;
+      r4_type        <= r3_hit ? r3_type : 3'd0;
+      r4_target      <= r3_hit ? {r3_high, r3_target, 2'b00} : '0;
       r4_multi       <= r3_multi;
     end
   end
+
+  // The response falls in the first cycle of a core reset, with the block's
+  // other valid outputs, so that no result is shown without its valid.
+  assign lkp_resp_valid = r4_valid & ~core_reset;
+  assign lkp_hit        = r4_hit & ~core_reset;
+  assign lkp_type       = r4_type & {3{~core_reset}};
+  assign lkp_target     = r4_target & {48{~core_reset}};
 
   assign ev_lookup    = lkp_resp_valid;
   assign ev_hit       = lkp_hit;
