@@ -235,11 +235,15 @@ module menkib_rpf
 
   logic                                line_valid;
   logic [SLOT_WIDTH-1:0]               line_slot;
+  logic [1:0]                          line_index;
+  logic [4:0]                          line_kept;
+  logic [19:0]                         line_target_high;
   logic [LINE_SLOTS-1:0]               line_record_valid;
   logic [LINE_SLOTS-1:0][2:0]          line_record_type;
-  logic [LINE_SLOTS-1:0][TARGET_WIDTH-1:0] line_record_target;
-  logic [1:0]                          line_index;
-  logic                                queue_room;
+  logic [LINE_SLOTS-1:0][1:0]          line_record_carry;
+  logic [LINE_SLOTS-1:0][19:0]         line_record_target;
+  logic [5:0]                          queue_level;
+  logic                                ring_space;
 
   rpf_predecoder #(
     .PREDECODE_SLOTS (PREDECODE_SLOTS)
@@ -262,12 +266,16 @@ module menkib_rpf
     .line_done_slot     (line_done_slot),
     .line_done_missed   (line_done_missed),
     .line_done_kept     (line_done_kept),
-    .queue_room         (queue_room),
+    .queue_level        (queue_level),
+    .ring_space         (ring_space),
     .line_valid         (line_valid),
     .line_slot          (line_slot),
     .line_index         (line_index),
+    .line_kept          (line_kept),
+    .line_target_high   (line_target_high),
     .line_record_valid  (line_record_valid),
     .line_record_type   (line_record_type),
+    .line_record_carry  (line_record_carry),
     .line_record_target (line_record_target),
     .ev_rec_cap         (ev_rec_cap),
     .ev_rec_range       (ev_rec_range)
@@ -293,10 +301,14 @@ module menkib_rpf
     .line_valid         (line_valid),
     .line_slot          (line_slot),
     .line_index         (line_index),
+    .line_kept          (line_kept),
+    .line_target_high   (line_target_high),
     .line_record_valid  (line_record_valid),
     .line_record_type   (line_record_type),
+    .line_record_carry  (line_record_carry),
     .line_record_target (line_record_target),
-    .queue_room         (queue_room),
+    .queue_level        (queue_level),
+    .ring_space         (ring_space),
     .rb_wen             (rb_wen),
     .rb_waddr           (rb_waddr),
     .rb_wdata           (rb_wdata),
@@ -321,7 +333,15 @@ module menkib_rpf
   // Installer and lookup
   // -------------------------------------------------------------------------
 
-  // INSTALLER-LOOKUP-SIGNALS
+  logic [BANK_COUNT-1:0]                      lookup_take;
+  logic [SET_WIDTH-1:0]                       lookup_set;
+  logic [TAG_WIDTH-1:0]                       lookup_tag;
+  logic                                       pending_hit;
+  logic [2:0]                                 pending_type;
+  logic [TARGET_WIDTH-1:0]                    pending_target;
+  logic [BANK_COUNT-1:0][WAY_COUNT-1:0]       tier_write;
+  logic [BANK_COUNT-1:0][WAY_COUNT-1:0][7:0]  tier_set;
+  logic [BANK_COUNT-1:0][WAY_COUNT-1:0][63:0] tier_data;
 
   rpf_installer u_installer (
     .clk            (clk),
@@ -338,7 +358,15 @@ module menkib_rpf
     .rec_done_valid (rec_done_valid),
     .rec_done_slot  (rec_done_slot),
     .sweep_busy     (sweep_busy),
-    // INSTALLER-LOOKUP-INSTALLER-PORTS
+    .lookup_take    (lookup_take),
+    .lookup_set     (lookup_set),
+    .lookup_tag     (lookup_tag),
+    .pending_hit    (pending_hit),
+    .pending_type   (pending_type),
+    .pending_target (pending_target),
+    .tier_write     (tier_write),
+    .tier_set       (tier_set),
+    .tier_data      (tier_data),
     .ev_installs    (ev_installs),
     .ev_inst_stall  (ev_inst_stall),
     .ev_rec_off     (ev_rec_off)
@@ -356,7 +384,15 @@ module menkib_rpf
     .lkp_hit        (lkp_hit),
     .lkp_type       (lkp_type),
     .lkp_target     (lkp_target),
-    // INSTALLER-LOOKUP-LOOKUP-PORTS
+    .lookup_take    (lookup_take),
+    .lookup_set     (lookup_set),
+    .lookup_tag     (lookup_tag),
+    .pending_hit    (pending_hit),
+    .pending_type   (pending_type),
+    .pending_target (pending_target),
+    .tier_write     (tier_write),
+    .tier_set       (tier_set),
+    .tier_data      (tier_data),
     .ev_lookup      (ev_lookup),
     .ev_hit         (ev_hit),
     .ev_multi_hit   (ev_multi_hit)
