@@ -1,0 +1,28 @@
+# ===========================================================================
+# checks_tools.mk : simulator rules of the four-state reset check
+# ===========================================================================
+
+SIMULATOR   ?= poppy
+XCHECK_SEED ?= 1
+
+# Four-state run from the repository root, where the file lists point
+XCHECK_RUN = cd $(CHECKS_ROOT) && $(SIMULATOR) sim --seed $(XCHECK_SEED) --top reset_xcheck \
+  -f rtl/models.f
+
+.PHONY: check-reset-x selftest-reset-x
+
+check-reset-x:
+	@mkdir -p $(CHECKS_OUT)
+	@$(XCHECK_RUN) -f rtl/rtl.f scripts/reset_xcheck.sv > $(CHECKS_OUT)/reset_xcheck.log 2>&1; \
+	  status=$$?; $(CHECKS_SHOW) $(CHECKS_OUT)/reset_xcheck.log; exit $$status
+
+# The divider without its reset replaces the real one in the file list
+selftest-reset-x:
+	@mkdir -p $(CHECKS_OUT)/selftest
+	@sed 's#^rtl/rpf_clock_divider.sv$$#tests/cases/reset_xcheck_divider.sv#' \
+	  $(CHECKS_ROOT)/rtl/rtl.f > $(CHECKS_OUT)/selftest/reset_xcheck.f
+	@passed=0; failed=0; $(CHECKS_EXPECT); \
+	expect reset_xcheck ctl_phase lkp_hit \
+	  sh -c "$(XCHECK_RUN) -f $(CHECKS_OUT)/selftest/reset_xcheck.f scripts/reset_xcheck.sv"; \
+	echo "selftest-reset-x: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
