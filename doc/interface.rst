@@ -107,8 +107,12 @@ first being *a*\ +1 or *a*\ +2. ``rst_n`` must therefore be sampled low at
 two successive edges at least.
 
 Every ready and valid output is the AND of its register with the inverted
-reset register of its domain, so it falls in cycle *a*\ +1 and no transfer
-completes at an edge at which the logic behind the port is in reset. The
+reset register of its domain, so no transfer completes at an edge at which
+the logic behind the port is in reset. The core outputs fall in cycle
+*a*\ +1. The control domain takes the core reset into a ``ctl_clk``
+register, so its outputs fall one ``ctl_clk`` edge later, and a control
+transfer that completes before then is cancelled with the rest of the
+control state. The
 data outputs are driven by registers alone and still carry the values
 loaded at edge *a* in cycle *a*\ +1. From cycle *a*\ +1 on the outputs are
 as the following table gives.
@@ -123,7 +127,9 @@ Core ready and valid outputs  Low from cycle *a*\ +1 to cycle *b*\ +1
                               than cycle *b*\ +260
 ``l2_fill_ready``             Low from cycle *a*\ +1 to cycle *b*\ +1, high from cycle
                               *b*\ +2 (the record queue is empty)
-AXI ready and valid outputs   Low from cycle *a*\ +1 to cycle *b*\ +1
+AXI ready and valid outputs   Low from the cycle after the first ``ctl_clk`` edge that
+                              samples the core reset (cycle *a*\ +2 or *a*\ +3) to
+                              cycle *b*\ +3
 ``ctl_phase``                 High from cycle *a*\ +2 to cycle *b*\ +1, low in cycle
                               *b*\ +2, then alternating
 ``ctl_clk`` edges             Every ``clk`` edge from *a*\ +2 to *b*\ +1, then *b*\ +3,
@@ -134,11 +140,11 @@ After release the installer sweeps the tier, one row a cycle for 256
 cycles, and ``STATUS`` bit 0 is 1 from the reset until the sweep ends.
 ``CTRL`` is 0x0000000F and every counter is 0.
 
-The ``ctl_clk`` period that ends at edge *b*\ +1 is one ``clk`` period long.
-The control domain leaves reset at that edge and captures its inputs there,
-so the control master must keep its AXI valid outputs low through cycle
-*b*\ +1, which it does when it leaves its own reset no earlier than the
-block. The first AXI transfer can complete at edge *b*\ +3.
+The ``ctl_clk`` period that ends at edge *b*\ +1 is one ``clk`` period long
+and is the last one in reset, so the control domain captures no input at
+that rate. The first full ``ctl_clk`` period ends at edge *b*\ +3, where
+the ready outputs are loaded high, and the first AXI transfer can complete
+at edge *b*\ +5.
 
 2.3 Control reset
 -----------------
@@ -526,7 +532,8 @@ L2 fill         ``l2_fill_ready`` is low in cycles *a*\ +2 to       A fill prese
                 *b*\ +1. Lines accepted at edge *a*\ +1 or earlier  during the sweep it is dropped into
                 are discarded.                                      ``FILLS_DROP``.
 Control port    Ready and valid outputs are low from cycle *a*\ +2  The first full ``ctl_clk`` period ends at edge
-                or *a*\ +3 to cycle *b*\ +1. Every outstanding      *b*\ +3. A request presented in it is accepted.
+                or *a*\ +3 to cycle *b*\ +3. Every outstanding      *b*\ +3. A request presented in it is accepted
+                                                                    at edge *b*\ +5.
                 transaction is cancelled, and no response is given
                 for an address or data taken before the reset
                 acts. ``CTRL`` returns to its reset value and the

@@ -728,7 +728,7 @@ Signal                                  From, to      Meaning
 
 A slot is released at the edge after the cycle in which all four of its
 lines are counted and its in-flight count is zero. The signals between the
-predecoder and the compactor (``line_*``, ``queue_room``), and between the
+predecoder and the compactor (``line_*``, ``queue_level``, ``ring_space``), and between the
 installer and the lookup, are internal to those pairs of units.
 
 8.3 Wrappers

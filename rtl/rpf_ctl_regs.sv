@@ -57,16 +57,20 @@ module rpf_ctl_regs (
   // Control-domain reset
   // -------------------------------------------------------------------------
 
-  // core_reset comes from a clk register. The two clocks are synchronous and
-  // ctl_clk runs at the clk rate during a core reset, so it is used directly.
+  // Both resets are taken into ctl_clk registers, so that the reset gating of
+  // the AXI outputs below starts on a ctl_clk edge. Gating them with the clk
+  // register core_reset would leave 76 ps for that path. ctl_clk runs at the
+  // clk rate during a core reset, so core_reset always reaches this domain.
   logic aresetn_port;
+  logic core_reset_seen;
   logic control_reset;
 
   always_ff @(posedge ctl_clk) begin
-    aresetn_port <= axi_aresetn;
+    aresetn_port    <= axi_aresetn;
+    core_reset_seen <= core_reset;
   end
 
-  assign control_reset = core_reset | ~aresetn_port;
+  assign control_reset = core_reset_seen | ~aresetn_port;
 
   // Handshake outputs. Each is gated with the reset, so that no transfer
   // completes at an edge at which this domain is in reset.
