@@ -1,0 +1,123 @@
+# ===========================================================================
+# check_utilization.tcl : cell and macro area over the core area
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+set utilization_target  52.0
+set utilization_range   { 48.0 56.0 }
+set excluded_cells      {^(FILLER|DECAP)}
+set tap_cells           {^TAPCELL}
+
+# ---------------------------------------------------------------------------
+# Reporting
+# ---------------------------------------------------------------------------
+
+set ::failures 0
+
+proc report { passed name value limit } {
+  if { !$passed } {
+    incr ::failures
+  }
+  puts [format "%-4s  %-18s %16s  %s" [expr { $passed ? "PASS" : "FAIL" }] $name $value $limit]
+}
+
+proc finish { } {
+  puts "check_utilization: $::failures failed"
+  exit [expr { $::failures > 0 }]
+}
+
+proc setting { name default } {
+  expr { [info exists ::env($name)] && $::env($name) != "" ? $::env($name) : $default }
+}
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
+set lefs [setting CHECK_LEFS [concat \
+  [file join $platform lef asap7_tech_1x_201209.lef] \
+  [lsort [glob -nocomplain [file join $platform lef asap7sc7p5t_28_*_1x_*.lef]]] \
+  [file join $platform lef fakeram_256x64.lef] \
+  [file join $platform lef fakeregfile_64x64.lef]]]
+set def [setting CHECK_DEF ""]
+set stage [setting CHECK_STAGE [expr { [string match *floorplan* [file tail $def]] ? "floorplan" : "placed" }]]
+
+if { [catch {
+  if { $def == "" } {
+    error "CHECK_DEF is not set"
+  }
+  foreach file [concat $lefs $def] {
+    if { ![file readable $file] } {
+      error "cannot read $file"
+    }
+  }
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  read_def $def
+} message] || [ord::get_db_block] == "NULL" } {
+  report 0 design [file tail $def] [lindex [split $message \n] 0]
+  finish
+}
+set block [ord::get_db_block]
+report 1 design [file tail $def] "[llength $lefs] abstracts"
+
+# ---------------------------------------------------------------------------
+# Areas
+# ---------------------------------------------------------------------------
+
+set unit [$block getDbUnitsPerMicron]
+set area [dict create cells 0.0 taps 0.0 macros 0.0]
+set count [dict create cells 0 taps 0 macros 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { [regexp $excluded_cells $name] } {
+    continue
+  }
+  if { [$master isBlock] } {
+    set kind macros
+  } elseif { [regexp $tap_cells $name] } {
+    set kind taps
+  } else {
+    set kind cells
+  }
+  dict set area $kind [expr { [dict get $area $kind] \
+    + double([$master getWidth]) * [$master getHeight] / $unit / $unit }]
+  dict incr count $kind
+}
+
+set core [$block getCoreArea]
+set core_area [expr { double([$core dx]) * [$core dy] / $unit / $unit }]
+foreach kind { cells taps macros } {
+  report 1 $kind [dict get $count $kind] [format "%.1f um2" [dict get $area $kind]]
+}
+report [expr { $core_area > 0 }] core_area [format "%.1f um2" $core_area] "above 0"
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+
+# The target holds at the floorplan. Later stages add repair buffers and
+# tree cells, so the figure is only reported there.
+if { $core_area <= 0 || [dict get $count cells] == 0 } {
+  report 0 utilization - "no core area or no standard cells"
+  finish
+}
+set used [expr { [dict get $area cells] + [dict get $area taps] + [dict get $area macros] }]
+set utilization [expr { 100.0 * $used / $core_area }]
+lassign $utilization_range low high
+if { $stage == "floorplan" } {
+  report [expr { $utilization >= $low && $utilization <= $high }] utilization \
+    [format "%.1f %%" $utilization] \
+    [format "%.0f %% at the floorplan, %.0f to %.0f" $utilization_target $low $high]
+} else {
+  report 1 utilization [format "%.1f %%" $utilization] \
+    [format "%.0f %% at the floorplan, not judged at stage $stage" $utilization_target]
+}
+
+finish
