@@ -6,7 +6,7 @@ SIMULATOR   ?= poppy
 XCHECK_SEED ?= 1
 
 # Four-state run from the repository root, where the file lists point
-XCHECK_RUN = cd $(CHECKS_ROOT) && $(SIMULATOR) sim --seed $(XCHECK_SEED) --top reset_xcheck \
+XCHECK_RUN = cd $(CHECKS_ROOT) && $(SIMULATOR) sim --threads 4 --seed $(XCHECK_SEED) --top reset_xcheck \
   -f rtl/models.f
 
 .PHONY: check-reset-x selftest-reset-x
