@@ -1,0 +1,45 @@
+# ===========================================================================
+# signoff.mk : sign-off runs and the floorplan target check
+# ===========================================================================
+
+SIGNOFF_CONFIG = signoff/menkib_rpf.toml
+PLACED_DEF     = build/flow/results/asap7/menkib_rpf/base/3_place.def
+
+.PHONY: ci-signoff ci-early check-targets check-targets-selftest signoff-run signoff-record
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# Lock, design and bench on every landing
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Constraints and taps on the placed layout
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Floorplan and scan targets on the placed layout
+check-targets: place
+	CHECK_DEF=$(CURDIR)/$(PLACED_DEF) openroad -exit -no_splash -no_init scripts/check_targets.tcl
+
+check-targets-selftest:
+	$(MAKE) --no-print-directory -f tests/check_targets.mk check-targets-test
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff-record:
+	signoff run $(SIGNOFF_CONFIG) --record
+
+# ---------------------------------------------------------------------------
+# Continuous-integration steps
+# ---------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh
