@@ -13,7 +13,7 @@ PLACED_DEF     = build/flow/results/asap7/menkib_rpf/base/3_place.def
 
 # Lock, design and bench on every landing
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4
 
 # Constraints and taps on the placed layout
 ci-early: place
