@@ -200,8 +200,17 @@ A fill is accepted at an edge that samples ``l2_fill_valid`` and
 return in any order. A fill whose tag has its outstanding bit set clears the
 bit and is predecoded. A fill whose tag has no outstanding bit set, a
 duplicate or a fill for a request made before a core reset, is dropped and
-counted in ``FILLS_DROPPED``. ``l2_fill_ready`` is a register output and is
-low in reset and while the record queue has no room for another line.
+counted in ``FILLS_DROP``. ``l2_fill_ready`` is a register output gated
+with the reset register, and is low in reset and while the record queue has
+no room for another line.
+
+The outstanding bits catch a repeated or stale fill only while the bit of
+its tag is clear. Once the slot has been released and its tag requested
+again, a repeat of an old fill cannot be told from the new one, so the L2
+must answer every request exactly once, and must return or drop every line
+requested before a core reset within the 256-cycle sweep (section 3.2). The
+model check of the tag protocol gives a counterexample for each rule left
+out.
 
 4.4 Predecode
 -------------
@@ -225,14 +234,14 @@ Type   Name                  Encoding
 
 A direct branch (types 1 to 3) has the target PC + immediate, computed over
 all 48 bits with the immediate sign-extended. Its record is dropped, and
-counted in ``RECORDS_DROPPED_RANGE``, when target[47:42] differs from
+counted in ``REC_RANGE``, when target[47:42] differs from
 PC[47:42]. An indirect branch (types 4 to 6) has the target 0 in its record.
 
 The records that remain are kept in slot order, up to a cap of 32 a region.
 Every record of the missed line is kept. Records of the other three lines are
 kept, in the order in which the lines are accepted and in slot order within a
 line, until sixteen of them have been kept in the region. Later ones are
-dropped and counted in ``RECORDS_DROPPED_CAP``.
+dropped and counted in ``REC_CAP``.
 
 ``PREDECODE_SLOTS`` is the number of slot decoders (16; 8 to 16 allowed).
 At 16 the predecoder takes one line a cycle.
@@ -318,7 +327,11 @@ the cycle of its R1, plus every write issued to its bank in the two cycles
 after R1. A pending record with the lookup's set and tag wins over a macro
 hit, and of several the newest wins. A record is therefore returned by
 every lookup whose R1 comes after the cycle in which the record enters its
-bank queue, until a later write into its bank, set and way replaces it.
+bank queue, until a later write into its bank, set and way replaces it,
+or until the record has been written and an older entry with its tag in a
+lower way of the set wins as the lowest hitting way. A region filled again
+while its first copy is installed can therefore return the new target while
+the new record is pending and the old one after it is written.
 
 On a hit, ``lkp_type`` is the entry's type and ``lkp_target`` is
 {lookup PC[47:42], target[41:2], 2'b00}. An indirect branch (types 4 to 6)
