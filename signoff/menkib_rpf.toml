@@ -2,7 +2,7 @@
 # menkib_rpf.toml : sign-off configuration of the block
 # ===========================================================================
 
-include = "signoff/menkib_rpf.limits.toml"
+include = ["signoff/menkib_rpf.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
 # Layout files from the flow
@@ -35,3 +35,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched into 16 chains after global placement"
+
+# Macro power on top of their Liberty's own (about 2.4 mW a clock pin at
+# 900 MHz): 4 mW less one clock pin for the tier macros; the region buffers'
+# two clock pins already exceed their stated 2 mW.
+[power]
+macro_mw.fakeram_256x64    = 1.6
+macro_mw.fakeregfile_64x64 = 0.0
