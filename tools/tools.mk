@@ -18,6 +18,13 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 LAYOUT_EXE    = /usr/local/bin/laypnr
 ROUTE_SUMMARY = grep -h "GRT-9010"
 
+# Clock tree options of the layout tool: skew bound and slew aim at the
+# registers in ps, and pin latencies built as skew for the macros' early
+# clock. The tool spends skew on timing unless -max_skew bounds it. At a
+# slew aim of 60 ps the routed clock pins reached 57 ps at TT, against a
+# sign-off limit of 60.
+LAYOUT_CTS_ARGS = -max_skew 50 -max_slew 50 -latency_as_skew
+
 # ---------------------------------------------------------------------------
 # Simulation and equivalence
 # ---------------------------------------------------------------------------
