@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile : Menkib-RPF build from RTL to placed layout
+# Makefile : Menkib-RPF build from RTL to GDS and views
 # ===========================================================================
 
 include tools/tools.mk
@@ -13,7 +13,7 @@ RESULTS := $(BUILD)/results/asap7/menkib_rpf/base
 REPORTS := $(BUILD)/reports/asap7/menkib_rpf/base
 LOGS    := $(BUILD)/logs/asap7/menkib_rpf/base
 
-.PHONY: all synth floorplan place clean-flow
+.PHONY: all synth floorplan place cts route final gds views clean-flow
 all: place
 
 # ---------------------------------------------------------------------------
@@ -37,7 +37,8 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 RTL_FILES    = rtl/rtl.f $(shell cat rtl/rtl.f)
-SDC_FILES    = $(wildcard constraints/*.sdc)
+# The views' SDC is read only after routing, so synthesis leaves it out
+SDC_FILES    = $(filter-out constraints/menkib_rpf.views.sdc,$(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 NETLIST      = $(BUILD)/synth/menkib_rpf.v
 
@@ -64,9 +65,18 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(BUILD) \
   SYNTH_NETLIST_FILES=$(NETLIST) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
-  NUM_CORES=4
+  LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  NUM_CORES=8
 
-FLOW_INPUTS = flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
+# Hooks of the stages from the clock tree on, which the floorplan key
+# leaves out so that a change to them starts at their own stage
+CTS_HOOKS   = flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_HOOKS = flow/global_route_post.tcl tools/route_repair.tcl flow/fill_post.tcl
+FINAL_HOOKS = flow/final_pre.tcl flow/final_post.tcl
+VIEW_FILES  = flow/views.tcl constraints/menkib_rpf.views.sdc
+LATE_HOOKS  = $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/views.tcl
+
+FLOW_INPUTS = flow/config.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl)) tools/tools.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -110,8 +120,105 @@ $(PICTURE): $(RESULTS)/3_place.odb
 place: $(RESULTS)/3_place.odb $(CONGESTION) $(PICTURE)
 
 # ---------------------------------------------------------------------------
+# Clock tree and repair after it
+# ---------------------------------------------------------------------------
+
+$(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
+	$(call content_key,$(STAMPS)/place.key $(CTS_HOOKS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key $(RESULTS)/3_place.odb
+	$(FLOW) do-cts
+	@sed -n 2,4p $(REPORTS)/4_cts_timing.rpt
+
+cts: $(RESULTS)/4_cts.odb
+
+# ---------------------------------------------------------------------------
+# Routing, antenna repair and fill
+# ---------------------------------------------------------------------------
+
+$(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
+	$(call content_key,$(STAMPS)/cts.key $(ROUTE_HOOKS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
+	$(FLOW) do-route
+	@head -3 $(REPORTS)/5_1_grt_timing.rpt
+	@grep -h "DRT-0199" $(LOGS)/5_2_route.log | tail -1
+
+route: $(RESULTS)/5_route.odb
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+
+$(STAMPS)/final.key: $(STAMPS)/route.key FORCE
+	$(call content_key,$(STAMPS)/route.key $(FINAL_HOOKS))
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.key $(RESULTS)/5_route.odb
+	$(FLOW) do-finish
+	@cat $(REPORTS)/6_final_figures.rpt
+
+ROUTED_PICTURE = $(BUILD)/menkib_rpf.route.png
+
+$(ROUTED_PICTURE): $(RESULTS)/6_final.odb
+	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$@ HIDDEN_LAYERS="M8 M9 V8" \
+	  QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
+
+final: $(RESULTS)/6_final.odb $(ROUTED_PICTURE)
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# The merge is done by the flow. The block's own pin shapes are then drawn
+# on the metal datatype as well, so that wires from above reach them.
+PIN_DATATYPE     = 251
+DRAWING_DATATYPE = 0
+
+$(STAMPS)/gds.key: $(STAMPS)/final.key FORCE
+	$(call content_key,$(STAMPS)/final.key flow/gds_pins.py)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.key $(RESULTS)/6_final.odb
+	$(FLOW) do-gds
+	klayout -zz -rd gds_file=$@ -rd pin_datatype=$(PIN_DATATYPE) \
+	  -rd drawing_datatype=$(DRAWING_DATATYPE) -r flow/gds_pins.py \
+	  > $(LOGS)/6_gds_pins.log 2>&1 || { cat $(LOGS)/6_gds_pins.log; exit 1; }
+	@tail -1 $(LOGS)/6_gds_pins.log
+
+gds: $(RESULTS)/6_final.gds
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+# Each corner's timing view and SPEF is written in a session of its own,
+# because with both corners loaded the fast view takes the slow corner's
+# clock to output.
+VIEWS        = $(CURDIR)/build/views
+VIEW_CORNERS = slow fast
+
+$(STAMPS)/views.key: $(STAMPS)/final.key FORCE
+	$(call content_key,$(STAMPS)/final.key $(VIEW_FILES))
+
+$(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) RESULTS_DIR=$(RESULTS) \
+	  PIN_ORDER=$(REPORTS)/pin_order.rpt \
+	  $(LAYOUT_EXE) -threads 8 -exit -no_splash flow/views.tcl \
+	    > $(LOGS)/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/7_views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS)/menkib_rpf.v
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/menkib_rpf.sdc
+	cp $(RESULTS)/6_final.gds $(VIEWS)/menkib_rpf.gds
+	@ls $(VIEWS)
+
+views: $(VIEWS)/menkib_rpf.lef $(ROUTED_PICTURE)
+
+# ---------------------------------------------------------------------------
 # Cleaning
 # ---------------------------------------------------------------------------
 
 clean-flow:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(VIEWS)

@@ -75,3 +75,69 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/global_place_post.tcl
 export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/resize_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/detail_place_post.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# LVT buffers only. By the tree builder's estimate they took the latest
+# registers from 368 to 292 ps at SS, against the RVT buffers that it
+# picked by itself.
+export CTS_BUF_LIST  = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                       BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_ROOT_BUF  = BUFx24_ASAP7_75t_L
+
+# The tree builder's own routing rule is left off, because the post-tree
+# hook gives the trunk nets a rule of its own.
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) \
+                  -apply_ndr none $(LAYOUT_CTS_ARGS)
+
+export MIN_CLK_ROUTING_LAYER  = M5
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
+
+# Repair waits for the post-tree hook, which reads the port budgets again
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# Hold is repaired to 10 ps at FF, for the difference between the placed
+# estimate and the extracted wires.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Signals route on M2 to M7 and reach M1 only at the cell pins. M8 and M9
+# carry the supply alone.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
+
+# Timing is repaired once more on the extracted routes, by the layout
+# tool's own command, which reroutes what it changes.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+
+# The kit has no antenna rules, so these rounds of repair find nothing, but
+# they stay in the flow for the macros' pins.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Filler cells only. Decaps placed after detailed routing can break the
+# spacing to wires already drawn over the rows.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export POST_FILLCELL_TCL = $(PROJECT_ROOT)/flow/fill_post.tcl
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_post.tcl

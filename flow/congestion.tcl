@@ -13,7 +13,7 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(DEF_FILE)
 
 # Same layers and adjustment as the flow's own global route
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 global_route -verbose -allow_congestion -congestion_report_file $::env(REPORT_FILE)

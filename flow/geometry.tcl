@@ -39,10 +39,16 @@ namespace eval floorplan {
   variable ram_channel 18.0
   variable north_band  10.8
 
+  # The lowest pin of a tier macro lies 0.048 um above its edge, short of
+  # the 0.072 um that M4 needs beside the wide obstruction of a macro below
+  # it, and the two obstructions need that much between them too. Two M4
+  # tracks between the rows give both.
+  variable ram_row_gap 0.096
+
   variable slice_width [expr {2 * $ram_width + $ram_channel}]
   variable tier_llx    [expr {$core_urx - 4 * $slice_width}]
   variable tier_ury    [expr {$core_ury - $north_band}]
-  variable tier_lly    [expr {$tier_ury - 2 * $ram_height}]
+  variable tier_lly    [expr {$tier_ury - 2 * $ram_height - $ram_row_gap}]
 
   # -------------------------------------------------------------------------
   # Region buffers

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 # Macro origins snap to the 0.048 um M4 pitch up, which puts the macros' M4
-# pins on tracks. The tier macro is 875 tracks tall, so its two rows stack
-# without a gap.
+# pins on tracks. The tier macro is 875 tracks tall, so its two rows stay
+# on tracks with two tracks between them.
 proc snap {value step} {
   expr {round($value / $step) * $step}
 }

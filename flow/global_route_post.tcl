@@ -1,0 +1,14 @@
+# ===========================================================================
+# global_route_post.tcl : routed-estimate timing and DEF
+# ===========================================================================
+
+set timing $::env(REPORTS_DIR)/5_1_grt_timing.rpt
+report_worst_slack -max -digits 1                     >  $timing
+report_tns -digits 1                                   >> $timing
+report_worst_slack -min -digits 1                     >> $timing
+report_checks -path_delay max -group_path_count 20 -format end >> $timing
+report_checks -path_delay min -group_path_count 20 -format end >> $timing
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $timing
+
+write_def $::env(RESULTS_DIR)/5_1_grt.def

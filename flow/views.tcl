@@ -1,0 +1,115 @@
+# ===========================================================================
+# views.tcl : abstract, timing view and SPEF of one corner
+# ===========================================================================
+
+set corner   $::env(VIEW_CORNER)
+set views    $::env(VIEWS_DIR)
+set results  $::env(RESULTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set root     [file dirname [file dirname [file normalize [info script]]]]
+
+# ---------------------------------------------------------------------------
+# Design at one corner
+# ---------------------------------------------------------------------------
+
+set process [dict get {slow SS fast FF} $corner]
+foreach flavor {LVT RVT} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${process}_nldm_2*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_db $results/6_final.odb
+
+read_sdc $root/constraints/menkib_rpf.views.sdc
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so both corners extract alike
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/menkib_rpf_$corner.spef
+read_spef $views/menkib_rpf_$corner.spef
+
+# ---------------------------------------------------------------------------
+# Timing view
+# ---------------------------------------------------------------------------
+
+report_worst_slack -max >  $views/menkib_rpf_$corner.slack
+report_worst_slack -min >> $views/menkib_rpf_$corner.slack
+
+# The model carries the tree's latency as it stands. A zero source latency
+# here would also cut ctl_clk off the part of the tree above its gate.
+write_timing_model -library_name menkib_rpf_$corner $views/menkib_rpf_$corner.lib
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+
+# Once, in the slow corner's session
+if {$corner ne "slow"} {
+  exit
+}
+set lef $views/menkib_rpf.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+# The pins are listed in the order of the floorplan's pin table (edge, then
+# position along it), and the supply pins after them.
+set order {}
+set table [open $::env(PIN_ORDER)]
+gets $table
+while {[gets $table line] >= 0} {
+  lappend order [lindex $line 2]
+}
+close $table
+
+set file [open $lef]
+set text [read $file]
+close $file
+
+set head {}
+set tail {}
+set pins [dict create]
+set current {}
+foreach line [split $text \n] {
+  if {$current eq "" && [regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set current $name
+    dict set pins $current [list $line]
+  } elseif {$current ne ""} {
+    dict lappend pins $current $line
+    if {[regexp "^\\s*END\\s+[string map {[ \\[ ] \\]} $current]\\s*$" $line]} {
+      set current {}
+    }
+  } elseif {![dict size $pins]} {
+    lappend head $line
+  } else {
+    lappend tail $line
+  }
+}
+
+set listed {}
+foreach name $order {
+  if {[dict exists $pins $name]} {
+    lappend listed $name
+  }
+}
+foreach name [dict keys $pins] {
+  if {$name ni $listed} {
+    lappend listed $name
+  }
+}
+if {[llength $listed] != [dict size $pins]} {
+  error "views: [dict size $pins] pins in the abstract, [llength $listed] ordered"
+}
+
+set file [open $lef w]
+puts $file [join $head \n]
+foreach name $listed {
+  puts $file [join [dict get $pins $name] \n]
+}
+puts -nonewline $file [join $tail \n]
+close $file
+puts "views: [llength $listed] pins ordered in [file tail $lef]"
