@@ -222,3 +222,12 @@ views: $(VIEWS)/menkib_rpf.lef $(ROUTED_PICTURE)
 
 clean-flow:
 	rm -rf $(BUILD) $(VIEWS)
+
+# ---------------------------------------------------------------------------
+# Checks, equivalence, models and sign-off
+# ---------------------------------------------------------------------------
+
+include scripts/checks.mk
+include tools/equiv.mk
+include model/model.mk
+include signoff/signoff.mk

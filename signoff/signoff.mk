@@ -21,6 +21,7 @@ ci-early: place
 
 # Floorplan and scan targets on the placed layout
 check-targets: place
+	$(MAKE) --no-print-directory check-utilization
 	CHECK_DEF=$(CURDIR)/$(PLACED_DEF) openroad -exit -no_splash -no_init scripts/check_targets.tcl
 
 check-targets-selftest:
