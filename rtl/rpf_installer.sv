@@ -49,7 +49,12 @@ module rpf_installer
 
   // Entry position p of a bank queue holds the record that will be written
   // into way p mod 4, because the way pointer and the head advance together.
-  localparam int QUEUE_DEPTH   = 8;
+  // Sixteen entries cover the three cycles that a record waits before its
+  // write plus the backlog of a bank that lookups take. At eight the queues
+  // filled at four records a cycle with a lookup every cycle.
+  localparam int QUEUE_DEPTH   = 16;
+  localparam int POINTER_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_WIDTH   = POINTER_WIDTH + 1;
   localparam int AGE_WIDTH     = RING_PTR_WIDTH;
   localparam int WORD_WIDTH    = 3 + TAG_WIDTH + TARGET_WIDTH;
   localparam int ENTRY_SET_LSB = WORD_WIDTH;
@@ -170,12 +175,12 @@ module rpf_installer
   // Queue room
   // -------------------------------------------------------------------------
 
-  logic [BANK_COUNT-1:0][3:0] queue_count;
-  logic [BANK_COUNT-1:0][3:0] queue_room;
-  logic [3:0][1:0]            lane_rank;
-  logic [BANK_COUNT-1:0][2:0] bank_need;
-  logic [BANK_COUNT-1:0]      bank_fits;
-  logic                       group_enqueue;
+  logic [BANK_COUNT-1:0][COUNT_WIDTH-1:0] queue_count;
+  logic [BANK_COUNT-1:0][COUNT_WIDTH-1:0] queue_room;
+  logic [3:0][1:0]                        lane_rank;
+  logic [BANK_COUNT-1:0][2:0]             bank_need;
+  logic [BANK_COUNT-1:0]                  bank_fits;
+  logic                                   group_enqueue;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -198,8 +203,8 @@ module rpf_installer
           bank_need[bank] = bank_need[bank] + 1'b1;
         end
       end
-      queue_room[bank] = 4'(QUEUE_DEPTH) - queue_count[bank];
-      bank_fits[bank]  = {1'b0, bank_need[bank]} <= queue_room[bank];
+      queue_room[bank] = COUNT_WIDTH'(QUEUE_DEPTH) - queue_count[bank];
+      bank_fits[bank]  = COUNT_WIDTH'(bank_need[bank]) <= queue_room[bank];
     end
   end
 
@@ -215,8 +220,8 @@ module rpf_installer
   // Queue storage
   // -------------------------------------------------------------------------
 
-  logic [BANK_COUNT-1:0][2:0]                              queue_head;
-  logic [BANK_COUNT-1:0][2:0]                              queue_tail;
+  logic [BANK_COUNT-1:0][POINTER_WIDTH-1:0]                queue_head;
+  logic [BANK_COUNT-1:0][POINTER_WIDTH-1:0]                queue_tail;
   logic [BANK_COUNT-1:0][QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] queue_entry;
   logic [BANK_COUNT-1:0][WAY_COUNT-1:0][ENTRY_WIDTH-1:0]   column_data;
   logic [BANK_COUNT-1:0][QUEUE_DEPTH-1:0]                  entry_load;
@@ -232,9 +237,9 @@ module rpf_installer
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
         if (lane_valid[lane] && (lane_bank[lane] == 2'(bank))) begin
           for (int position = 0; position < QUEUE_DEPTH; position++) begin
-            if (queue_tail[bank] + 3'(lane_rank[lane]) == 3'(position)) begin
+            if (queue_tail[bank] + POINTER_WIDTH'(lane_rank[lane]) == POINTER_WIDTH'(position)) begin
               column_data[bank][position % WAY_COUNT] = column_data[bank][position % WAY_COUNT] | lane_entry[lane];
-              entry_load[bank][position]              = ({2'b00, lane_rank[lane]} < queue_room[bank]);
+              entry_load[bank][position]              = (COUNT_WIDTH'(lane_rank[lane]) < queue_room[bank]);
             end
           end
         end
@@ -270,16 +275,16 @@ module rpf_installer
   // its queue. Every write issued in the two cycles after a lookup's R1 is
   // then of a record that was queued in that R1 cycle, so the pending match
   // needs only the queue contents of that cycle.
-  logic [BANK_COUNT-1:0][3:0]            queue_ready;
-  logic [BANK_COUNT-1:0][2:0]            queue_fresh;
-  logic [BANK_COUNT-1:0][2:0]            queue_fresher;
-  logic [CANDIDATES-1:0]                 candidate_valid;
-  logic [CANDIDATES-1:0][AGE_WIDTH-1:0]  candidate_key;
-  logic [CANDIDATES-1:0][AGE_WIDTH-1:0]  candidate_key_next;
-  logic [CANDIDATES-1:0]                 grant;
-  logic [CANDIDATES-1:0][2:0]            older_count;
-  logic [BANK_COUNT-1:0][1:0]            bank_writes;
-  logic [BANK_COUNT-1:0][2:0]            bank_enqueued;
+  logic [BANK_COUNT-1:0][COUNT_WIDTH-1:0] queue_ready;
+  logic [BANK_COUNT-1:0][2:0]             queue_fresh;
+  logic [BANK_COUNT-1:0][2:0]             queue_fresher;
+  logic [CANDIDATES-1:0]                  candidate_valid;
+  logic [CANDIDATES-1:0][AGE_WIDTH-1:0]   candidate_key;
+  logic [CANDIDATES-1:0][AGE_WIDTH-1:0]   candidate_key_next;
+  logic [CANDIDATES-1:0]                  grant;
+  logic [CANDIDATES-1:0][2:0]             older_count;
+  logic [BANK_COUNT-1:0][1:0]             bank_writes;
+  logic [BANK_COUNT-1:0][2:0]             bank_enqueued;
 
   // Keys are ring record numbers less ring_rd_ptr, so a smaller key is an
   // older record. They are registered for the next cycle, picked by this
@@ -290,7 +295,7 @@ module rpf_installer
     logic [2:0][AGE_WIDTH-1:0] pair_key;
 
     for (genvar ahead = 0; ahead < 4; ahead++) begin : g_ahead
-      assign ahead_key[ahead] = queue_entry[bank][queue_head[bank] + 3'(ahead)][ENTRY_AGE_LSB +: AGE_WIDTH]
+      assign ahead_key[ahead] = queue_entry[bank][queue_head[bank] + POINTER_WIDTH'(ahead)][ENTRY_AGE_LSB +: AGE_WIDTH]
                               - ring_rd_ptr;
     end
 
@@ -304,8 +309,8 @@ module rpf_installer
     assign candidate_key_next[2*bank+1] = pair_key[bank_writes[bank]];
 
     // The queues stay empty through the sweep, so it needs no term here
-    assign candidate_valid[2*bank]   = ~lookup_take[bank] & (queue_ready[bank] != 4'd0);
-    assign candidate_valid[2*bank+1] = ~lookup_take[bank] & (queue_ready[bank] > 4'd1);
+    assign candidate_valid[2*bank]   = ~lookup_take[bank] & (queue_ready[bank] != '0);
+    assign candidate_valid[2*bank+1] = ~lookup_take[bank] & (queue_ready[bank] > COUNT_WIDTH'(1));
 
     assign bank_writes[bank]   = 2'(grant[2*bank]) + 2'(grant[2*bank+1]);
     assign bank_enqueued[bank] = group_enqueue ? bank_need[bank] : 3'd0;
@@ -352,10 +357,10 @@ module rpf_installer
       queue_fresher <= '0;
     end else begin
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
-        queue_head[bank]    <= queue_head[bank] + 3'(bank_writes[bank]);
-        queue_tail[bank]    <= queue_tail[bank] + bank_enqueued[bank];
-        queue_count[bank]   <= queue_count[bank] - 4'(bank_writes[bank]) + 4'(bank_enqueued[bank]);
-        queue_ready[bank]   <= queue_ready[bank] - 4'(bank_writes[bank]) + 4'(queue_fresher[bank]);
+        queue_head[bank]    <= queue_head[bank] + POINTER_WIDTH'(bank_writes[bank]);
+        queue_tail[bank]    <= queue_tail[bank] + POINTER_WIDTH'(bank_enqueued[bank]);
+        queue_count[bank]   <= queue_count[bank] - COUNT_WIDTH'(bank_writes[bank]) + COUNT_WIDTH'(bank_enqueued[bank]);
+        queue_ready[bank]   <= queue_ready[bank] - COUNT_WIDTH'(bank_writes[bank]) + COUNT_WIDTH'(queue_fresher[bank]);
         queue_fresher[bank] <= queue_fresh[bank];
         queue_fresh[bank]   <= bank_enqueued[bank];
       end
@@ -372,14 +377,13 @@ module rpf_installer
   for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_write
     for (genvar way = 0; way < WAY_COUNT; way++) begin : g_way
       logic [1:0]                      ahead;
-      logic                            upper;
+      logic [POINTER_WIDTH-3:0]        row;
       logic [WORD_WIDTH+SET_WIDTH-1:0] entry;
 
-      // Next entry for this way: upper row once the head has passed it
+      // Next entry for this way: the first row at or after the head
       assign ahead = 2'(way) - queue_head[bank][1:0];
-      assign upper = 1'((queue_head[bank] + 3'(ahead)) >> 2);
-      assign entry = upper ? queue_entry[bank][way + WAY_COUNT][WORD_WIDTH+SET_WIDTH-1:0]
-                           : queue_entry[bank][way][WORD_WIDTH+SET_WIDTH-1:0];
+      assign row   = (POINTER_WIDTH-2)'((queue_head[bank] + POINTER_WIDTH'(ahead)) >> 2);
+      assign entry = queue_entry[bank][{row, 2'(way)}][WORD_WIDTH+SET_WIDTH-1:0];
 
       assign tier_write[bank][way] = sweep_write
                                    | (grant[2*bank]   & (ahead == 2'd0))
@@ -393,50 +397,55 @@ module rpf_installer
   // Pending-install match
   // -------------------------------------------------------------------------
 
-  logic                                   probe_valid;
-  logic [1:0]                             probe_bank;
-  logic [2:0]                             probe_head;
-  logic [3:0]                             probe_count;
-  logic [QUEUE_DEPTH-1:0]                 probe_queued;
-  logic [QUEUE_DEPTH-1:0]                 probe_wrapped;
+  logic [BANK_COUNT-1:0][QUEUE_DEPTH-1:0] entry_match;
+  logic [BANK_COUNT-1:0][QUEUE_DEPTH-1:0] entry_late;
+  logic [QUEUE_DEPTH-1:0]                 probe_match;
+  logic [QUEUE_DEPTH-1:0]                 probe_late;
   logic                                   match_valid;
   logic [BANK_COUNT-1:0]                  match_take;
-  logic [QUEUE_DEPTH-1:0]                 match_queued;
-  logic [QUEUE_DEPTH-1:0]                 match_wrapped;
-  logic [SET_WIDTH-1:0]                   match_set;
-  logic [TAG_WIDTH-1:0]                   match_tag;
-  logic [BANK_COUNT-1:0][QUEUE_DEPTH-1:0] entry_match;
-  logic [QUEUE_DEPTH-1:0]                 bank_match;
-  logic [QUEUE_DEPTH-1:0]                 late_match;
+  logic [QUEUE_DEPTH-1:0]                 match_found;
+  logic [QUEUE_DEPTH-1:0]                 match_late;
   logic [QUEUE_DEPTH-1:0]                 newest_pool;
   logic [QUEUE_DEPTH-1:0]                 newest;
   logic [QUEUE_DEPTH-1:0]                 newer_seen;
   logic [WORD_WIDTH-1:0]                  newest_word;
 
-  // Snapshot of the lookup's bank in its R1 cycle. Entries below the head
-  // are the newest ones once the queue has wrapped.
-  always_comb begin
-    probe_bank = '0;
-    for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      if (lookup_take[bank]) begin
-        probe_bank = 2'(bank);
+  // Compare in R1 against the queue snapshot itself. Every bank is
+  // compared, so the lookup's bank only selects the result. Entries below
+  // the head are the newest ones once the queue has wrapped.
+  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_match
+    for (genvar position = 0; position < QUEUE_DEPTH; position++) begin : g_entry
+      logic [POINTER_WIDTH-1:0] behind_head;
+      logic                     queued;
+      logic                     wrapped;
+      logic [SET_WIDTH-1:0]     entry_set;
+      logic [TAG_WIDTH-1:0]     entry_tag;
+
+      assign behind_head = POINTER_WIDTH'(position) - queue_head[bank];
+      assign queued      = {1'b0, behind_head} < queue_count[bank];
+      assign entry_set   = queue_entry[bank][position][ENTRY_SET_LSB +: SET_WIDTH];
+      assign entry_tag   = queue_entry[bank][position][TARGET_WIDTH +: TAG_WIDTH];
+
+      if (position < QUEUE_DEPTH - 1) begin : g_wrap
+        assign wrapped = POINTER_WIDTH'(position) < queue_head[bank];
+      end else begin : g_last
+        assign wrapped = 1'b0;
       end
+
+      assign entry_match[bank][position] = lookup_take[bank]
+                                         & queued
+                                         & (entry_set == lookup_set)
+                                         & (entry_tag == lookup_tag);
+      assign entry_late[bank][position]  = entry_match[bank][position] & wrapped;
     end
   end
 
-  assign probe_valid = |lookup_take;
-  assign probe_head  = queue_head[probe_bank];
-  assign probe_count = queue_count[probe_bank];
-
-  for (genvar position = 0; position < QUEUE_DEPTH; position++) begin : g_probe
-    logic [2:0] behind_head;
-
-    assign behind_head             = 3'(position) - probe_head;
-    assign probe_queued[position]  = {1'b0, behind_head} < probe_count;
-    if (position < QUEUE_DEPTH - 1) begin : g_wrap
-      assign probe_wrapped[position] = 3'(position) < probe_head;
-    end else begin : g_last
-      assign probe_wrapped[position] = 1'b0;
+  always_comb begin
+    probe_match = '0;
+    probe_late  = '0;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      probe_match = probe_match | entry_match[bank];
+      probe_late  = probe_late | entry_late[bank];
     end
   end
 
@@ -444,44 +453,20 @@ module rpf_installer
     if (core_reset) begin
       match_valid <= 1'b0;
     end else begin
-      match_valid <= probe_valid;
+      match_valid <= |lookup_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    match_take    <= lookup_take;
-    match_queued  <= probe_queued;
-    match_wrapped <= probe_wrapped;
-    match_set     <= lookup_set;
-    match_tag     <= lookup_tag;
+    match_take  <= lookup_take;
+    match_found <= probe_match;
+    match_late  <= probe_late;
   end
 
-  // Compare in the next cycle. The snapshot entries are still in place,
-  // because a freed entry is loaded again at the earliest at the edge that
-  // ends this cycle.
-  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_match
-    for (genvar position = 0; position < QUEUE_DEPTH; position++) begin : g_entry
-      logic [SET_WIDTH-1:0] entry_set;
-      logic [TAG_WIDTH-1:0] entry_tag;
-
-      assign entry_set = queue_entry[bank][position][ENTRY_SET_LSB +: SET_WIDTH];
-      assign entry_tag = queue_entry[bank][position][TARGET_WIDTH +: TAG_WIDTH];
-      assign entry_match[bank][position] = (entry_set == match_set) & (entry_tag == match_tag);
-    end
-  end
-
-  always_comb begin
-    bank_match = '0;
-    for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      if (match_take[bank]) begin
-        bank_match = bank_match | entry_match[bank];
-      end
-    end
-  end
-
-  // Newest match: the highest one below the head if any, else the highest
-  assign late_match  = bank_match & match_queued & match_wrapped;
-  assign newest_pool = (late_match != '0) ? late_match : (bank_match & match_queued);
+  // Newest match in R2: the highest one below the head if any, else the
+  // highest. The matched entries are still in place, because a freed entry
+  // is loaded again at the earliest at the edge that ends this cycle.
+  assign newest_pool = (match_late != '0) ? match_late : match_found;
 
   assign newer_seen[QUEUE_DEPTH-1] = 1'b0;
 
@@ -507,7 +492,7 @@ module rpf_installer
     if (core_reset) begin
       pending_hit <= 1'b0;
     end else begin
-      pending_hit <= match_valid & (newest_pool != '0);
+      pending_hit <= match_valid & (match_found != '0);
     end
   end
 
