@@ -272,8 +272,10 @@ Bits     Field       Meaning
 The installer reads up to four records a cycle from the ring, as soon as
 they are written, completes each with its region from the tracker, and
 appends it to the install queue of its bank. Each bank has its own queue
-and takes at most two writes a cycle, into different ways; at most four
-writes are made in all in one cycle. The installer stops reading the ring
+of 16 records and takes at most two writes a cycle, into different ways,
+and at most four writes are made in all in one cycle. Queues of eight
+records held the dense case (four branches a line, a lookup every cycle)
+to 3.56 installs a cycle, and 16 records hold it at four. The installer stops reading the ring
 while a bank queue lacks room.
 
 The tier has four banks of four ways of 256 sets. For a PC, the bank is
@@ -532,8 +534,11 @@ macros with their pin edges facing a 16 um channel, 2 x 16.72 + 16 =
 197.8 x 84 um, which leaves a west strip of 45 um and 68 um of height for
 the north band and the south band with its 28 um region buffers.
 
-The final outline follows at RTL freeze from the synthesized cell area by
-the same formula.
+At RTL freeze the synthesized design has 39,236 cells of 6,359 um2, so the
+core needs (6,359 + 12,172) / 0.52 = 35,637 um2. With the die 2.16 um
+larger than the core on every side and 1.6 times as wide as it is high,
+the core is 240.192 x 148.50 um (35,669 um2, on the site and row grid) and
+the die 244.512 x 152.82 um (37,367 um2).
 
 7.4 Port budgets
 ----------------

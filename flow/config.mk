@@ -49,11 +49,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Core area from the first full synthesis: (4,715 um2 of cells + 12,172 um2
-# of macros) / 0.52 = 32,476 um2, at a width of 1.6 times the height, is
-# 227.93 x 142.56 um on the site and row grid. The die adds 2.16 um a side.
-export DIE_AREA  = 0 0 232.254 146.88
-export CORE_AREA = 2.16 2.16 230.094 144.72
+# Outline at RTL freeze: (6,359 um2 of cells + 12,172 um2 of macros) / 0.52
+# = 35,637 um2 of core. A die of 1.6 times its height, 2.16 um larger than
+# the core on every side, gives a core of 240.192 x 148.50 um = 35,669 um2
+# on the site and row grid, in a die of 244.512 x 152.82 um.
+export DIE_AREA  = 0 0 244.512 152.82
+export CORE_AREA = 2.16 2.16 242.352 150.66
 
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/floorplan_post.tcl

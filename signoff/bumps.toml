@@ -21,6 +21,7 @@ VDD = [
   ["M9", 11.760, 136.000],
   ["M9", 11.760, 140.000],
   ["M9", 11.760, 144.000],
+  ["M9", 11.760, 148.000],
   ["M9", 33.360, 12.000],
   ["M9", 33.360, 16.000],
   ["M9", 33.360, 20.000],
@@ -40,6 +41,7 @@ VDD = [
   ["M9", 33.360, 136.000],
   ["M9", 33.360, 140.000],
   ["M9", 33.360, 144.000],
+  ["M9", 33.360, 148.000],
   ["M9", 54.960, 12.000],
   ["M9", 54.960, 16.000],
   ["M9", 54.960, 20.000],
@@ -59,6 +61,7 @@ VDD = [
   ["M9", 54.960, 136.000],
   ["M9", 54.960, 140.000],
   ["M9", 54.960, 144.000],
+  ["M9", 54.960, 148.000],
   ["M9", 76.560, 12.000],
   ["M9", 76.560, 16.000],
   ["M9", 76.560, 20.000],
@@ -78,6 +81,7 @@ VDD = [
   ["M9", 76.560, 136.000],
   ["M9", 76.560, 140.000],
   ["M9", 76.560, 144.000],
+  ["M9", 76.560, 148.000],
   ["M9", 98.160, 12.000],
   ["M9", 98.160, 16.000],
   ["M9", 98.160, 20.000],
@@ -97,6 +101,7 @@ VDD = [
   ["M9", 98.160, 136.000],
   ["M9", 98.160, 140.000],
   ["M9", 98.160, 144.000],
+  ["M9", 98.160, 148.000],
   ["M9", 119.760, 12.000],
   ["M9", 119.760, 16.000],
   ["M9", 119.760, 20.000],
@@ -116,6 +121,7 @@ VDD = [
   ["M9", 119.760, 136.000],
   ["M9", 119.760, 140.000],
   ["M9", 119.760, 144.000],
+  ["M9", 119.760, 148.000],
   ["M9", 141.360, 12.000],
   ["M9", 141.360, 16.000],
   ["M9", 141.360, 20.000],
@@ -135,6 +141,7 @@ VDD = [
   ["M9", 141.360, 136.000],
   ["M9", 141.360, 140.000],
   ["M9", 141.360, 144.000],
+  ["M9", 141.360, 148.000],
   ["M9", 162.960, 12.000],
   ["M9", 162.960, 16.000],
   ["M9", 162.960, 20.000],
@@ -154,6 +161,7 @@ VDD = [
   ["M9", 162.960, 136.000],
   ["M9", 162.960, 140.000],
   ["M9", 162.960, 144.000],
+  ["M9", 162.960, 148.000],
   ["M9", 184.560, 12.000],
   ["M9", 184.560, 16.000],
   ["M9", 184.560, 20.000],
@@ -173,6 +181,7 @@ VDD = [
   ["M9", 184.560, 136.000],
   ["M9", 184.560, 140.000],
   ["M9", 184.560, 144.000],
+  ["M9", 184.560, 148.000],
   ["M9", 206.160, 12.000],
   ["M9", 206.160, 16.000],
   ["M9", 206.160, 20.000],
@@ -192,6 +201,7 @@ VDD = [
   ["M9", 206.160, 136.000],
   ["M9", 206.160, 140.000],
   ["M9", 206.160, 144.000],
+  ["M9", 206.160, 148.000],
   ["M9", 227.760, 12.000],
   ["M9", 227.760, 16.000],
   ["M9", 227.760, 20.000],
@@ -211,6 +221,7 @@ VDD = [
   ["M9", 227.760, 136.000],
   ["M9", 227.760, 140.000],
   ["M9", 227.760, 144.000],
+  ["M9", 227.760, 148.000],
 ]
 VSS = [
   ["M9", 6.160, 32.000],
