@@ -10,9 +10,12 @@ Every run of the flow that decided something is listed below, newest last,
 with a record of its own where one was written. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros, 35 ps setup
 uncertainty, scan flops and clock gates in, and ideal clocks before the
-clock tree. Hold is the worst hold slack at the same stage. Overflow is the
-routing-grid estimate of the congestion step. Area is standard-cell area
-without macros, taps or fill.
+clock tree. From r4 on, the routed figures are the sign-off command's own
+timing (slack check, extracted parasitics) where it was run, and the flow's
+final report otherwise (r1, r3, q1). Hold is the worst hold slack at the
+fast corner after the tree. Overflow is the routing-grid estimate of the
+congestion step, DRC the router's violation count. Area is standard-cell
+area without macros, taps or fill.
 
 The runs are given in the following table.
 
@@ -24,4 +27,9 @@ p2     synthesis at 10% late       placement   -67.2    -308      -9.0       non
 p3     setup repair before DP      placement   -111.5   -511      -5.9       none      --     --        ``p1_to_p5_placement.rst``
 p4     scan flops resizable        placement   -58.6    -268      -7.6       none      --     --        ``p1_to_p5_placement.rst``
 p5     control reset on ctl_clk    placement   +66.7    0         -7.8       none      --     6,256     ``p1_to_p5_placement.rst``
+r1     clock tree, route, GDS      routed      +22.1    0         +10.0      none      8      --        ``r1_to_r5_route.rst``
+r3     two M4 tracks between rows  routed      +10.9    0         +0.4       none      0      --        ``r1_to_r5_route.rst``
+r4     first sign-off timing       routed      +27.7    0         +4.4       none      0      --        ``r1_to_r5_route.rst``
+r5     M7 trunk rule only          routed      +58.8    0         +8.8       none      0      6,548     ``r1_to_r5_route.rst``
+q1     16-record bank queues       routed      +21.6    0         +12.6      none      0      8,664     ``q1_queue_depth.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
