@@ -60,7 +60,7 @@ Port                   Dir  Width  Clock    Side   Reset  Function
 ``axi_aresetn``        in   1      ctl_clk  west          Control reset, active low, synchronous
 ``axi_awvalid``        in   1      ctl_clk  west          Write address valid
 ``axi_awready``        out  1      ctl_clk  west   0      Write address ready
-``axi_awaddr``         in   12     ctl_clk  west          Write address, bits [1:0] ignored
+``axi_awaddr``         in   12     ctl_clk  west          Write address, word aligned
 ``axi_wvalid``         in   1      ctl_clk  west          Write data valid
 ``axi_wready``         out  1      ctl_clk  west   0      Write data ready
 ``axi_wdata``          in   32     ctl_clk  west          Write data
@@ -70,7 +70,7 @@ Port                   Dir  Width  Clock    Side   Reset  Function
 ``axi_bresp``          out  2      ctl_clk  west   --     OKAY (2'b00) or SLVERR (2'b10)
 ``axi_arvalid``        in   1      ctl_clk  west          Read address valid
 ``axi_arready``        out  1      ctl_clk  west   0      Read address ready
-``axi_araddr``         in   12     ctl_clk  west          Read address, bits [1:0] ignored
+``axi_araddr``         in   12     ctl_clk  west          Read address, word aligned
 ``axi_rvalid``         out  1      ctl_clk  west   0      Read data valid
 ``axi_rready``         in   1      ctl_clk  west          Read data ready
 ``axi_rdata``          out  32     ctl_clk  west   --     Read data
@@ -272,24 +272,26 @@ core reset is always dropped.
 -------------
 
 The control port is an AXI4-Lite slave with 32-bit data and 12-bit
-addresses on ``ctl_clk``, without PROT signals. Address bits [1:0] are
-ignored. The port takes one write and one read at a time. The write address
+addresses on ``ctl_clk``, without PROT signals. Every access is one aligned
+word. The port takes one write and one read at a time. The write address
 and write data are accepted independently, and the write response follows
 once both are taken. The read data follows the read address at the next
 ``ctl_clk`` edge at the earliest.
 
 The responses are given in the following table.
 
-==============================  ==========================  =======  ========
-Access                          Effect                      Data     Response
-==============================  ==========================  =======  ========
-Read of a register              value of the register       value    OKAY
-Write of ``CTRL``               bytes with ``axi_wstrb``    --       OKAY
-                                set are written
-Write of a read-only register   ignored                     --       OKAY
-Read of an unmapped address     none                        0        SLVERR
-Write of an unmapped address    ignored                     --       SLVERR
-==============================  ==========================  =======  ========
+==================================  ==========================  =======  ========
+Access                              Effect                      Data     Response
+==================================  ==========================  =======  ========
+Read of a register                  value of the register       value    OKAY
+Write of ``CTRL`` or ``SCRATCH``    bytes with ``axi_wstrb``    --       OKAY
+                                    set are written
+Write of a read-only register       ignored                     --       OKAY
+Read of an unmapped address         none                        0        SLVERR
+Write of an unmapped address        ignored                     --       SLVERR
+Read, address bits [1:0] not 0      none                        0        SLVERR
+Write, address bits [1:0] not 0     ignored                     --       SLVERR
+==================================  ==========================  =======  ========
 
 7.2 Register map
 ----------------
@@ -302,6 +304,7 @@ Offset   Name          Access  Reset       Content
 0x000    IDENT         RO      0x52504601  Block identifier
 0x004    CTRL          RW      0x0000000F  Enables (section 7.3)
 0x008    STATUS        RO      --          Sweep and slot state (section 7.3)
+0x00C    SCRATCH       RW      0x00000000  32 bits for the control software, no effect
 0x100    CYCLES        RO      0           Core cycles
 0x104    MISSES        RO      0           Misses accepted on the port
 0x108    MISS_TRACKED  RO      0           Misses dropped, region already tracked
@@ -499,7 +502,7 @@ Write of ``CTRL`` while the engine runs        The new value is used no later th
                                                section 7.3
 Write of ``CTRL`` with ``axi_wstrb[0]`` 0      ``CTRL`` is unchanged, because all its bits lie in byte 0.
                                                The response is OKAY.
-Access at offsets 0x005 to 0x007               The same as at 0x004, because address bits [1:0] are ignored
+Access at offsets 0x005 to 0x007               Refused with SLVERR, reads 0 and writes nothing
 Write address and data in different cycles     Both are accepted, and the response follows the later one
 =============================================  ============================================================
 

@@ -363,7 +363,9 @@ schedule with no hit, and ``miss_ready`` is low.
 ==============
 
 The control port is an AXI4-Lite slave with 32-bit data and 12-bit
-addresses on ``ctl_clk``. Address bits [1:0] are ignored. It takes one write
+addresses on ``ctl_clk``. Every access is one aligned word: an address
+whose bits [1:0] are not 0 is refused with SLVERR, reads 0 and writes
+nothing. It takes one write
 and one read at a time. The write address and data channels are accepted
 independently, and the response follows once both are taken. The read data
 follows the read address at the next ``ctl_clk`` edge at the earliest.
@@ -381,6 +383,8 @@ Offset   Name          Access  Reset        Content
 0x004    CTRL          RW      0x0000000F   [0] MISS_EN, [1] INSTALL_EN, [2] LOOKUP_EN,
                                             [3] COUNT_EN; other bits read 0
 0x008    STATUS        RO      --           [0] sweep in progress, [15:8] slots in use
+0x00C    SCRATCH       RW      0x00000000   32 bits for the control software's own use,
+                                            such as a test of the port
 0x100    CYCLES        RO      0            Core cycles
 0x104    MISSES        RO      0            Misses accepted on the port
 0x108    MISS_TRACKED  RO      0            Misses dropped, region already tracked

@@ -49,6 +49,7 @@ module rpf_ctl_regs (
   localparam logic [9:0]  WORD_IDENT   = 10'h000;
   localparam logic [9:0]  WORD_CTRL    = 10'h001;
   localparam logic [9:0]  WORD_STATUS  = 10'h002;
+  localparam logic [9:0]  WORD_SCRATCH = 10'h003;
   localparam logic [5:0]  BLOCK_COUNTS = 6'h04;
   localparam logic [1:0]  RESP_OKAY    = 2'b00;
   localparam logic [1:0]  RESP_SLVERR  = 2'b10;
@@ -93,8 +94,9 @@ module rpf_ctl_regs (
   logic        write_address_held;
   logic        write_data_held;
   logic [9:0]  write_word;
-  logic [3:0]  write_data;
-  logic        write_strobe;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  logic        write_aligned;
   logic        write_address_taken;
   logic        write_data_taken;
   logic        write_commit;
@@ -114,24 +116,31 @@ module rpf_ctl_regs (
 
   always_ff @(posedge ctl_clk) begin
     if (write_address_taken) begin
-      write_word <= axi_awaddr[11:2];
+      write_word    <= axi_awaddr[11:2];
+      write_aligned <= axi_awaddr[1:0] == 2'b00;
     end
     if (write_data_taken) begin
-      write_data   <= axi_wdata[3:0];
-      write_strobe <= axi_wstrb[0];
+      write_data   <= axi_wdata;
+      write_strobe <= axi_wstrb;
     end
   end
 
-  // Write decode
-  logic       write_to_ctrl;
-  logic       write_mapped;
-  logic [3:0] ctrl;
+  // Write decode. An address that is not word aligned is refused with
+  // SLVERR and writes nothing.
+  logic        write_to_ctrl;
+  logic        write_to_scratch;
+  logic        write_mapped;
+  logic [3:0]  ctrl;
+  logic [31:0] scratch;
 
-  assign write_to_ctrl = write_word == WORD_CTRL;
-  assign write_mapped  = write_word == WORD_IDENT
-                       || write_word == WORD_CTRL
-                       || write_word == WORD_STATUS
-                       || write_word[9:4] == BLOCK_COUNTS;
+  assign write_to_ctrl    = write_aligned && write_word == WORD_CTRL;
+  assign write_to_scratch = write_aligned && write_word == WORD_SCRATCH;
+  assign write_mapped     = write_aligned
+                            && (write_word == WORD_IDENT
+                                || write_word == WORD_CTRL
+                                || write_word == WORD_STATUS
+                                || write_word == WORD_SCRATCH
+                                || write_word[9:4] == BLOCK_COUNTS);
 
   always_ff @(posedge ctl_clk) begin
     if (control_reset) begin
@@ -142,6 +151,7 @@ module rpf_ctl_regs (
       bvalid_reg         <= 1'b0;
       axi_bresp          <= RESP_OKAY;
       ctrl               <= CTRL_RESET;
+      scratch            <= '0;
     end else begin
       write_address_held <= write_address_held_next;
       write_data_held    <= write_data_held_next;
@@ -151,8 +161,13 @@ module rpf_ctl_regs (
       if (write_commit) begin
         axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end
-      if (write_commit && write_to_ctrl && write_strobe) begin
-        ctrl <= write_data;
+      if (write_commit && write_to_ctrl && write_strobe[0]) begin
+        ctrl <= write_data[3:0];
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (write_commit && write_to_scratch && write_strobe[lane]) begin
+          scratch[8*lane +: 8] <= write_data[8*lane +: 8];
+        end
       end
     end
   end
@@ -168,6 +183,7 @@ module rpf_ctl_regs (
 
   logic       read_address_held;
   logic [9:0] read_word;
+  logic       read_aligned;
   logic       read_address_taken;
   logic       read_load;
   logic       read_done;
@@ -191,13 +207,17 @@ module rpf_ctl_regs (
   always_comb begin
     read_value  = '0;
     read_mapped = 1'b1;
-    if (read_word == WORD_IDENT) begin
+    if (!read_aligned) begin
+      read_mapped = 1'b0;
+    end else if (read_word == WORD_IDENT) begin
       read_value = IDENT_VALUE;
     end else if (read_word == WORD_CTRL) begin
       read_value[3:0] = ctrl;
     end else if (read_word == WORD_STATUS) begin
       read_value[0]    = sweep_busy;
       read_value[15:8] = slots_in_use;
+    end else if (read_word == WORD_SCRATCH) begin
+      read_value = scratch;
     end else if (read_word[9:4] == BLOCK_COUNTS) begin
       read_value = counter_value;
     end else begin
@@ -209,6 +229,7 @@ module rpf_ctl_regs (
     if (control_reset) begin
       read_address_held <= 1'b0;
       read_word         <= '0;
+      read_aligned      <= 1'b1;
       arready_reg       <= 1'b0;
       rvalid_reg        <= 1'b0;
       axi_rdata         <= '0;
@@ -218,7 +239,8 @@ module rpf_ctl_regs (
       arready_reg       <= ~read_address_held_next;
       rvalid_reg        <= rvalid_next;
       if (read_address_taken) begin
-        read_word <= axi_araddr[11:2];
+        read_word    <= axi_araddr[11:2];
+        read_aligned <= axi_araddr[1:0] == 2'b00;
       end
       if (read_load) begin
         axi_rdata <= read_value;
@@ -231,11 +253,10 @@ module rpf_ctl_regs (
   // Unused inputs
   // -------------------------------------------------------------------------
 
-  // CTRL is the only writable register and sits in byte 0. scan_en opens
-  // clock gates only, and this unit has none.
+  // scan_en opens clock gates only, and this unit has none
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_en, axi_wdata[31:4], axi_wstrb[3:1], axi_awaddr[1:0], axi_araddr[1:0]};
+  assign unused_inputs = scan_en;
 
   // -------------------------------------------------------------------------
   // Protocol checks

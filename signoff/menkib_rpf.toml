@@ -37,8 +37,14 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched into 16 chains after global placement"
 
 # Macro power on top of their Liberty's own (about 2.4 mW a clock pin at
-# 900 MHz): 4 mW less one clock pin for the tier macros; the region buffers'
-# two clock pins already exceed their stated 2 mW.
+# 900 MHz): 4 mW less one clock pin for the tier macros. The region
+# buffers' two clock pins already exceed their stated 2 mW, so they get
+# nothing added.
 [power]
-macro_mw.fakeram_256x64    = 1.6
-macro_mw.fakeregfile_64x64 = 0.0
+macro_mw.fakeram_256x64 = 1.6
+
+# Scan lockup latches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from core flops into the control domain, added by the stitching script"
