@@ -767,3 +767,92 @@ Wrapper ports                                                                  C
 ``rpf_sram_tp_64x64 (clk, wen, waddr[5:0], wdata, ren, raddr[5:0], rdata)``    ``fakeregfile_64x64``, write mask all ones,
                                                                                ``wclk`` and ``rclk`` on ``clk``
 =============================================================================  =========================================
+
+9 Floorplan, clock tree and power grid
+======================================
+
+9.1 Floorplan
+-------------
+
+The outline of section 7.3 holds the units along the data flow from the
+fill bus at the south edge to the lookup port at the north edge. The
+placement of the units and pins is given in the following table.
+
+================================  =========================================================
+Region                            Content
+================================  =========================================================
+North band, 10.8 um               lookup and miss port registers, bank select, output stage
+Tier, north-east                  four bank slices side by side, each two rows of two
+                                  ``fakeram_256x64`` with their pin edges facing an 18 um
+                                  channel (orientations N and MY), the rows 0.096 um apart
+West strip                        region tracker, control registers and counters
+Crossbar band, 8.64 um            installer between the tier and the region buffers
+Region buffers                    four ``fakeregfile_64x64`` in two facing pairs, 18 um
+                                  channels, under the crossbar band
+South band                        fill register, predecoder and compactor
+================================  =========================================================
+
+Every macro keeps a 2 um soft blockage along its pin edge, where the hold
+buffers of its inputs are placed. The two rows of a bank slice are 0.096 um
+(two M4 tracks) apart, because the lowest pin of a ``fakeram_256x64`` lies
+0.048 um above its edge, short of the M4 spacing to the obstruction of the
+macro below.
+
+The pins are placed by interface, in bit order along each edge. The
+following table gives the edges.
+
+=====================  =======  ===========================================================
+Ports                  Edge     Position
+=====================  =======  ===========================================================
+``miss_*``             north    over the west strip
+``lkp_valid``,         north    over the bank slices, west of the centre
+``lkp_pc``
+``clk``, ``rst_n``     north    centre
+``lkp_resp_valid``,    north    over the bank slices, east of the centre
+``lkp_hit``,
+``lkp_type``,
+``lkp_target``
+``l2_fill_*``          south    fill data in slot order under the slot decoders
+``l2_req_*``           south    south end of the west strip
+``axi_*``,             west     west strip
+``ctl_phase``,
+``scan_*``
+=====================  =======  ===========================================================
+
+9.2 Clock tree
+--------------
+
+The tree is built from the ``clk`` pin at the centre of the north edge with
+LVT buffers and its wires on M5 to M7. The nets between tree buffers on M7
+are routed at double spacing, and the nets to the registers at the default
+rule, because the double-spacing rule on every clock net made the leaf
+routes long enough to break the 60 ps clock-slew limit. The macro clock pins
+are built 25 ps early at the slow corner, which cuts the hold buffering at
+their inputs and keeps the clk domain inside its 80 ps skew band. The
+constraints are read again after the tree, so that the port budgets count
+from the mean arrival at the registers.
+
+9.3 Power grid
+--------------
+
+The grid runs from the M1 and M2 rails to the block's supply pins on M9.
+The straps are given in the following table, for each of VDD and VSS.
+
+=======  =============  ===========  ============  ===========================
+Layer    Direction      Width (um)   Pitch (um)    Where
+=======  =============  ===========  ============  ===========================
+M1, M2   horizontal     0.018        row           rails
+M5       vertical       0.12         5.4 (2.7)     core (over macros)
+M6       horizontal     0.288        5.4 (2.7)     core (over macros)
+M7       vertical       0.544        10.8 (5.4)    core (over macros)
+M8       horizontal     2.0          10.8          core
+M9       vertical       2.0          10.8          core, supply pins
+=======  =============  ===========  ============  ===========================
+
+The pitches in parentheses hold over the tier macros and the region
+buffers, whose own grids double the M5 and M6 straps and add M7 every
+5.4 um. M5 over the macros meets their M4 supply pins. The vias between M6 and M7
+and between M8 and M9 use a wider cut pitch than the stock arrays, which
+break the cut-spacing rules. The drop analysis feeds each rail at bump
+sites on its own M9 straps, in columns at least 20 um apart and rows 40 um
+apart (section 7.6), each site a 16 um pad.

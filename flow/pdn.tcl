@@ -22,9 +22,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 4.0   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 4.0   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.0   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 3.0   -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -41,19 +41,33 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 
 # The sixteen tier macros draw twice the core's power density, so their own
-# grid doubles the M5 and M6 straps over them. M5 takes their M4 pins.
+# grid doubles the M5 and M6 straps over them and adds M7 every 5.4 um. M5
+# takes their M4 pins. With M7 only every 21.6 um, a 16.72 um macro could
+# lie between two VDD straps and drew its current sideways through M6,
+# which gave 84 mV of drop at the worst macro.
 define_pdn_grid -name tier -macro -cells fakeram_256x64 -voltage_domains CORE \
   -grid_over_boundary
 add_pdn_stripe  -grid tier -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.65
 add_pdn_stripe  -grid tier -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.863
+add_pdn_stripe  -grid tier -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4 -offset 1.0
 add_pdn_connect -grid tier -layers {M4 M5}
 add_pdn_connect -grid tier -layers {M5 M6}
 add_pdn_connect -grid tier -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tier -layers {M7 M8}
 
 # ---------------------------------------------------------------------------
 # Region buffers
 # ---------------------------------------------------------------------------
 
+# Each region buffer draws about twice a tier macro's power through its two
+# clock pins, and with the core's straps alone it showed the worst drop of
+# the block (15.4 mV on VDD), so it gets the tier's dense grid too.
 define_pdn_grid -name buffers -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -grid_over_boundary
+add_pdn_stripe  -grid buffers -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.65
+add_pdn_stripe  -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.863
+add_pdn_stripe  -grid buffers -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4 -offset 1.0
 add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid buffers -layers {M7 M8}

@@ -4,15 +4,18 @@
 # ===========================================================================
 """Write signoff/bumps.toml from the final DEF's M9 straps.
 
-Each rail is fed at bump sites on its own M9 straps, one column per strap
-and one row every 40 um, VSS rows offset by 20 um from VDD rows. A site is a
-16 um landing pad, given as five points along the strap inside the pad.
+Each rail is fed at bump sites on its own M9 straps, in columns at least
+20 um apart (every strap that lies 20 um or more east of the last column
+used) and in rows every 40 um, VSS rows offset by 20 um from VDD rows. A
+site is a 16 um landing pad, given as five points along the strap inside
+the pad.
 """
 
 import re
 import sys
 
 ROW_PITCH_UM = 40.0
+COLUMN_SPACING_UM = 20.0
 PAD_UM = 16.0
 POINTS = 5
 FIRST_ROW_UM = {"VDD": 20.0, "VSS": 40.0}
@@ -57,7 +60,11 @@ def main():
     lines = ["# bumps.toml : bump feed points, written by scripts/bump_sources.py", "", "[power.sources]"]
     for net in ("VDD", "VSS"):
         points = []
+        columns = []
         for x, bottom, top in sorted(found[net]):
+            if columns and x - columns[-1] < COLUMN_SPACING_UM:
+                continue
+            columns.append(x)
             row = FIRST_ROW_UM[net]
             while row - PAD_UM / 2 < top:
                 for index in range(POINTS):
@@ -70,7 +77,7 @@ def main():
         lines.append(f"{net} = [")
         lines.extend(f"  {point}," for point in points)
         lines.append("]")
-        print(f"{net}: {len(found[net])} straps, {len(points)} feed points")
+        print(f"{net}: {len(found[net])} straps, {len(columns)} bump columns, {len(points)} feed points")
     with open(sys.argv[2], "w") as out:
         out.write("\n".join(lines) + "\n")
 

@@ -2,226 +2,226 @@
 
 [power.sources]
 VDD = [
-  ["M9", 11.760, 12.000],
-  ["M9", 11.760, 16.000],
-  ["M9", 11.760, 20.000],
-  ["M9", 11.760, 24.000],
-  ["M9", 11.760, 28.000],
-  ["M9", 11.760, 52.000],
-  ["M9", 11.760, 56.000],
-  ["M9", 11.760, 60.000],
-  ["M9", 11.760, 64.000],
-  ["M9", 11.760, 68.000],
-  ["M9", 11.760, 92.000],
-  ["M9", 11.760, 96.000],
-  ["M9", 11.760, 100.000],
-  ["M9", 11.760, 104.000],
-  ["M9", 11.760, 108.000],
-  ["M9", 11.760, 132.000],
-  ["M9", 11.760, 136.000],
-  ["M9", 11.760, 140.000],
-  ["M9", 11.760, 144.000],
-  ["M9", 11.760, 148.000],
-  ["M9", 33.360, 12.000],
-  ["M9", 33.360, 16.000],
-  ["M9", 33.360, 20.000],
-  ["M9", 33.360, 24.000],
-  ["M9", 33.360, 28.000],
-  ["M9", 33.360, 52.000],
-  ["M9", 33.360, 56.000],
-  ["M9", 33.360, 60.000],
-  ["M9", 33.360, 64.000],
-  ["M9", 33.360, 68.000],
-  ["M9", 33.360, 92.000],
-  ["M9", 33.360, 96.000],
-  ["M9", 33.360, 100.000],
-  ["M9", 33.360, 104.000],
-  ["M9", 33.360, 108.000],
-  ["M9", 33.360, 132.000],
-  ["M9", 33.360, 136.000],
-  ["M9", 33.360, 140.000],
-  ["M9", 33.360, 144.000],
-  ["M9", 33.360, 148.000],
-  ["M9", 54.960, 12.000],
-  ["M9", 54.960, 16.000],
-  ["M9", 54.960, 20.000],
-  ["M9", 54.960, 24.000],
-  ["M9", 54.960, 28.000],
-  ["M9", 54.960, 52.000],
-  ["M9", 54.960, 56.000],
-  ["M9", 54.960, 60.000],
-  ["M9", 54.960, 64.000],
-  ["M9", 54.960, 68.000],
-  ["M9", 54.960, 92.000],
-  ["M9", 54.960, 96.000],
-  ["M9", 54.960, 100.000],
-  ["M9", 54.960, 104.000],
-  ["M9", 54.960, 108.000],
-  ["M9", 54.960, 132.000],
-  ["M9", 54.960, 136.000],
-  ["M9", 54.960, 140.000],
-  ["M9", 54.960, 144.000],
-  ["M9", 54.960, 148.000],
-  ["M9", 76.560, 12.000],
-  ["M9", 76.560, 16.000],
-  ["M9", 76.560, 20.000],
-  ["M9", 76.560, 24.000],
-  ["M9", 76.560, 28.000],
-  ["M9", 76.560, 52.000],
-  ["M9", 76.560, 56.000],
-  ["M9", 76.560, 60.000],
-  ["M9", 76.560, 64.000],
-  ["M9", 76.560, 68.000],
-  ["M9", 76.560, 92.000],
-  ["M9", 76.560, 96.000],
-  ["M9", 76.560, 100.000],
-  ["M9", 76.560, 104.000],
-  ["M9", 76.560, 108.000],
-  ["M9", 76.560, 132.000],
-  ["M9", 76.560, 136.000],
-  ["M9", 76.560, 140.000],
-  ["M9", 76.560, 144.000],
-  ["M9", 76.560, 148.000],
-  ["M9", 98.160, 12.000],
-  ["M9", 98.160, 16.000],
-  ["M9", 98.160, 20.000],
-  ["M9", 98.160, 24.000],
-  ["M9", 98.160, 28.000],
-  ["M9", 98.160, 52.000],
-  ["M9", 98.160, 56.000],
-  ["M9", 98.160, 60.000],
-  ["M9", 98.160, 64.000],
-  ["M9", 98.160, 68.000],
-  ["M9", 98.160, 92.000],
-  ["M9", 98.160, 96.000],
-  ["M9", 98.160, 100.000],
-  ["M9", 98.160, 104.000],
-  ["M9", 98.160, 108.000],
-  ["M9", 98.160, 132.000],
-  ["M9", 98.160, 136.000],
-  ["M9", 98.160, 140.000],
-  ["M9", 98.160, 144.000],
-  ["M9", 98.160, 148.000],
-  ["M9", 119.760, 12.000],
-  ["M9", 119.760, 16.000],
-  ["M9", 119.760, 20.000],
-  ["M9", 119.760, 24.000],
-  ["M9", 119.760, 28.000],
-  ["M9", 119.760, 52.000],
-  ["M9", 119.760, 56.000],
-  ["M9", 119.760, 60.000],
-  ["M9", 119.760, 64.000],
-  ["M9", 119.760, 68.000],
-  ["M9", 119.760, 92.000],
-  ["M9", 119.760, 96.000],
-  ["M9", 119.760, 100.000],
-  ["M9", 119.760, 104.000],
-  ["M9", 119.760, 108.000],
-  ["M9", 119.760, 132.000],
-  ["M9", 119.760, 136.000],
-  ["M9", 119.760, 140.000],
-  ["M9", 119.760, 144.000],
-  ["M9", 119.760, 148.000],
-  ["M9", 141.360, 12.000],
-  ["M9", 141.360, 16.000],
-  ["M9", 141.360, 20.000],
-  ["M9", 141.360, 24.000],
-  ["M9", 141.360, 28.000],
-  ["M9", 141.360, 52.000],
-  ["M9", 141.360, 56.000],
-  ["M9", 141.360, 60.000],
-  ["M9", 141.360, 64.000],
-  ["M9", 141.360, 68.000],
-  ["M9", 141.360, 92.000],
-  ["M9", 141.360, 96.000],
-  ["M9", 141.360, 100.000],
-  ["M9", 141.360, 104.000],
-  ["M9", 141.360, 108.000],
-  ["M9", 141.360, 132.000],
-  ["M9", 141.360, 136.000],
-  ["M9", 141.360, 140.000],
-  ["M9", 141.360, 144.000],
-  ["M9", 141.360, 148.000],
-  ["M9", 162.960, 12.000],
-  ["M9", 162.960, 16.000],
-  ["M9", 162.960, 20.000],
-  ["M9", 162.960, 24.000],
-  ["M9", 162.960, 28.000],
-  ["M9", 162.960, 52.000],
-  ["M9", 162.960, 56.000],
-  ["M9", 162.960, 60.000],
-  ["M9", 162.960, 64.000],
-  ["M9", 162.960, 68.000],
-  ["M9", 162.960, 92.000],
-  ["M9", 162.960, 96.000],
-  ["M9", 162.960, 100.000],
-  ["M9", 162.960, 104.000],
-  ["M9", 162.960, 108.000],
-  ["M9", 162.960, 132.000],
-  ["M9", 162.960, 136.000],
-  ["M9", 162.960, 140.000],
-  ["M9", 162.960, 144.000],
-  ["M9", 162.960, 148.000],
-  ["M9", 184.560, 12.000],
-  ["M9", 184.560, 16.000],
-  ["M9", 184.560, 20.000],
-  ["M9", 184.560, 24.000],
-  ["M9", 184.560, 28.000],
-  ["M9", 184.560, 52.000],
-  ["M9", 184.560, 56.000],
-  ["M9", 184.560, 60.000],
-  ["M9", 184.560, 64.000],
-  ["M9", 184.560, 68.000],
-  ["M9", 184.560, 92.000],
-  ["M9", 184.560, 96.000],
-  ["M9", 184.560, 100.000],
-  ["M9", 184.560, 104.000],
-  ["M9", 184.560, 108.000],
-  ["M9", 184.560, 132.000],
-  ["M9", 184.560, 136.000],
-  ["M9", 184.560, 140.000],
-  ["M9", 184.560, 144.000],
-  ["M9", 184.560, 148.000],
-  ["M9", 206.160, 12.000],
-  ["M9", 206.160, 16.000],
-  ["M9", 206.160, 20.000],
-  ["M9", 206.160, 24.000],
-  ["M9", 206.160, 28.000],
-  ["M9", 206.160, 52.000],
-  ["M9", 206.160, 56.000],
-  ["M9", 206.160, 60.000],
-  ["M9", 206.160, 64.000],
-  ["M9", 206.160, 68.000],
-  ["M9", 206.160, 92.000],
-  ["M9", 206.160, 96.000],
-  ["M9", 206.160, 100.000],
-  ["M9", 206.160, 104.000],
-  ["M9", 206.160, 108.000],
-  ["M9", 206.160, 132.000],
-  ["M9", 206.160, 136.000],
-  ["M9", 206.160, 140.000],
-  ["M9", 206.160, 144.000],
-  ["M9", 206.160, 148.000],
-  ["M9", 227.760, 12.000],
-  ["M9", 227.760, 16.000],
-  ["M9", 227.760, 20.000],
-  ["M9", 227.760, 24.000],
-  ["M9", 227.760, 28.000],
-  ["M9", 227.760, 52.000],
-  ["M9", 227.760, 56.000],
-  ["M9", 227.760, 60.000],
-  ["M9", 227.760, 64.000],
-  ["M9", 227.760, 68.000],
-  ["M9", 227.760, 92.000],
-  ["M9", 227.760, 96.000],
-  ["M9", 227.760, 100.000],
-  ["M9", 227.760, 104.000],
-  ["M9", 227.760, 108.000],
-  ["M9", 227.760, 132.000],
-  ["M9", 227.760, 136.000],
-  ["M9", 227.760, 140.000],
-  ["M9", 227.760, 144.000],
-  ["M9", 227.760, 148.000],
+  ["M9", 11.160, 12.000],
+  ["M9", 11.160, 16.000],
+  ["M9", 11.160, 20.000],
+  ["M9", 11.160, 24.000],
+  ["M9", 11.160, 28.000],
+  ["M9", 11.160, 52.000],
+  ["M9", 11.160, 56.000],
+  ["M9", 11.160, 60.000],
+  ["M9", 11.160, 64.000],
+  ["M9", 11.160, 68.000],
+  ["M9", 11.160, 92.000],
+  ["M9", 11.160, 96.000],
+  ["M9", 11.160, 100.000],
+  ["M9", 11.160, 104.000],
+  ["M9", 11.160, 108.000],
+  ["M9", 11.160, 132.000],
+  ["M9", 11.160, 136.000],
+  ["M9", 11.160, 140.000],
+  ["M9", 11.160, 144.000],
+  ["M9", 11.160, 148.000],
+  ["M9", 32.760, 12.000],
+  ["M9", 32.760, 16.000],
+  ["M9", 32.760, 20.000],
+  ["M9", 32.760, 24.000],
+  ["M9", 32.760, 28.000],
+  ["M9", 32.760, 52.000],
+  ["M9", 32.760, 56.000],
+  ["M9", 32.760, 60.000],
+  ["M9", 32.760, 64.000],
+  ["M9", 32.760, 68.000],
+  ["M9", 32.760, 92.000],
+  ["M9", 32.760, 96.000],
+  ["M9", 32.760, 100.000],
+  ["M9", 32.760, 104.000],
+  ["M9", 32.760, 108.000],
+  ["M9", 32.760, 132.000],
+  ["M9", 32.760, 136.000],
+  ["M9", 32.760, 140.000],
+  ["M9", 32.760, 144.000],
+  ["M9", 32.760, 148.000],
+  ["M9", 54.360, 12.000],
+  ["M9", 54.360, 16.000],
+  ["M9", 54.360, 20.000],
+  ["M9", 54.360, 24.000],
+  ["M9", 54.360, 28.000],
+  ["M9", 54.360, 52.000],
+  ["M9", 54.360, 56.000],
+  ["M9", 54.360, 60.000],
+  ["M9", 54.360, 64.000],
+  ["M9", 54.360, 68.000],
+  ["M9", 54.360, 92.000],
+  ["M9", 54.360, 96.000],
+  ["M9", 54.360, 100.000],
+  ["M9", 54.360, 104.000],
+  ["M9", 54.360, 108.000],
+  ["M9", 54.360, 132.000],
+  ["M9", 54.360, 136.000],
+  ["M9", 54.360, 140.000],
+  ["M9", 54.360, 144.000],
+  ["M9", 54.360, 148.000],
+  ["M9", 75.960, 12.000],
+  ["M9", 75.960, 16.000],
+  ["M9", 75.960, 20.000],
+  ["M9", 75.960, 24.000],
+  ["M9", 75.960, 28.000],
+  ["M9", 75.960, 52.000],
+  ["M9", 75.960, 56.000],
+  ["M9", 75.960, 60.000],
+  ["M9", 75.960, 64.000],
+  ["M9", 75.960, 68.000],
+  ["M9", 75.960, 92.000],
+  ["M9", 75.960, 96.000],
+  ["M9", 75.960, 100.000],
+  ["M9", 75.960, 104.000],
+  ["M9", 75.960, 108.000],
+  ["M9", 75.960, 132.000],
+  ["M9", 75.960, 136.000],
+  ["M9", 75.960, 140.000],
+  ["M9", 75.960, 144.000],
+  ["M9", 75.960, 148.000],
+  ["M9", 97.560, 12.000],
+  ["M9", 97.560, 16.000],
+  ["M9", 97.560, 20.000],
+  ["M9", 97.560, 24.000],
+  ["M9", 97.560, 28.000],
+  ["M9", 97.560, 52.000],
+  ["M9", 97.560, 56.000],
+  ["M9", 97.560, 60.000],
+  ["M9", 97.560, 64.000],
+  ["M9", 97.560, 68.000],
+  ["M9", 97.560, 92.000],
+  ["M9", 97.560, 96.000],
+  ["M9", 97.560, 100.000],
+  ["M9", 97.560, 104.000],
+  ["M9", 97.560, 108.000],
+  ["M9", 97.560, 132.000],
+  ["M9", 97.560, 136.000],
+  ["M9", 97.560, 140.000],
+  ["M9", 97.560, 144.000],
+  ["M9", 97.560, 148.000],
+  ["M9", 119.160, 12.000],
+  ["M9", 119.160, 16.000],
+  ["M9", 119.160, 20.000],
+  ["M9", 119.160, 24.000],
+  ["M9", 119.160, 28.000],
+  ["M9", 119.160, 52.000],
+  ["M9", 119.160, 56.000],
+  ["M9", 119.160, 60.000],
+  ["M9", 119.160, 64.000],
+  ["M9", 119.160, 68.000],
+  ["M9", 119.160, 92.000],
+  ["M9", 119.160, 96.000],
+  ["M9", 119.160, 100.000],
+  ["M9", 119.160, 104.000],
+  ["M9", 119.160, 108.000],
+  ["M9", 119.160, 132.000],
+  ["M9", 119.160, 136.000],
+  ["M9", 119.160, 140.000],
+  ["M9", 119.160, 144.000],
+  ["M9", 119.160, 148.000],
+  ["M9", 140.760, 12.000],
+  ["M9", 140.760, 16.000],
+  ["M9", 140.760, 20.000],
+  ["M9", 140.760, 24.000],
+  ["M9", 140.760, 28.000],
+  ["M9", 140.760, 52.000],
+  ["M9", 140.760, 56.000],
+  ["M9", 140.760, 60.000],
+  ["M9", 140.760, 64.000],
+  ["M9", 140.760, 68.000],
+  ["M9", 140.760, 92.000],
+  ["M9", 140.760, 96.000],
+  ["M9", 140.760, 100.000],
+  ["M9", 140.760, 104.000],
+  ["M9", 140.760, 108.000],
+  ["M9", 140.760, 132.000],
+  ["M9", 140.760, 136.000],
+  ["M9", 140.760, 140.000],
+  ["M9", 140.760, 144.000],
+  ["M9", 140.760, 148.000],
+  ["M9", 162.360, 12.000],
+  ["M9", 162.360, 16.000],
+  ["M9", 162.360, 20.000],
+  ["M9", 162.360, 24.000],
+  ["M9", 162.360, 28.000],
+  ["M9", 162.360, 52.000],
+  ["M9", 162.360, 56.000],
+  ["M9", 162.360, 60.000],
+  ["M9", 162.360, 64.000],
+  ["M9", 162.360, 68.000],
+  ["M9", 162.360, 92.000],
+  ["M9", 162.360, 96.000],
+  ["M9", 162.360, 100.000],
+  ["M9", 162.360, 104.000],
+  ["M9", 162.360, 108.000],
+  ["M9", 162.360, 132.000],
+  ["M9", 162.360, 136.000],
+  ["M9", 162.360, 140.000],
+  ["M9", 162.360, 144.000],
+  ["M9", 162.360, 148.000],
+  ["M9", 183.960, 12.000],
+  ["M9", 183.960, 16.000],
+  ["M9", 183.960, 20.000],
+  ["M9", 183.960, 24.000],
+  ["M9", 183.960, 28.000],
+  ["M9", 183.960, 52.000],
+  ["M9", 183.960, 56.000],
+  ["M9", 183.960, 60.000],
+  ["M9", 183.960, 64.000],
+  ["M9", 183.960, 68.000],
+  ["M9", 183.960, 92.000],
+  ["M9", 183.960, 96.000],
+  ["M9", 183.960, 100.000],
+  ["M9", 183.960, 104.000],
+  ["M9", 183.960, 108.000],
+  ["M9", 183.960, 132.000],
+  ["M9", 183.960, 136.000],
+  ["M9", 183.960, 140.000],
+  ["M9", 183.960, 144.000],
+  ["M9", 183.960, 148.000],
+  ["M9", 205.560, 12.000],
+  ["M9", 205.560, 16.000],
+  ["M9", 205.560, 20.000],
+  ["M9", 205.560, 24.000],
+  ["M9", 205.560, 28.000],
+  ["M9", 205.560, 52.000],
+  ["M9", 205.560, 56.000],
+  ["M9", 205.560, 60.000],
+  ["M9", 205.560, 64.000],
+  ["M9", 205.560, 68.000],
+  ["M9", 205.560, 92.000],
+  ["M9", 205.560, 96.000],
+  ["M9", 205.560, 100.000],
+  ["M9", 205.560, 104.000],
+  ["M9", 205.560, 108.000],
+  ["M9", 205.560, 132.000],
+  ["M9", 205.560, 136.000],
+  ["M9", 205.560, 140.000],
+  ["M9", 205.560, 144.000],
+  ["M9", 205.560, 148.000],
+  ["M9", 227.160, 12.000],
+  ["M9", 227.160, 16.000],
+  ["M9", 227.160, 20.000],
+  ["M9", 227.160, 24.000],
+  ["M9", 227.160, 28.000],
+  ["M9", 227.160, 52.000],
+  ["M9", 227.160, 56.000],
+  ["M9", 227.160, 60.000],
+  ["M9", 227.160, 64.000],
+  ["M9", 227.160, 68.000],
+  ["M9", 227.160, 92.000],
+  ["M9", 227.160, 96.000],
+  ["M9", 227.160, 100.000],
+  ["M9", 227.160, 104.000],
+  ["M9", 227.160, 108.000],
+  ["M9", 227.160, 132.000],
+  ["M9", 227.160, 136.000],
+  ["M9", 227.160, 140.000],
+  ["M9", 227.160, 144.000],
+  ["M9", 227.160, 148.000],
 ]
 VSS = [
   ["M9", 6.160, 32.000],
