@@ -31,6 +31,29 @@ check-targets-selftest:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
+# Rebuilds the block to its views, runs the own checks on the routed layout
+# and then the whole sign-off. The bump feed points must be those that the
+# committed signoff/bumps.toml holds, or the drop analysis would read
+# another grid.
+SIGNOFF_RESULTS = build/flow/results/asap7/menkib_rpf/base
+
+.PHONY: signoff scan-shift bumps-current
+signoff: views
+	$(MAKE) --no-print-directory bumps-current
+	$(MAKE) --no-print-directory checks \
+	  CHECK_CLOCK_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
+	  CHECK_CLOCK_SPEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory scan-shift
+	signoff run $(SIGNOFF_CONFIG)
+
+bumps-current:
+	python3 scripts/bump_sources.py $(SIGNOFF_RESULTS)/6_final.def build/bumps.toml
+	cmp build/bumps.toml signoff/bumps.toml
+
+scan-shift:
+	tclsh scripts/scan_shift_sim.tcl -netlist $(SIGNOFF_RESULTS)/6_final.v \
+	  -chains $(SIGNOFF_RESULTS)/scan_chains.tsv -work build/scan/final
+
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
 

@@ -1,0 +1,25 @@
+name,figure,value
+menkib_rpf,bench_dense_fill_absent_per_kcycle,0
+menkib_rpf,bench_dense_fill_refused_per_kcycle,0
+menkib_rpf,bench_dense_inst_stall_per_kcycle,5
+menkib_rpf,bench_dense_lines_per_kcycle,1000
+menkib_rpf,bench_dense_miss_refused_per_kcycle,0
+menkib_rpf,bench_fill_lines_per_kcycle,1000
+menkib_rpf,bench_installs_per_kcycle,3976
+menkib_rpf,bench_mix2_lines_per_kcycle,996
+menkib_rpf,bench_mix3_lines_per_kcycle,987
+menkib_rpf,bench_pattern_5111_lines_per_kcycle,1000
+menkib_rpf,bench_pattern_8000_lines_per_kcycle,1000
+menkib_rpf,bench_records_per_kcycle,4000
+menkib_rpf,cell_area_um2,8571.86
+menkib_rpf,core_area_um2,35668.5
+menkib_rpf,die_area_um2,37366.3
+menkib_rpf,excepted_endpoints,0
+menkib_rpf,exceptions,2
+menkib_rpf,hold_slack_ns,0.012427
+menkib_rpf,period_ns,1.111
+menkib_rpf,power_mw,98.788
+menkib_rpf,setup_slack_ns,0.037758
+menkib_rpf,synth_cells,39345
+menkib_rpf,timed_endpoints,44300
+menkib_rpf,wire_length_um,662915
