@@ -856,3 +856,16 @@ and between M8 and M9 use a wider cut pitch than the stock arrays, which
 break the cut-spacing rules. The drop analysis feeds each rail at bump
 sites on its own M9 straps, in columns at least 20 um apart and rows 40 um
 apart (section 7.6), each site a 16 um pad.
+
+10 RTL freeze
+=============
+
+The RTL was frozen at commit ``76917ce`` (the control port's SCRATCH
+register and aligned-word rule), after the full sign-off runs of the first
+routed layouts had called for the last changes: the reset gating of the
+ready and valid outputs, the core reset taken into the control domain, the
+16-record bank install queues and the reading of every control-port input.
+The outline of section 7.3 was fixed from the synthesis with the 16-record
+queues (39,236 cells), which the SCRATCH register grew by about 100 cells
+(39,345). Later RTL
+changes need a reason from a report, a review or a failing test.
