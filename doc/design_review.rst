@@ -122,3 +122,32 @@ S4   A core reset alone reset the control port, and  high      ``rst_n`` cancels
      the AXI master, outside that reset, waited for            transaction. The master is in the core's reset
      ever for a response that was lost.                        domain and discards and reissues them.
 ===  ==============================================  ========  ==============================================  ==============================
+
+3 Later changes
+===============
+
+Five changes made after the first layouts and sign-off runs alter what is
+seen at the ports or the rate of the block. Each was worked through against
+the requirements and the specification in the same way. The following
+table gives the case that called for each and the test or run that covers
+it.
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+L1   A transfer could complete at the first edge of  medium    Every ready and valid output is gated with the  test=resets, test=random,
+     a reset, because the ready and valid outputs              reset register of its domain, so no transfer    four-state reset check
+     were registers that still held their running              completes at an edge at which the logic behind
+     values in that cycle.                                     the port is in reset.
+L2   Gating the AXI outputs with the core-clock      medium    The control domain takes the core reset into a  runs p4 and p5, sign-off
+     reset register left 76 ps for that path, and              ``ctl_clk`` register before gating, so its      ``slack``
+     the placed design missed timing by 58.6 ps.               outputs fall one ``ctl_clk`` edge later.
+L3   With eight-record bank queues the dense case    medium    Bank queues of 16 records, with the pending     test=workload (dense phase),
+     (four branches a line, a lookup every cycle)              compare moved into R1.                          test=conflict (queues driven
+     ran at 3.56 records a cycle against four.                                                                 full), run q1
+L4   Sign-off's structure check found 69 AXI input   low       A 32-bit SCRATCH register takes every data bit  test=axi, sign-off
+     bits that nothing read, although every input              and strobe, and a misaligned access is refused  ``structure``
+     that is present must be read.                             with SLVERR.
+L5   The drop analysis read 13.4%, because a tier    high      The macros get M7 straps every 5.4 um, and M8   runs i1 to i3, sign-off
+     macro could lie between two VDD straps of M7.             and M9 are denser and wider.                    ``ir``
+===  ==============================================  ========  ==============================================  ==============================

@@ -32,4 +32,18 @@ r3     two M4 tracks between rows  routed      +10.9    0         +0.4       non
 r4     first sign-off timing       routed      +27.7    0         +4.4       none      0      --        ``r1_to_r5_route.rst``
 r5     M7 trunk rule only          routed      +58.8    0         +8.8       none      0      6,548     ``r1_to_r5_route.rst``
 q1     16-record bank queues       routed      +21.6    0         +12.6      none      0      8,664     ``q1_queue_depth.rst``
+i1     q1 layout, first drop run   routed      +14.5    0         +12.4      none      0      8,664     ``i1_to_i3_power_grid.rst``
+i2     denser M7, wider M8 and M9  routed      +36.6    0         +11.3      none      0      8,533     ``i1_to_i3_power_grid.rst``
+i3     region buffer grid          routed      +37.8    0         +12.4      none      0      8,572     ``i1_to_i3_power_grid.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
+
+The whole sign-off runs are given in the following table. The figures of
+the last one are recorded in ``runs/signoff.csv``.
+
+=====  ======  ===========================  ======================================================
+Run    Layout  Verdict                      Failed checks
+=====  ======  ===========================  ======================================================
+s1     q1      FAIL, 24 passed              structure (lockup latches, 69 unread AXI inputs),
+                                            power and ir (a setting refused), goals, record
+s2     i3      FAIL, 27 passed              structure (34 unread port bits)
+=====  ======  ===========================  ======================================================
