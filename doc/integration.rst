@@ -184,5 +184,8 @@ Clock report  Insertion delay and skew for the core flops, each bank of tier mac
               region buffers and the control flops
 ============  ================================================================================
 
-Status: the flow runs through placement. None of these views has been
-delivered yet.
+Status: ``make views`` builds every view above from the routed layout that
+passed the whole sign-off run s3 (``runs/s3_signoff.rst``). The Liberty
+views carry the port budgets of section 4 and were written one corner per
+session, slow and fast. They have not been timed at a level above the
+block.

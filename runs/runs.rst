@@ -46,4 +46,5 @@ Run    Layout  Verdict                      Failed checks
 s1     q1      FAIL, 24 passed              structure (lockup latches, 69 unread AXI inputs),
                                             power and ir (a setting refused), goals, record
 s2     i3      FAIL, 27 passed              structure (34 unread port bits)
+s3     i3      PASS, 28 passed              none (``s3_signoff.rst``)
 =====  ======  ===========================  ======================================================
