@@ -30,9 +30,7 @@ proc finish { } {
   exit [expr { $::failures > 0 }]
 }
 
-proc setting { name default } {
-  expr { [info exists ::env($name)] && $::env($name) != "" ? $::env($name) : $default }
-}
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -40,43 +38,12 @@ proc setting { name default } {
 
 # Areas come from the Liberty views, which hold the same figure as the
 # abstracts for every ASAP7 cell, so a DEF and a netlist give one result.
-set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
-set lefs [setting CHECK_LEFS [concat \
-  [file join $platform lef asap7_tech_1x_201209.lef] \
-  [lsort [glob -nocomplain [file join $platform lef asap7sc7p5t_28_*_1x_*.lef]]] \
-  [file join $platform lef fakeram_256x64.lef] \
-  [file join $platform lef fakeregfile_64x64.lef]]]
-set libs [setting CHECK_LIBS [concat \
-  [lsort [glob -nocomplain [file join $platform lib NLDM *_{RVT,LVT,SLVT}_SS_nldm_*]]] \
-  [file join $platform lib NLDM fakeram_256x64.lib] \
-  [file join $platform lib NLDM fakeregfile_64x64.lib]]]
 set def     [setting CHECK_DEF ""]
 set netlist [setting CHECK_NETLIST ""]
 set top     [setting CHECK_TOP menkib_rpf]
 
 if { [catch {
-  if { $def == "" && $netlist == "" } {
-    error "neither CHECK_DEF nor CHECK_NETLIST is set"
-  }
-  foreach file [concat $lefs $libs $def $netlist] {
-    if { ![file readable $file] } {
-      error "cannot read $file"
-    }
-  }
-  if { [info commands read_lef] != "" } {
-    foreach lef $lefs {
-      read_lef $lef
-    }
-  }
-  foreach lib $libs {
-    read_liberty $lib
-  }
-  if { $def != "" } {
-    read_def $def
-  } else {
-    read_verilog $netlist
-    link_design $top
-  }
+  read_checked_design $lefs $libs $def $netlist $top
 } message] } {
   report 0 design [file tail "$def$netlist"] [lindex [split $message \n] 0]
   finish

@@ -29,20 +29,12 @@ proc finish { } {
   exit [expr { $::failures > 0 }]
 }
 
-proc setting { name default } {
-  expr { [info exists ::env($name)] && $::env($name) != "" ? $::env($name) : $default }
-}
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
 
-set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
-set lefs [setting CHECK_LEFS [concat \
-  [file join $platform lef asap7_tech_1x_201209.lef] \
-  [lsort [glob -nocomplain [file join $platform lef asap7sc7p5t_28_*_1x_*.lef]]] \
-  [file join $platform lef fakeram_256x64.lef] \
-  [file join $platform lef fakeregfile_64x64.lef]]]
 set def [setting CHECK_DEF ""]
 set stage [setting CHECK_STAGE [expr { [string match *floorplan* [file tail $def]] ? "floorplan" : "placed" }]]
 

@@ -33,27 +33,13 @@ proc finish { } {
   exit [expr { $::failures > 0 }]
 }
 
-proc setting { name default } {
-  expr { [info exists ::env($name)] && $::env($name) != "" ? $::env($name) : $default }
-}
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
 
-# The slow corner's Liberty of every threshold flavour is read, so that a
-# cell of any flavour that repair may have used is timed.
 set root [file dirname [file dirname [file normalize [info script]]]]
-set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
-set lefs [setting CHECK_LEFS [concat \
-  [file join $platform lef asap7_tech_1x_201209.lef] \
-  [lsort [glob -nocomplain [file join $platform lef asap7sc7p5t_28_*_1x_*.lef]]] \
-  [file join $platform lef fakeram_256x64.lef] \
-  [file join $platform lef fakeregfile_64x64.lef]]]
-set libs [setting CHECK_LIBS [concat \
-  [lsort [glob -nocomplain [file join $platform lib NLDM *_{RVT,LVT,SLVT}_SS_nldm_*]]] \
-  [file join $platform lib NLDM fakeram_256x64.lib] \
-  [file join $platform lib NLDM fakeregfile_64x64.lib]]]
 set def     [setting CHECK_DEF ""]
 set netlist [setting CHECK_NETLIST ""]
 set spef    [setting CHECK_SPEF ""]
@@ -61,35 +47,12 @@ set sdc     [setting CHECK_SDC [file join $root constraints menkib_rpf.func.sdc]
 set top     [setting CHECK_TOP menkib_rpf]
 
 if { [catch {
-  if { $def == "" && $netlist == "" } {
-    error "neither CHECK_DEF nor CHECK_NETLIST is set"
-  }
-  foreach file [concat $lefs $libs $def $netlist] {
-    if { ![file readable $file] } {
-      error "cannot read $file"
-    }
-  }
-  if { [info commands read_lef] != "" } {
-    foreach lef $lefs {
-      read_lef $lef
-    }
-  }
-  foreach lib $libs {
-    read_liberty $lib
-  }
-  if { $def != "" } {
-    read_def $def
-    set design $def
-  } else {
-    read_verilog $netlist
-    link_design $top
-    set design $netlist
-  }
+  read_checked_design $lefs $libs $def $netlist $top
 } message] } {
   report 0 inputs design [file tail "$def$netlist"] [lindex [split $message \n] 0]
   finish
 }
-report 1 inputs design [file tail $design] "[llength $libs] libraries"
+report 1 inputs design [file tail "$def$netlist"] "[llength $libs] libraries"
 
 # Wires are estimated from placement unless extracted parasitics are given,
 # and a netlist without either is timed with ideal wires. Parasitics come
