@@ -47,4 +47,6 @@ s1     q1      FAIL, 24 passed              structure (lockup latches, 69 unread
                                             power and ir (a setting refused), goals, record
 s2     i3      FAIL, 27 passed              structure (34 unread port bits)
 s3     i3      PASS, 28 passed              none (``s3_signoff.rst``)
+s4     i3      PASS, 29 passed              none; ``make signoff`` from a clean clone of commit
+                                            ``dc923de``, record check included
 =====  ======  ===========================  ======================================================
