@@ -37,8 +37,10 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 RTL_FILES    = rtl/rtl.f $(shell cat rtl/rtl.f)
-# The views' SDC is read only after routing, so synthesis leaves it out
-SDC_FILES    = $(filter-out constraints/menkib_rpf.views.sdc,$(wildcard constraints/*.sdc))
+# The SDC of the views and of the chip harness are read only after routing,
+# so synthesis leaves them out
+SDC_FILES    = $(filter-out constraints/menkib_rpf.views.sdc constraints/menkib_rpf.harness.sdc,\
+  $(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 NETLIST      = $(BUILD)/synth/menkib_rpf.v
 
@@ -214,7 +216,39 @@ $(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(VIEWS)/menkib_rpf.gds
 	@ls $(VIEWS)
 
-views: $(VIEWS)/menkib_rpf.lef $(ROUTED_PICTURE)
+# The clock report of each corner is timed like the timing views, from the
+# clk pin without a driving cell and on the views' own parasitics.
+CLOCK_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/menkib_rpf_clock_$(corner).rpt)
+
+$(VIEWS)/menkib_rpf_clock_%.rpt: $(VIEWS)/menkib_rpf.lef scripts/clock_report.tcl scripts/check_inputs.tcl
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf_$*.spef \
+	  CHECK_SDC=$(CURDIR)/constraints/menkib_rpf.views.sdc \
+	  CHECK_CORNER=$(if $(filter slow,$*),SS,FF) \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	  > $(LOGS)/7_clock_$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$' $(LOGS)/7_clock_$*.log > $@.new; \
+	  mv $@.new $@; cat $@; exit $$status
+
+views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(ROUTED_PICTURE)
+
+# ---------------------------------------------------------------------------
+# Views at the level above
+# ---------------------------------------------------------------------------
+
+# Slack of each port group, once through the views in a chip harness and
+# once on the flat routed block, one session a corner and side.
+LEVEL_WORK   = $(CURDIR)/build/level_above
+LEVEL_TABLES = $(foreach side,flat harness,$(foreach corner,$(VIEW_CORNERS),$(LEVEL_WORK)/$(side)_$(corner).tsv))
+
+$(LEVEL_WORK)/%.tsv: $(CLOCK_VIEWS) scripts/level_above.tcl constraints/menkib_rpf.harness.sdc
+	@mkdir -p $(LEVEL_WORK)
+	LEVEL_SIDE=$(word 1,$(subst _, ,$*)) LEVEL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(LAYOUT_EXE) -threads 4 -exit -no_splash scripts/level_above.tcl \
+	  > $(LEVEL_WORK)/$*.log 2>&1 || { tail -20 $(LEVEL_WORK)/$*.log; exit 1; }
+
+.PHONY: level-above
+level-above: $(LEVEL_TABLES)
+	tclsh scripts/level_above_compare.tcl $(LEVEL_WORK)
 
 # ---------------------------------------------------------------------------
 # Cleaning

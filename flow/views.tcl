@@ -43,7 +43,61 @@ report_worst_slack -min >> $views/menkib_rpf_$corner.slack
 
 # The model carries the tree's latency as it stands. A zero source latency
 # here would also cut ctl_clk off the part of the tree above its gate.
-write_timing_model -library_name menkib_rpf_$corner $views/menkib_rpf_$corner.lib
+set model $views/menkib_rpf_$corner.lib
+write_timing_model -library_name menkib_rpf_$corner $model
+
+# The writer derates the input checks but gives the clock-to-output arcs
+# their nominal delay, which read 5% fast at the level above. Those arcs
+# are scaled here by the design's derates, the early arcs (the groups with
+# an sdf_cond) by the early one. Every output is launched by a register of
+# standard cells, so one factor serves the whole arc.
+foreach side {early late} {
+  if {![info exists ::view_derate($side)]} {
+    error "views: the constraints set no $side cell derate"
+  }
+}
+
+set file [open $model]
+set lines [split [read $file] \n]
+close $file
+
+set output 0
+set early 0
+set table 0
+set scaled 0
+set result {}
+foreach line $lines {
+  if {[regexp {^\s*pin\(} $line]} {
+    set output 0
+  } elseif {[regexp {^\s*direction : output;} $line]} {
+    set output 1
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set early 0
+  } elseif {[regexp {^\s*sdf_cond :} $line]} {
+    set early 1
+  } elseif {$output && [regexp {^\s*cell_(rise|fall)\(} $line]} {
+    set table 1
+    set factor $::view_derate([expr {$early ? "early" : "late"}])
+  } elseif {$table && [regexp {^\s*\}} $line]} {
+    set table 0
+  } elseif {$table} {
+    if {![regexp {^\s*(values\(|")} $line]} {
+      error "views: unexpected line in an arc table: $line"
+    }
+    set line [regsub -all {[0-9]+\.?[0-9]*(?:e[-+]?[0-9]+)?} $line {[format %.2f [expr {\0 * $factor}]]}]
+    set line [subst -nobackslashes -novariables $line]
+    incr scaled
+  }
+  lappend result $line
+}
+if {$scaled == 0} {
+  error "views: no clock-to-output arc found in [file tail $model]"
+}
+
+set file [open $model w]
+puts -nonewline $file [join $result \n]
+close $file
+puts "views: $scaled lines of clock-to-output arcs derated in [file tail $model]"
 
 # ---------------------------------------------------------------------------
 # Abstract

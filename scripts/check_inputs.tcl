@@ -19,10 +19,11 @@ set lefs [setting CHECK_LEFS [concat \
   [file join $platform lef fakeram_256x64.lef] \
   [file join $platform lef fakeregfile_64x64.lef]]]
 
-# The slow corner's Liberty of every threshold flavour is read, so that a
-# cell of any flavour that repair may have used is known.
+# One corner's Liberty of every threshold flavour is read, so that a cell
+# of any flavour that repair may have used is known.
+set corner [setting CHECK_CORNER SS]
 set libs [setting CHECK_LIBS [concat \
-  [lsort [glob -nocomplain [file join $platform lib NLDM *_{RVT,LVT,SLVT}_SS_nldm_*]]] \
+  [lsort [glob -nocomplain [file join $platform lib NLDM *_{RVT,LVT,SLVT}_${corner}_nldm_*]]] \
   [file join $platform lib NLDM fakeram_256x64.lib] \
   [file join $platform lib NLDM fakeregfile_64x64.lib]]]
 

@@ -73,7 +73,7 @@ if { [catch {
   report 0 inputs parasitics [file tail $spef] [lindex [split $message \n] 0]
   finish
 }
-report 1 inputs parasitics $parasitics "slow corner"
+report 1 inputs parasitics $parasitics "corner $corner"
 
 if { [catch { read_sdc $sdc } message] } {
   report 0 inputs constraints [file tail $sdc] [lindex [split $message \n] 0]
@@ -138,13 +138,17 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # ---------------------------------------------------------------------------
 
 # Latency is the late arrival of the rising clock edge at the pin, from the
-# clk port and through the divider's gate for ctl_clk, in picoseconds.
+# clk port and through the divider's gate for ctl_clk, in picoseconds. The
+# early arrival is kept too, because port budgets at the level above count
+# from the early and late mean.
 set scale [expr { [sta::unit_scale time] / 1e-12 }]
 
 array set latency {}
+array set early {}
 array set wrong_clock {}
 dict for { group pins } $groups {
   set values {}
+  set early_values {}
   set unclocked {}
   set wrong_clock($group) {}
   set want [expr { $group == "control_flops" ? "ctl_clk" : "clk" }]
@@ -155,12 +159,14 @@ dict for { group pins } $groups {
       continue
     }
     lappend values [expr { $arrival * $scale }]
+    lappend early_values [expr { [get_property $pin arrival_min_rise] * $scale }]
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if { [lsearch -exact $clocks $want] < 0 } {
       lappend wrong_clock($group) "[get_full_name $pin] ($clocks)"
     }
   }
   set latency($group) $values
+  set early($group) $early_values
   if { [llength $unclocked] > 0 } {
     report 0 $group unclocked [llength $unclocked] [lrange $unclocked 0 2]
   }
@@ -208,6 +214,10 @@ foreach group [dict keys $groups] {
       report [expr { $value <= $cap }] $group $figure [format "%.1f ps" $value] \
         [format "at most %.0f ps" $cap]
     }
+  }
+  if { [llength $early($group)] > 0 } {
+    lassign [spread $early($group)] low mean high
+    report 1 $group early_mean [format "%.1f ps" $mean] "early arrival"
   }
   report_skew $group $latency($group)
 
