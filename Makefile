@@ -166,7 +166,14 @@ $(ROUTED_PICTURE): $(RESULTS)/6_final.odb
 	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
 
-final: $(RESULTS)/6_final.odb $(ROUTED_PICTURE)
+# The same layout with the cells coloured by unit and the wiring left out
+UNIT_PICTURE = $(BUILD)/menkib_rpf.units.png
+
+$(UNIT_PICTURE): $(RESULTS)/6_final.odb flow/unit_picture.py
+	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$@ \
+	  klayout -zz -r flow/unit_picture.py > $(LOGS)/6_unit_picture.log 2>&1
+
+final: $(RESULTS)/6_final.odb $(ROUTED_PICTURE) $(UNIT_PICTURE)
 
 # ---------------------------------------------------------------------------
 # GDS
@@ -229,7 +236,7 @@ $(VIEWS)/menkib_rpf_clock_%.rpt: $(VIEWS)/menkib_rpf.lef scripts/clock_report.tc
 	  grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$' $(LOGS)/7_clock_$*.log > $@.new; \
 	  mv $@.new $@; cat $@; exit $$status
 
-views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(ROUTED_PICTURE)
+views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(ROUTED_PICTURE) $(UNIT_PICTURE)
 
 # ---------------------------------------------------------------------------
 # Views at the level above
