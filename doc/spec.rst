@@ -347,7 +347,8 @@ are 0. When ``lkp_resp_valid`` is low all three are 0.
 
 The records of a region are returned by every lookup sampled at edge
 *c*\ +12 or later, where edge *c* accepts the region's last line, provided
-that no bank queue is full in that time. The budget follows from the record
+that the installer is not stopped by a bank queue that lacks room in that
+time (section 4.6). The budget follows from the record
 queue: the line enters it behind at most 16 records, and the compactor moves
 four records a cycle (section 7.2).
 

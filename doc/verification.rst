@@ -1,0 +1,315 @@
+.. ===========================================================================
+.. verification.rst : Menkib-RPF verification plan and results
+.. ===========================================================================
+
+=============================
+Menkib-RPF verification plan
+=============================
+
+1 Testbench
+===========
+
+The block is verified at its ports by one self-checking testbench,
+``menkib_rpf_tb``, written from the block specification and the interface
+definition. It instantiates ``menkib_rpf`` once with the project's macro
+models, drives every input from the core clock and checks every output
+against a reference model in every cycle. Inputs change after the falling
+edge of ``clk``, and outputs are sampled a quarter period before the next
+rising edge, so the testbench sees each handshake as the block does. The
+control master is part of the testbench, runs on ``clk`` and uses
+``ctl_phase`` to find the ``ctl_clk`` edges.
+
+The testbench is held in three files, listed in the following table.
+
+=======================  =====================================================
+File                     Content
+=======================  =====================================================
+``menkib_rpf_tb.sv``     clock and resets, drivers and monitors of every port,
+                         AXI4-Lite master, lookup streams and the scenarios of
+                         the runs
+``rpf_ref_model.sv``     reference model, register map and instruction
+                         encoders
+``rpf_tb_l2.sv``         L2 model with latency, order and ready settings, line
+                         contents by branch mix, and the random source
+=======================  =====================================================
+
+A run is selected by ``+test=NAME`` and, for the random run, ``+seed=N``.
+It passes when its last line is ``BENCH PASS``. The random source is the
+testbench's own, so a run gives the same cycles in every simulator. The
+eight runs pass in Verilator, where the sign-off command runs them, and in
+the project's simulator, which the tool setup names. A watchdog ends a run
+that passes 60,000 cycles. The testbench does not reach inside the block,
+call foreign code or write files.
+
+2 Reference model
+=================
+
+The reference model is fed by the handshakes that the testbench sees at
+the ports. It keeps the region slots, the outstanding bits and the order of
+accepted misses, predecodes each accepted line with the type, range and cap
+rules, and lists every kept record with its bank, set, tag and way. The way
+is the bank's install count modulo four (interface definition, section
+8.2). It also keeps the sixteen counters and the enables as the core domain
+sees them.
+
+The model does not follow the pipeline cycle by cycle. The specification
+fixes when a record becomes visible, but not the cycle in which it is
+written or its slot is released, so the model uses the margins in the
+following table.
+
+==================  ========================  ===================================================
+Margin              Value                     Use
+==================  ========================  ===================================================
+Visibility          12 cycles                 From the edge that accepts a region's last line,
+                                              every lookup must return the region's records
+                                              (block specification, section 4.8)
+Write settle        64 free cycles            A record is taken as written after 64 cycles in
+                                              which no lookup holds its bank. Lookups of a set
+                                              whose writes have all settled are checked exactly
+Release settle      64 cycles                 A miss to a region later than this after its last
+                                              line must be taken as new, and earlier it may be
+                                              taken or dropped
+Hold drain          200 cycles                While lookups hold a bank, or lines of four or more
+                                              branches may fill a queue, the visibility and
+                                              settle margins are suspended. They count again
+                                              from 200 cycles after the stretch ends
+==================  ========================  ===================================================
+
+A lookup answer is judged in three steps. A record that the visibility
+margin makes due, or that an earlier lookup has returned, must be returned
+while no later record of another tag in its way can have replaced it.
+Once every write to the lookup's bank and set has settled, the answer must
+be that of the lowest way whose newest record has the lookup's tag, or no
+hit. Before that, a hit must carry the type and target of a record that
+its way can still hold. While lookups have held the bank since before a
+record's line arrived, the record can only be pending, so the newest such
+record of the lookup's set and tag, or one that entered its queue later,
+must be returned.
+
+3 Runs
+======
+
+The runs are listed in ``design.json`` and are given in the following
+table. Sections are those of the block specification (S) and of the
+interface definition (I). Cycles and times are those of the sign-off
+command's bench check in Verilator on this machine, which took 44 s with
+its build.
+
+========================  ==============================================  =================  =======  ======
+Run                       Exercises                                       Sections           Cycles   Time
+========================  ==============================================  =================  =======  ======
+``test=workload``         A miss every four cycles to a new region and    S 4.1 to 4.8,      6,637    0.18 s
+                          an L2 of 10-cycle latency, then a dense phase   S 7.2
+                          of four branches a line with a lookup every
+                          cycle. Gives the line, record and install
+                          rates and the activity for power
+``test=pattern``          Branch counts of 5, 1, 1, 1 and of 8, 0, 0, 0   S 4.4, 4.5         8,565    0.22 s
+                          a region, with at least 990 lines per 1,000
+                          cycles required, two lists of counts, and 16
+                          branches in every line
+``test=directed``         Every branch type and register rule, targets    S 4.1 to 4.7,      10,801   0.12 s
+                          out of range, lookups at every offset from a    I 3, I 8.1 to 8.4
+                          pending write, six regions in one set, two
+                          records a bank a cycle, the region cap before
+                          the missed line, stray and repeated fill tags,
+                          tracked and released misses, a refill with a
+                          changed target, records held in each bank at
+                          every queue position, all eight slots tracked,
+                          and an L2 that raises ready after valid
+``test=resets``           Core reset with lines outstanding and a fill    S 3.2, I 2.2,      2,961    0.05 s
+                          presented through it, control reset alone and   I 2.3, I 9
+                          inside a core reset, core reset with control
+                          transfers outstanding, and an access in the
+                          first cycle after each reset
+``test=axi``              Register map, unmapped and misaligned           S 5, I 7,          9,393    0.12 s
+                          addresses, strobes, channel order and           I 8.5
+                          back-pressure, each ``CTRL`` enable, an event
+                          for every counter with ``COUNT_EN`` at 0, and
+                          counters read while counting
+``test=conflict``         A 16-byte fetch stream while regions fill,      S 4.6, I 3,        30,935   0.52 s
+                          then one bank held by lookups every cycle, and  I 8.2
+                          each bank's queue filled at sixteen offsets
+``test=random +seed=1``   5,000 cycles of random steps: traffic of every  all                5,615    0.12 s
+                          mix and latency, misses to recent regions,
+                          stray fills, enables turned off and on, core
+                          and control resets, scans and a held request
+                          channel
+``test=random +seed=2``   The same with another seed                      all                5,666    0.10 s
+========================  ==============================================  =================  =======  ======
+
+All eight runs take 80,573 cycles and 1.4 s of simulation, well inside the
+40 s that the sign-off command allows. The sign-off command also runs them
+on the synthesized and the routed netlists.
+
+4 Checks
+========
+
+The checks made in every cycle of every run are given in the following
+table.
+
+=======================  ==================================================  =============
+Check                    Rule                                                Section
+=======================  ==================================================  =============
+Known outputs            No output is unknown once the reset has acted,      I 1.2
+                         and data outputs are known with their valid
+Core reset               Ready and valid outputs and the lookup outputs      I 2.2, I 9.1
+                         are 0, the control outputs are low and
+                         ``ctl_phase`` high from one ``ctl_clk`` edge later
+Sweep                    ``miss_ready`` is low for 256 cycles after          S 3.2, I 9.1
+                         release and high within 260, and a fill presented
+                         in the sweep is taken
+Control reset            Every AXI ready and valid output is low             I 2.3
+``ctl_phase``            Toggles in every cycle outside core reset           I 2.1
+Slots                    ``miss_ready`` is low while all eight slots are     S 4.1
+                         in use
+Misses                   Each accepted miss is dropped, or takes the         S 4.1, I 8.3
+                         lowest free slot, as the model gives
+Requests                 Order, address and tag as the model gives, held     S 4.2
+                         until ``l2_req_ready``
+Fills                    Each fill is taken or dropped by its tag            S 4.3, I 8.4
+Lookup timing            Each lookup sampled outside reset is answered       S 4.7, I 3
+                         five cycles later and no response comes without
+                         one. Without a response the outputs are 0
+Lookup result            Judged by the reference model (section 2), and a    S 4.7, S 4.8,
+                         hit carries the lookup's PC[47:42]                  I 8.1, I 8.2
+=======================  ==================================================  =============
+
+The following checks are made at points of the runs.
+
+=======================  ==================================================  =============
+Check                    Rule                                                Section
+=======================  ==================================================  =============
+Counters                 All sixteen are read at the end of every run and    S 5, I 7.4
+                         after the steps of the axi and resets runs. They
+                         must equal the model, except ``CYCLES`` (within
+                         the handshakes), ``INST_STALL`` (at most the cycle
+                         count) and ``MULTI_HITS`` (between the lookups
+                         that surely and that possibly hit two ways)
+Live reads               Counters read while counting lie between their      I 7.4
+                         values at the two handshakes and never decrease
+Registers                Values, responses and strobes of every register     S 5, I 7
+                         and of unmapped and misaligned addresses
+Line rate                At least 990 lines per 1,000 cycles with the        S 4.5
+                         5, 1, 1, 1 and the 8, 0, 0, 0 patterns
+Held bank                ``INST_STALL`` rises while lookups hold a bank      S 4.6
+                         that has records waiting
+Drain                    At the end of a run no accepted miss is left        I 4, I 5
+                         unrequested and no requested line unfilled
+=======================  ==================================================  =============
+
+The workload run prints the figures of the dense phase. The figure
+``fill_lines_per_kcycle`` is the goal figure of the block. The runs do not
+check the cycle of a tier write, the value of ``INST_STALL`` beyond its
+bound, or the scan chains, which the scan shift simulation covers.
+
+5 Coverage and mutants
+======================
+
+The figures in the following table come from the sign-off command on the
+testbench and RTL of this document, with the command given for each.
+
+=====================================================================  ====================================
+Command                                                                Result
+=====================================================================  ====================================
+``signoff run signoff/menkib_rpf.toml --only bench,coverage``          Lines 99.6% (555 of 557), branches
+                                                                       99.5% (183 of 184), PASS
+``signoff run signoff/menkib_rpf.toml --only bench,mutants``           30 of 30 and 20 of 20 caught, PASS
+``signoff run signoff/menkib_rpf.toml --only bench,mutants --seed 2``  29 of 30 and 18 of 20 caught, PASS
+=====================================================================  ====================================
+
+Coverage must reach 90% of lines and of branches. The one branch not
+covered, with its two lines, is the compactor's limit on ring room. It
+cannot be reached, because a slot is released only after its records have
+left the ring, so the eight slots of at most 32 records each never hold
+more than the ring's 256.
+
+The mutant check needs 26 of 30 mutants drawn over all modules and 14 of
+20 drawn in control logic to be caught. A mutant is caught when a run
+fails or hangs. The second draw also held one mutant that the sign-off
+command proved equivalent and replaced.
+
+6 Surviving mutants
+===================
+
+The first draw leaves no survivor. The survivors of the second draw are
+given in the following table.
+
+===  =======  ====================================  ================================================
+No.  Draw     Change                                Outcome
+===  =======  ====================================  ================================================
+23   all      ``rpf_installer.sv`` line 298: bit 5  Behaviour that the specification leaves free
+              of the ring number of bank 3's head   (section 6.1)
+              record held at 0 in its age key
+90   control  ``rpf_region_tracker.sv`` line 217:   Equivalent to the design by the argument of
+              bit 2 of slot 2's line count          section 6.2, which no proof has confirmed
+              inverted before the increment
+93   control  ``rpf_event_counters.sv`` line 72:    Listed miss, 2^27 stall cycles needed
+              bit 27 of the ``INST_STALL``          (section 6.3)
+              increment held at 0
+===  =======  ====================================  ================================================
+
+6.1 Age key of bank 3
+---------------------
+
+The installer grants at most four tier writes a cycle to the oldest ready
+records, ranked by their ring record numbers. The mutant clears bit 5 of
+the record number of bank 3's head record when it ranks it in the cycle
+after one without a bank 3 write. A head record whose number has bit 5 set
+then ranks as 32 records older than it is. When more than four records are
+ready, it can take a write from an older record of another bank, which is
+written later instead. The order within each bank, and so every way, is
+unchanged.
+
+The block specification (section 4.6) limits the writes to two a bank and
+four in all in a cycle, and a lookup takes its bank, but it does not say
+which banks write when more than four records are ready. The interface
+definition (section 8.2) states that the way of an install does not depend
+on how installs pair into cycles. The pending set of a lookup is its bank's
+queue in its R1 cycle and the writes of the next two cycles (block
+specification, section 4.7), so a record is returned from the cycle after
+it enters its bank queue whatever the write order. A record enters its
+bank queue later only when a bank queue lacks room, and the 12-cycle bound
+does not hold then (block specification, sections 4.6 and 4.8).
+
+The mutant does change what a lookup returns in one case, a lookup of an
+entry that a queued record of another tag will replace. The entry is
+returned by every lookup whose R1 comes before the replacing write and by
+none after it (interface definition, section 8.1), and the cycle of that
+write is not fixed. In the workload run with lookups aimed at such entries,
+a record that replaced an entry of bank 3 way 2 was written in cycle
+*r*\ -1 with the mutant and in cycle *r*\ +1 without it, where *r* is the
+R1 cycle of a lookup of the entry. The design returned the entry, and the
+mutant gave no hit. Both answers meet the interface definition. These
+figures come from a probe copy of the testbench that also printed the
+macro write enables, with a lookup stream changed for the purpose. The
+probe is not kept, because it reads signals inside the block. With the lookups of
+the eight runs as they are, the mutant changed the tier writes in 224
+cycles and no port output. Killing it needs a rule for the write order
+across banks in the specification.
+
+6.2 Line count of slot 2
+------------------------
+
+A slot is released when its line count is four and no record of it is in
+flight. The mutant inverts bit 2 of slot 2's count before each increment,
+so over the slot's four lines the count runs 0, 5, 2, 7, 4 instead of 0,
+1, 2, 3, 4. The count is read only by the release test, which compares it
+with four. A slot counts four lines at most between two allocations,
+because each line needs an outstanding bit and an allocation sets four
+(block specification, sections 4.2 and 4.3). A core reset does not clear
+the count but takes the slot out of use, and the slot's next allocation
+clears it. The release therefore comes in the same cycle in both designs.
+The sign-off command's proof gave no answer within its time limit, because
+the bound of four lines comes from the outstanding bits in another part of
+the tracker.
+
+6.3 INST_STALL bit 27
+---------------------
+
+The mutant clears bit 27 of the sum that loads ``INST_STALL``, so the
+counter reads wrong only after 2^27 (134,217,728) stall cycles. The counter
+rises by one at most in a cycle, is cleared by the core reset alone and
+cannot be written (block specification, section 5), so no port can bring
+it near that value sooner. At about 60,000 cycles a second (the conflict
+run) a run would take 37 minutes, against 40 seconds for all runs, so the
+mutant stays as a listed miss.
