@@ -37,9 +37,12 @@ core flops and macro clock pins and at most 420 ps to the control flops,
 with at most 80 ps of skew in each domain, and every port register sits at
 the mean arrival of its clock. The chip's tree must therefore reach the
 ``clk`` pin at the common latency less the block's mean insertion delay to
-its core registers, which the clock report gives. The AXI ports are timed
-against the mean arrival of ``ctl_clk`` at the control flops, which is
-later than that of ``clk`` by the divider's gate.
+its core registers, which the clock report view gives for each corner
+(section 8). The AXI ports are timed against the mean arrival of
+``ctl_clk`` at the control flops, which the same report gives. Measured
+from the pin, the control flops sit a few picoseconds before the core
+flops' mean (262 against 267 ps at SS), because their tree below the
+divider's gate is short.
 
 3 Resets
 ========
@@ -105,7 +108,59 @@ Reset, phase, scan    ``rst_n``, ``ctl_phase``, ``scan_*``  ``clk``             
 Every port in shift   all                                   ``clk``, 10,000 ps  0 to 4,000 ps   5,965 ps
 ====================  ====================================  ==================  ==============  =========
 
-The block's Liberty model carries these budgets.
+4.1 Timing model
+----------------
+
+The Liberty model of each corner holds one arc for every signal pin, all
+related to the rising edge at ``clk``. Inputs have setup and hold checks,
+outputs a late and an early clock-to-output delay, and ``clk`` has the
+insertion delay of the tree as its clock-tree-path arcs. Every arc
+includes the block's clock tree and its 5% derate (10% on the macros), so
+the chip must apply no derate of its own to the block. The control
+registers run on every second ``clk`` edge, which Liberty cannot express,
+so the chip declares a clock of those edges on the ``clk`` port as well
+and times the AXI ports against that clock alone (constraints of the
+harness, below). The following table gives, for the worst port of each
+group, the arc that the model holds at a BUFx4_ASAP7_75t_L input slew and
+a 5 fF load, and the slack at the level above. Slack is setup at SS and
+hold at FF, for inputs and outputs, from run l1 (``runs/l1_level_above.rst``).
+
+=====================  ==========  ========  =============  =============  ==============  ==============  =============  =============
+Group                  Clock       Budget    Setup arc,     Hold arc,      Clock to out,   Clock to out,   Setup slack,   Hold slack,
+                                   ps        SS, ps         FF, ps         late, SS, ps    early, FF, ps   in / out, ps   in / out, ps
+=====================  ==========  ========  =============  =============  ==============  ==============  =============  =============
+``lkp_*``              ``clk``     390       0.1            110.2          758.6           215.0           417 / 156      28.9 / 37.3
+``miss_*``             ``clk``     440       -108.6         110.2          507.3           241.2           255 / 357      28.9 / 63.5
+``l2_*``               ``clk``     555       -206.0         114.8          550.9           223.5           38.0 / 199     24.0 / 45.8
+``axi_*``              control     1,000     -153.7         123.1          592.2           207.7           766 / 819      11.0 / 35.9
+``ctl_phase``          ``clk``     555       --             --             567.0           257.2           -- / 182       -- / 79.5
+``rst_n``              ``clk``     555       44.2           105.3          --              --              286 / --       38.9 / --
+``scan_*``             ``clk``     555       29.2           112.9          577.5           211.9           277 / 172      30.0 / 34.2
+=====================  ==========  ========  =============  =============  ==============  ==============  =============  =============
+
+Every group closes with positive slack at the level above when the chip
+keeps the budget, and every figure lies within 5.5 ps of flat timing of
+the routed block on the same paths. Flat timing gives the outputs 5 to
+35 ps more, because it credits the clock path that a port register shares
+with the block's reference register, which no chip register shares. The
+smallest margins are those of flat sign-off too (``l2_req_ready`` to the
+tracker at SS, ``axi_bready`` at FF).
+
+The harness is ``constraints/menkib_rpf.harness.sdc``, run by ``make
+level-above`` (section 8). Its constraints, in the order a chip applies
+them, are these:
+
+1. ``clk`` reaches the block's pin at the common latency less the mean of
+   the early and late insertion delay to the core flops.
+2. A chip register on either side of a port is a virtual clock at the
+   block's own mean early and late arrival, ``clk`` for every port but
+   ``axi_*`` and a clock of period 2,222 ps for ``axi_*``.
+3. A second clock of period 2,222 ps, rising with ``clk``, is declared on
+   the ``clk`` port with ``-add``, and the control clocks and the core
+   clocks are kept apart by false paths.
+4. Inputs are driven by BUFx4_ASAP7_75t_L and outputs loaded with 5 fF,
+   and the port budgets are set as input and output delays, with 0 as the
+   minimum.
 
 5 Pins
 ======
@@ -163,29 +218,36 @@ netlist carries the chains.
 ================
 
 The block is handed off with the views of the following table, which the
-Makefile builds from a clean checkout.
-Timing into and out of the macros rests on their typical-only Liberty with
-a 10% derate, so every figure that depends on it is an estimate. The kit's
-macros have abstracts but no layout, so the GDS holds them as empty cells
-for the chip to fill.
+Makefile builds from a clean checkout. Each timing view and each clock
+report is made in a session of its own corner. Timing into and out of the
+macros rests on their typical-only Liberty with a 10% derate, so every
+figure that depends on it is an estimate. The kit's macros have abstracts
+but no layout, so the GDS holds them as empty cells for the chip to fill.
 
-============  ================================================================================
-View          Content
-============  ================================================================================
-GDS           Routed layout of ``menkib_rpf``
-LEF           Abstract with the pins in the port order of the interface definition, section
-              1.2, supply pins on M9
-Liberty       Timing model at the slow and the fast corner, carrying the port budgets of
-              section 4
-Netlist       Routed netlist, scan chains stitched
-SPEF          Extracted parasitics of the routed block
-SDC           Constraints of the modes ``func`` and ``shift``
-Clock report  Insertion delay and skew for the core flops, each bank of tier macros, the
-              region buffers and the control flops
-============  ================================================================================
+=============  ======================================  ============  =================
+View           File in ``build/views``                 Corner        Made by
+=============  ======================================  ============  =================
+GDS            ``menkib_rpf.gds``                      --            ``make views``
+LEF            ``menkib_rpf.lef``                      --            ``make views``
+Liberty        ``menkib_rpf_slow.lib``                 SS            ``make views``
+Liberty        ``menkib_rpf_fast.lib``                 FF            ``make views``
+SPEF           ``menkib_rpf_slow.spef``                SS            ``make views``
+SPEF           ``menkib_rpf_fast.spef``                FF            ``make views``
+Netlist        ``menkib_rpf.v``                        --            ``make views``
+SDC            ``menkib_rpf.sdc``                      --            ``make views``
+Clock report   ``menkib_rpf_clock_slow.rpt``           SS            ``make views``
+Clock report   ``menkib_rpf_clock_fast.rpt``           FF            ``make views``
+=============  ======================================  ============  =================
 
-Status: ``make views`` builds every view above from the routed layout that
-passed the whole sign-off run s3 (``runs/s3_signoff.rst``). The Liberty
-views carry the port budgets of section 4 and were written one corner per
-session, slow and fast. They have not been timed at a level above the
-block.
+The LEF holds the pins in the port order of the interface definition,
+section 1.2, and the supply pins on M9. The netlist is the routed one, with
+the scan chains stitched, and the SDC holds the functional and scan-shift
+constraints. Both SPEF files come from the kit's one set of extraction
+rules. The clock reports give the insertion delay (minimum, mean, maximum
+and early mean) and skew of the core flops, each bank of tier macros, the
+region buffers and the control flops, timed from the ``clk`` pin without a
+driving cell, as the Liberty views are.
+
+``make level-above`` reads the Liberty views, the LEF and the clock reports
+into the harness of section 4.1 and compares every port group with flat
+timing of the routed block, at SS and FF.
