@@ -26,3 +26,28 @@ selftest-reset-x:
 	  sh -c "$(XCHECK_RUN) -f $(CHECKS_OUT)/selftest/reset_xcheck.f scripts/reset_xcheck.sv"; \
 	echo "selftest-reset-x: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Testbench runs in the simulator
+# ---------------------------------------------------------------------------
+
+# Every run that design.json lists, each with its own log
+BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("$(CHECKS_ROOT)/design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(CHECKS_OUT)/bench
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	  log=$(CHECKS_OUT)/bench/$$name.log; \
+	  (cd $(CHECKS_ROOT) && $(SIMULATOR) sim --threads 4 --top menkib_rpf_tb \
+	    -f rtl/models.f -f rtl/rtl.f -f tb/bench.f $$(echo $$run | tr ',' ' ')) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "PASS  $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$run, see $$log"; \
+	  fi; \
+	done; \
+	echo "bench-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
