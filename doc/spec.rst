@@ -793,6 +793,11 @@ Region buffers                    four ``fakeregfile_64x64`` in two facing pairs
 South band                        fill register, predecoder and compactor
 ================================  =========================================================
 
+The regions are not fenced. In the routed layout the installer's bank
+queues spread from the crossbar band into the channels between the bank
+slices and along the north band, beside the macro pins that they write,
+and the lookup's bank selection lies in the same channels.
+
 Every macro keeps a 2 um soft blockage along its pin edge, where the hold
 buffers of its inputs are placed. The two rows of a bank slice are 0.096 um
 (two M4 tracks) apart, because the lowest pin of a ``fakeram_256x64`` lies

@@ -100,9 +100,29 @@ if { $core_area <= 0 || [dict get $count cells] == 0 } {
   report 0 utilization - "no core area or no standard cells"
   finish
 }
+# The specification's starting utilization counts the synthesized cell
+# area with the macros, before scan flops and taps, and fixed the outline.
+set synth_report [setting CHECK_SYNTH_REPORT ""]
+set synth_area {}
+if { $synth_report != "" && [file readable $synth_report] } {
+  set file [open $synth_report]
+  foreach line [split [read $file] \n] {
+    regexp {^standard cells\s+[0-9]+\s+([0-9.]+)$} $line -> synth_area
+  }
+  close $file
+}
+lassign $utilization_range low high
+if { $synth_area == "" } {
+  report 0 starting_utilization - "no cell area in synthesis report '$synth_report'"
+} else {
+  set starting [expr { 100.0 * ($synth_area + [dict get $area macros]) / $core_area }]
+  report [expr { $starting >= $low && $starting <= $high }] starting_utilization \
+    [format "%.1f %%" $starting] \
+    [format "%.0f %% from %.1f um2 synthesized, %.0f to %.0f" $utilization_target $synth_area $low $high]
+}
+
 set used [expr { [dict get $area cells] + [dict get $area taps] + [dict get $area macros] }]
 set utilization [expr { 100.0 * $used / $core_area }]
-lassign $utilization_range low high
 if { $stage == "floorplan" } {
   report [expr { $utilization >= $low && $utilization <= $high }] utilization \
     [format "%.1f %%" $utilization] \

@@ -18,6 +18,7 @@ export FLOW_HOME
 # ---------------------------------------------------------------------------
 
 CHECK_FLOORPLAN_DEF ?= $(CHECKS_RESULTS)/2_floorplan.def
+CHECK_SYNTH_REPORT  ?= $(CHECKS_ROOT)/build/flow/synth/units.rpt
 CHECK_CLOCK_DEF     ?= $(CHECKS_RESULTS)/4_cts.def
 CHECK_CLOCK_SPEF    ?=
 CHECK_FINAL_DEF     ?= $(CHECKS_RESULTS)/6_final.def
@@ -39,7 +40,7 @@ CHECKS_SHOW = grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$'
 
 check-utilization:
 	@mkdir -p $(CHECKS_OUT)
-	@CHECK_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_STAGE=floorplan \
+	@CHECK_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_STAGE=floorplan CHECK_SYNTH_REPORT=$(CHECK_SYNTH_REPORT) \
 	  $(CHECKS_OPENROAD) $(CHECKS_FLAGS) $(CHECKS_SCRIPTS)/check_utilization.tcl \
 	  > $(CHECKS_OUT)/utilization.log 2>&1; status=$$?; \
 	  $(CHECKS_SHOW) $(CHECKS_OUT)/utilization.log; exit $$status

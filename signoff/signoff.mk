@@ -32,10 +32,11 @@ check-targets-selftest:
 # ---------------------------------------------------------------------------
 
 # Rebuilds the block to its views, runs the own checks on the routed layout
-# and then the whole sign-off. The bump feed points must be those that the
-# committed signoff/bumps.toml holds, or the drop analysis would read
-# another grid.
+# and the views, and then the whole sign-off. The bump feed points must be
+# those that the committed signoff/bumps.toml holds, or the drop analysis
+# would read another grid. SIGNOFF_FLAGS passes --record for a release.
 SIGNOFF_RESULTS = build/flow/results/asap7/menkib_rpf/base
+SIGNOFF_FLAGS   =
 
 .PHONY: signoff scan-shift bumps-current
 signoff: views
@@ -44,7 +45,8 @@ signoff: views
 	  CHECK_CLOCK_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
 	  CHECK_CLOCK_SPEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.spef
 	$(MAKE) --no-print-directory scan-shift
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory level-above
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 bumps-current:
 	python3 scripts/bump_sources.py $(SIGNOFF_RESULTS)/6_final.def build/bumps.toml
