@@ -44,16 +44,16 @@ port, which the scan stitching had left driven straight from flops.
 The sign-off command's figures of r4 and r5 are given in the following
 table.
 
-========================  ==========  ==========
-Figure                    r4          r5
-========================  ==========  ==========
-Setup slack, SS           +27.7 ps    +58.8 ps
-Hold slack, FF            +4.4 ps     +8.8 ps
-Clock-pin slew, TT        162.1 ps    44.5 ps
-Skew, clk                 102 ps      39.7 ps
-Port skew                 --          11.3 ps
-slack, electrical, clocks fail        pass
-========================  ==========  ==========
+==========================  ==========  ==========
+Figure                      r4          r5
+==========================  ==========  ==========
+Setup slack, SS             +27.7 ps    +58.8 ps
+Hold slack, FF              +4.4 ps     +8.8 ps
+Clock-pin slew, TT          162.1 ps    44.5 ps
+Skew, clk                   102 ps      39.7 ps
+Port skew                   --          11.3 ps
+slack, electrical, clocks   fail        pass
+==========================  ==========  ==========
 
 4 Not checked
 =============
