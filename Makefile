@@ -75,8 +75,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CTS_HOOKS   = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_HOOKS = flow/global_route_post.tcl tools/route_repair.tcl flow/fill_post.tcl
 FINAL_HOOKS = flow/final_pre.tcl flow/final_post.tcl
-VIEW_FILES  = flow/views.tcl constraints/menkib_rpf.views.sdc
-LATE_HOOKS  = $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/views.tcl
+VIEW_FILES  = flow/views.tcl flow/extract.tcl constraints/menkib_rpf.views.sdc
+LATE_HOOKS  = $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/views.tcl flow/extract.tcl
 
 FLOW_INPUTS = flow/config.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl)) tools/tools.mk
 
@@ -209,8 +209,14 @@ VIEW_CORNERS = slow fast
 $(STAMPS)/views.key: $(STAMPS)/final.key FORCE
 	$(call content_key,$(STAMPS)/final.key $(VIEW_FILES))
 
+# The parasitics of the views come from the open extractor, with the kit's
+# via resistance. The layout tool's own extraction read up to 17 ps slower
+# on port paths and up to 7 ps faster on hold paths than the sign-off's.
 $(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
+	DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(VIEWS)/menkib_rpf.spef \
+	  openroad -no_init -no_splash -exit flow/extract.tcl > $(LOGS)/7_extract.log 2>&1 \
+	  || { tail -20 $(LOGS)/7_extract.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) RESULTS_DIR=$(RESULTS) \
 	  PIN_ORDER=$(REPORTS)/pin_order.rpt \
@@ -228,7 +234,7 @@ $(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
 CLOCK_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/menkib_rpf_clock_$(corner).rpt)
 
 $(VIEWS)/menkib_rpf_clock_%.rpt: $(VIEWS)/menkib_rpf.lef scripts/clock_report.tcl scripts/check_inputs.tcl
-	CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf_$*.spef \
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
 	  CHECK_SDC=$(CURDIR)/constraints/menkib_rpf.views.sdc \
 	  CHECK_CORNER=$(if $(filter slow,$*),SS,FF) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl \

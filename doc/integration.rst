@@ -129,22 +129,24 @@ hold at FF, for inputs and outputs, from run l1 (``runs/l1_level_above.rst``).
 Group                  Clock       Budget    Setup arc,     Hold arc,      Clock to out,   Clock to out,   Setup slack,   Hold slack,
                                    ps        SS, ps         FF, ps         late, SS, ps    early, FF, ps   in / out, ps   in / out, ps
 =====================  ==========  ========  =============  =============  ==============  ==============  =============  =============
-``lkp_*``              ``clk``     390       0.1            110.2          758.6           215.0           417 / 156      28.9 / 37.3
-``miss_*``             ``clk``     440       -108.6         110.2          507.3           241.2           255 / 357      28.9 / 63.5
-``l2_*``               ``clk``     555       -206.0         114.8          550.9           223.5           38.0 / 199     24.0 / 45.8
-``axi_*``              control     1,000     -153.7         123.1          592.2           207.7           766 / 819      11.0 / 35.9
-``ctl_phase``          ``clk``     555       --             --             567.0           257.2           -- / 182       -- / 79.5
-``rst_n``              ``clk``     555       44.2           105.3          --              --              286 / --       38.9 / --
-``scan_*``             ``clk``     555       29.2           112.9          577.5           211.9           277 / 172      30.0 / 34.2
+``lkp_*``              ``clk``     390       11.1           112.2          753.8           216.7           427 / 162      28.9 / 36.8
+``miss_*``             ``clk``     440       -102.7         112.5          504.2           240.9           259 / 362      28.5 / 61.0
+``l2_*``               ``clk``     555       -202.0         117.6          545.4           223.6           40.3 / 206     23.2 / 43.7
+``axi_*``              control     1,000     -147.2         125.1          585.4           208.7           771 / 827      10.8 / 34.9
+``ctl_phase``          ``clk``     555       --             --             563.5           257.3           -- / 187       -- / 77.4
+``rst_n``              ``clk``     555       50.4           108.3          --              --              290 / --       37.8 / --
+``scan_*``             ``clk``     555       31.9           116.1          576.0           212.2           278 / 175      28.5 / 32.3
 =====================  ==========  ========  =============  =============  ==============  ==============  =============  =============
 
 Every group closes with positive slack at the level above when the chip
-keeps the budget, and every figure lies within 5.5 ps of flat timing of
-the routed block on the same paths. Flat timing gives the outputs 5 to
-35 ps more, because it credits the clock path that a port register shares
-with the block's reference register, which no chip register shares. The
-smallest margins are those of flat sign-off too (``l2_req_ready`` to the
-tracker at SS, ``axi_bready`` at FF).
+keeps the budget. Every figure lies within 6.5 ps of flat timing of the
+routed block on the same paths, and within 4 ps at FF, with the harness
+on the optimistic side, so the chip should keep 4 ps of hold margin at the
+block's inputs. Flat timing gives the outputs 5 to 36 ps more, because it
+credits the clock path that a port register shares with the block's
+reference register, which no chip register shares. The smallest margins
+are those of flat sign-off too (``l2_req_ready`` to the tracker at SS,
+``axi_bready`` at FF).
 
 The harness is ``constraints/menkib_rpf.harness.sdc``, run by ``make
 level-above`` (section 8). Its constraints, in the order a chip applies
@@ -231,8 +233,7 @@ GDS            ``menkib_rpf.gds``                      --            ``make view
 LEF            ``menkib_rpf.lef``                      --            ``make views``
 Liberty        ``menkib_rpf_slow.lib``                 SS            ``make views``
 Liberty        ``menkib_rpf_fast.lib``                 FF            ``make views``
-SPEF           ``menkib_rpf_slow.spef``                SS            ``make views``
-SPEF           ``menkib_rpf_fast.spef``                FF            ``make views``
+SPEF           ``menkib_rpf.spef``                     SS, TT, FF    ``make views``
 Netlist        ``menkib_rpf.v``                        --            ``make views``
 SDC            ``menkib_rpf.sdc``                      --            ``make views``
 Clock report   ``menkib_rpf_clock_slow.rpt``           SS            ``make views``
@@ -242,8 +243,9 @@ Clock report   ``menkib_rpf_clock_fast.rpt``           FF            ``make view
 The LEF holds the pins in the port order of the interface definition,
 section 1.2, and the supply pins on M9. The netlist is the routed one, with
 the scan chains stitched, and the SDC holds the functional and scan-shift
-constraints. Both SPEF files come from the kit's one set of extraction
-rules. The clock reports give the insertion delay (minimum, mean, maximum
+constraints. The SPEF is extracted from the routed DEF with the kit's one
+set of extraction rules and via resistance, as the sign-off extracts it,
+so it serves every corner and equals the sign-off's parasitics. The clock reports give the insertion delay (minimum, mean, maximum
 and early mean) and skew of the core flops, each bank of tier macros, the
 region buffers and the control flops, timed from the ``clk`` pin without a
 driving cell, as the Liberty views are.

@@ -29,10 +29,9 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so both corners extract alike
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/menkib_rpf_$corner.spef
-read_spef $views/menkib_rpf_$corner.spef
+# The views are timed on the SPEF of the hand-off, extracted from the
+# routed DEF as the sign-off extracts it
+read_spef $views/menkib_rpf.spef
 
 # ---------------------------------------------------------------------------
 # Timing view

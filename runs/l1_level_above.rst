@@ -42,43 +42,72 @@ which share the whole path through the divider's gate). A chip register
 shares none of it, so the views are compared with flat slack without the
 credit, and the credit is reported beside it.
 
+Parasitics of the views
+=======================
+
+With the derate fixed, the flat side of the comparison still read the
+hand-off SPEF, which the layout tool's own extractor had written, while
+the sign-off extracts the routed DEF with the open extractor. Flat timing
+of the same paths on the two SPEF files differed by up to 17 ps, the
+views' SPEF being slower on the lookup outputs and faster on several hold
+paths, which no agreement of the views with that SPEF could reveal::
+
+   group     setup_out SS   hold_in SS     (flat slack, ps)
+   lookup    163.0 / 180.1  78.6 / 76.4    (layout tool's SPEF / sign-off's)
+   reset     --             103.1 / 96.1
+   l2        205.6 / 212.1  69.0 / 66.7
+
+Flat timing on the sign-off's SPEF gave the sign-off's own worst setup
+slack (+37.7 against +37.8 ps), and on the layout tool's SPEF +36.3 ps.
+The views step now extracts the routed DEF with the open extractor and
+the kit's via resistance (``flow/extract.tcl``), and writes one SPEF for
+every corner, which equals the sign-off's parasitics file to the byte but
+for its date line. The Liberty views, the clock report views and the flat
+side of the comparison are all timed on it.
+
 Result
 ======
 
-The following table gives the largest differences before and after the
-fix, harness slack less flat slack without the credit.
+The following table gives the largest differences at each step, harness
+slack less flat slack without the credit. Before the SPEF change both
+sides read the layout tool's SPEF.
 
-=======  ==========  =========  ===========  ==========
-Corner   Group       Figure     Before, ps   After, ps
-=======  ==========  =========  ===========  ==========
-SS       lookup      setup_out  +28.9        +2.0
-SS       l2          setup_out  +19.1        +2.1
-SS       control     hold_out   -12.8        +3.5
-SS       scan        hold_in    +5.5         +5.5
-FF       l2          setup_out  +10.1        +1.0
-FF       control     hold_out   -7.9         +1.4
-=======  ==========  =========  ===========  ==========
+=======  ==========  =========  ============  ============  ============
+Corner   Group       Figure     First, ps     Derate, ps    SPEF, ps
+=======  ==========  =========  ============  ============  ============
+SS       lookup      setup_out  +28.9         +2.0          +3.1
+SS       l2          setup_out  +19.1         +2.1          +3.0
+SS       control     hold_out   -12.8         +3.5          +3.5
+SS       reset       hold_in    +4.5          +4.5          +6.5
+SS       scan        hold_in    +5.5          +5.5          +6.4
+FF       l2          setup_out  +10.1         +1.0          +1.3
+FF       control     hold_out   -7.9          +1.4          +1.4
+FF       reset       hold_in    +2.5          +2.5          +3.9
+=======  ==========  =========  ============  ============  ============
 
-After the fix every figure lies within 5.5 ps, and the compare step
-passes with a tolerance of 6 ps::
+After both changes every figure lies within 6.5 ps at SS and 3.9 ps at FF,
+and the compare step passes with a tolerance of 7 ps::
 
-   PASS  slow  lookup    setup_out      163.0     9.2     155.8  +2.0 ps
-   PASS  slow  l2        setup_in        36.3     0.0      38.0  +1.7 ps
-   PASS  slow  scan      hold_in         63.4     0.0      68.9  +5.5 ps
-   PASS  fast  control   hold_in         11.8     0.0      11.0  -0.8 ps
+   PASS  slow  lookup    setup_out      180.1    21.1     162.1  +3.1 ps
+   PASS  slow  l2        setup_in        37.7     0.0      40.3  +2.6 ps
+   PASS  slow  reset     hold_in         96.1     0.0     102.6  +6.5 ps
+   PASS  fast  control   hold_in         11.2     0.0      10.8  -0.4 ps
    level_above: 0 failed
 
-Two effects outside the views leave the harness about 1 to 3 ps
-optimistic. The flat constraints drive ``clk`` with a derated buffer,
-whose early and late delays differ by 2.3 ps at SS, and the model gives
-each input a lumped pin capacitance, which slows the harness's input
-buffer by up to 2.8 ps against the flat RC net (``scan_in[1]``).
+Two effects outside the views leave the harness about 1 to 4 ps
+optimistic at SS. The flat constraints drive ``clk`` with a derated
+buffer, which moves the late clock arrivals by 33 ps and the early ones by
+29 ps, and the model gives each input a lumped pin capacitance, which
+slows the harness's input buffer by up to 2.7 ps against the flat RC net
+(``rst_n``, 12.1 against 9.4 ps). At FF the differences are at most
+3.9 ps.
+
+The sign-off command's own output items read more slack than flat timing
+on its SPEF (``lkp_target[38]``, 201.1 against 180.1 ps at SS). How it
+times outputs was not examined, and the comparison uses flat timing.
 
 Not checked
 ===========
 
 The harness has one instance and no chip tree, so chip-level OCV and the
-placement of the block by its LEF at a real top were not exercised. The
-flat side uses the hand-off SPEF, which differs from the sign-off
-extraction in its coupling capacitance (flat WNS +36.3 ps against the
-sign-off's +37.8 ps).
+placement of the block by its LEF at a real top were not exercised.

@@ -45,7 +45,7 @@ proc load_flat {} {
     read_liberty $lib
   }
   read_db [file join $results 6_final.odb]
-  read_spef [file join $views menkib_rpf_$view.spef]
+  read_spef [file join $views menkib_rpf.spef]
   set ::clock_tree_built 1
   read_sdc [file join $root constraints menkib_rpf.func.sdc]
   set_propagated_clock [all_clocks]

@@ -3,11 +3,12 @@
 # ===========================================================================
 
 # The views may differ from flat timing by this much before it counts as a
-# fault of the views. Two effects outside the views take up to about 3 ps
-# each. The flat constraints drive the clk port with a derated buffer, whose
-# early and late delays differ, and the model gives each input a lumped pin
-# capacitance, which slows the harness's input driver against the flat RC.
-set tolerance 6.0
+# fault of the views. Two effects outside the views take up to about 4 and
+# 3 ps at SS. The flat constraints drive the clk port with a derated buffer,
+# which moves the late arrivals 33 ps and the early ones 29 ps, and the
+# model gives each input a lumped pin capacitance, which slows the harness's
+# input driver against the flat RC net.
+set tolerance 7.0
 
 set work    [lindex $argv 0]
 set corners {slow fast}

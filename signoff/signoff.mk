@@ -43,7 +43,7 @@ signoff: views
 	$(MAKE) --no-print-directory bumps-current
 	$(MAKE) --no-print-directory checks \
 	  CHECK_CLOCK_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
-	  CHECK_CLOCK_SPEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.spef
+	  CHECK_CLOCK_SPEF=$(CURDIR)/build/views/menkib_rpf.spef
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory level-above
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
