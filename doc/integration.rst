@@ -145,8 +145,8 @@ on the optimistic side, so the chip should keep 4 ps of hold margin at the
 block's inputs. Flat timing gives the outputs 5 to 36 ps more, because it
 credits the clock path that a port register shares with the block's
 reference register, which no chip register shares. The smallest margins
-are those of flat sign-off too (``l2_req_ready`` to the tracker at SS,
-``axi_bready`` at FF).
+fall on the same ports in flat timing (``l2_req_ready`` into the tracker
+at SS, ``axi_bready`` at FF).
 
 The harness is ``constraints/menkib_rpf.harness.sdc``, run by ``make
 level-above`` (section 8). Its constraints, in the order a chip applies

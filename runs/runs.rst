@@ -38,7 +38,8 @@ i3     region buffer grid          routed      +37.8    0         +12.4      non
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
-the last one are recorded in ``runs/signoff.csv``.
+the last one are recorded in ``runs/signoff.csv``, and runs s3 to s7
+gave the same figures.
 
 =====  ======  ===========================  ======================================================
 Run    Layout  Verdict                      Failed checks
@@ -49,4 +50,17 @@ s2     i3      FAIL, 27 passed              structure (34 unread port bits)
 s3     i3      PASS, 28 passed              none (``s3_signoff.rst``)
 s4     i3      PASS, 29 passed              none; ``make signoff`` from a clean clone of commit
                                             ``dc923de``, record check included
+s5     i3      PASS, 28 passed              none; ``make signoff`` from a clean clone of commit
+                                            ``48809e6`` with the outline goal in the limits, the
+                                            lock not applicable in the clone's folder
+s6     i3      PASS, 28 passed              none; ``make signoff`` from a clean clone of commit
+                                            ``e2ff16e`` beside the locked limits, with
+                                            ``--record``
+s7     i3      PASS, 28 passed              none; release 1.0, ``make signoff`` from a clean
+                                            clone of commit ``e088aa8`` beside the locked limits,
+                                            with ``--record`` (``s7_release.rst``)
 =====  ======  ===========================  ======================================================
+
+The views of the layout were timed at the level above in run l1
+(``l1_level_above.rst``), which found the clock-to-output arcs of the
+Liberty views 5% fast and led to their derate.

@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. release.rst : Menkib-RPF release notes
+.. ===========================================================================
+
+========================
+Menkib-RPF release notes
+========================
+
+1 Release 1.0
+=============
+
+Release 1.0 is the first hand-off of ``menkib_rpf``, the region prefill
+engine of one core, as one flat ASAP7 block at 900 MHz with sixteen
+``fakeram_256x64`` tier macros and four ``fakeregfile_64x64`` region
+buffers. Its RTL is the one frozen at commit ``76917ce`` (block
+specification, section 10), and its layout is the one that the whole
+sign-off runs s3 to s7 judged. The release is built from commit
+``e088aa8`` by ``make signoff`` from a clean clone.
+
+1.1 Contents
+------------
+
+The release holds the following, each built from the checkout by the
+Makefile.
+
+=====================  =======================================================
+Item                   Content
+=====================  =======================================================
+RTL                    13 SystemVerilog modules, with the wrappers of the
+                       macros, clock gates and synchronizers
+Testbench              self-checking top-level testbench, reference model and
+                       eight runs (verification plan)
+Constraints            functional and scan-shift modes, the views, and the chip
+                       harness of the integration notes
+Flow                   synthesis, scan, floorplan, power grid, placement, clock
+                       tree, routing, repair and views, as scripts
+Documents              specification, interface definition, integration notes,
+                       verification plan, design review, model check
+Sign-off               configuration, bump points, the locked limits and the
+                       recorded figures
+=====================  =======================================================
+
+1.2 Views
+---------
+
+The hand-off views are made by ``make views`` in ``build/views``, as the
+following table gives. The integration notes, section 8, describe them.
+
+=====================  ======================================  =============
+View                   File                                    Corner
+=====================  ======================================  =============
+GDS                    ``menkib_rpf.gds``                      --
+LEF abstract           ``menkib_rpf.lef``                      --
+Liberty model          ``menkib_rpf_slow.lib``                 SS, 0.63 V,
+                                                               100 C
+Liberty model          ``menkib_rpf_fast.lib``                 FF
+SPEF                   ``menkib_rpf.spef``                     SS, TT, FF
+Netlist                ``menkib_rpf.v``                        --
+SDC                    ``menkib_rpf.sdc``                      func, shift
+Clock report           ``menkib_rpf_clock_slow.rpt``,          SS, FF
+                       ``menkib_rpf_clock_fast.rpt``
+=====================  ======================================  =============
+
+The Liberty models were timed in a one-level chip harness with the port
+budgets as outside delays, and every port group closes there at SS and FF
+and agrees with flat timing of the routed block within 6.5 ps, and
+within 4 ps at FF (run l1, integration notes, section 4.1). The SPEF is
+the sign-off's own extraction of the routed layout.
+
+2 Sign-off
+==========
+
+The whole sign-off run of the release (run s7) gave the following
+verdict::
+
+   SIGNOFF PASS menkib_rpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed in the same run: the clock report against the
+insertion and skew targets, utilization, hold-buffer share, SLVT share,
+the four-state reset check, the scan shift simulation through all 16
+chains, and the views at the level above. The main figures are given in
+the following table. Setup slack is at SS and hold slack at FF, with
+extracted parasitics and 5% OCV.
+
+===============================  ===================  ===================
+Figure                           func                 shift
+===============================  ===================  ===================
+Setup slack, SS                  +37.8 ps             +4,815 ps
+Hold slack, FF                   +12.4 ps             +12.4 ps
+Total negative slack             0                    0
+===============================  ===================  ===================
+
+The die is 244.512 x 152.82 um (37,366 um2), the static drop 1.22% of the
+supply on the worst rail, and the power 98.8 mW at the workload, of which
+86.8 mW is in the macros. The recorded figures are in ``runs/signoff.csv``.
+
+3 Open items
+============
+
+No sign-off item is open, and ``signoff/pending`` lists none. The
+following limits of the release are known, each with its reason.
+
+=====================================  =========================================================
+Item                                   Reason
+=====================================  =========================================================
+Macro timing, power and drop are       The kit's macros have typical-only Liberty and no power
+estimates                              model. Their delays carry a 10% derate each way, and
+                                       their power is an estimate of the sign-off configuration
+Hold margin of 12.4 ps at FF, clk      The closest hold path joins two scan-chain neighbours in
+skew 66.2 of 80 ps                     the predecoder's fill register. The skew comes from the
+                                       tier macros' clock pins, which sit up to 67 ps before the
+                                       latest core flops
+Equivalence in functional mode only    The scan chains exist only in the stitched netlist, and
+                                       the shift simulation covers them (16 of 16 chains)
+Three survivors of a second mutant     Cross-bank write order is left free by the
+draw                                   specification, one mutant is equivalent by argument, and
+                                       one needs 2^27 stall cycles (verification plan,
+                                       section 6)
+DRC on 80 of 400 windows, LVS of       The kit's deck and the sign-off command's LVS, which
+metal only                             traces the GDS to the cells' pins with the macros as
+                                       black boxes
+No decap cells or metal fill           Not asked for by the limits, and the drop is 1.22%
+                                       without them
+Views timed in a one-level harness     No chip top exists. Chip-level OCV and the block's
+                                       placement by its LEF at a real top are not exercised
+=====================================  =========================================================
