@@ -75,7 +75,9 @@ verdict::
 
    SIGNOFF PASS menkib_rpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every own check passed in the same run: the clock report against the
+The same build passed the sign-off again with the release bars, under
+which an open item fails (run s8, 29 passed, the record check included).
+Every own check passed in the release run: the clock report against the
 insertion and skew targets, utilization, hold-buffer share, SLVT share,
 the four-state reset check, the scan shift simulation through all 16
 chains, and the views at the level above. The main figures are given in

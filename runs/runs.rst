@@ -59,6 +59,8 @@ s6     i3      PASS, 28 passed              none; ``make signoff`` from a clean 
 s7     i3      PASS, 28 passed              none; release 1.0, ``make signoff`` from a clean
                                             clone of commit ``e088aa8`` beside the locked limits,
                                             with ``--record`` (``s7_release.rst``)
+s8     i3      PASS, 29 passed              none; ``signoff run --release`` on the build of s7,
+                                            release bars, record check included
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1

@@ -163,7 +163,19 @@ Synthesized and routed cells     39,345 and 54,933   39,345 and 54,933
 Die area                         37,366 um2          37,366 um2
 ===============================  ==================  ==================
 
-4 Not checked
+4 Release bars
+==============
+
+The whole sign-off was then run again on the build of s7 with the release
+bars (``signoff run signoff/menkib_rpf.toml --release``, run s8), under
+which an open item fails. It took 18 minutes and ended::
+
+   SIGNOFF PASS menkib_rpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the figures with ``runs/signoff.csv`` and found
+all 26 within their bounds.
+
+5 Not checked
 =============
 
 The run's notes say what it left out or estimated. Paths through the
