@@ -144,7 +144,10 @@ routed block on the same paths, and within 4 ps at FF, with the harness
 on the optimistic side, so the chip should keep 4 ps of hold margin at the
 block's inputs. Flat timing gives the outputs 5 to 36 ps more, because it
 credits the clock path that a port register shares with the block's
-reference register, which no chip register shares. The smallest margins
+reference register, which no chip register shares, and the sign-off
+command's own output figures read 5 to 33 ps more than flat timing, and
+38 to 40 ps more than the views (run l1). The
+smallest margins
 fall on the same ports in flat timing (``l2_req_ready`` into the tracker
 at SS, ``axi_bready`` at FF).
 

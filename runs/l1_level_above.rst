@@ -103,8 +103,26 @@ slows the harness's input buffer by up to 2.7 ps against the flat RC net
 3.9 ps.
 
 The sign-off command's own output items read more slack than flat timing
-on its SPEF (``lkp_target[38]``, 201.1 against 180.1 ps at SS). How it
-times outputs was not examined, and the comparison uses flat timing.
+on its SPEF, as the following table gives for the worst output of each
+group (the sign-off's figures from its timing report of run s7). How it
+times outputs was not examined, and the comparison uses flat timing, so
+the views are on the safe side of the sign-off's output figures by 38 to
+40 ps.
+
+=========  ============================  ===========  ===========  ===========
+Group      Worst output, SS setup        Sign-off     Flat         Views
+=========  ============================  ===========  ===========  ===========
+lookup     ``lkp_target[38]``            201.1        180.1        162.1
+miss       ``miss_ready``                400.6        368.1        361.7
+l2         ``l2_req_addr[28]``           244.7        212.1        205.5
+control    ``axi_arready``               865.7        860.2        827.2
+phase      ``ctl_phase``                 226.8        194.2        187.4
+scan       ``scan_out[0]``               214.1        181.4        174.9
+=========  ============================  ===========  ===========  ===========
+
+At FF the sign-off's output hold figures lie 20 ps above flat timing for
+the core-clock groups and 3.5 ps above for the control port
+(``axi_bresp[1]``, 57.4 against 53.9 ps).
 
 Not checked
 ===========
