@@ -156,7 +156,9 @@ again at ``ctl_clk`` edge *B*. The control domain's reset acts at the
 so it is low in every ``ctl_clk`` period that ends at a reset edge
 (*A*\ +2 to *B*) and no control transfer completes at such an edge, and ``CTRL`` returns to 0x0000000F at edge
 *A*\ +2. The rest of the block keeps running, and the counters are neither
-cleared nor stopped.
+cleared nor stopped by the reset. A write of ``COUNT_CLR`` that committed at
+edge *A*\ +1 or earlier has cleared them, whether or not its response was
+given, and one that had not committed by then is discarded.
 
 2.4 Modes
 ---------
@@ -302,7 +304,7 @@ The following table gives the registers. Every other address is unmapped.
 Offset   Name          Access  Reset       Content
 =======  ============  ======  ==========  =================================================
 0x000    IDENT         RO      0x52504601  Block identifier
-0x004    CTRL          RW      0x0000000F  Enables (section 7.3)
+0x004    CTRL          RW      0x0000000F  Enables and counter clear (section 7.3)
 0x008    STATUS        RO      --          Sweep and slot state (section 7.3)
 0x00C    SCRATCH       RW      0x00000000  32 bits for the control software, no effect
 0x100    CYCLES        RO      0           Core cycles
@@ -335,25 +337,40 @@ CTRL      0       MISS_EN         1      0: every accepted miss is dropped
 CTRL      1       INSTALL_EN      1      0: records are discarded instead of entering a bank queue
 CTRL      2       LOOKUP_EN       1      0: every lookup is answered with no hit
 CTRL      3       COUNT_EN        1      0: the counters hold their values
-CTRL      31:4    --              0      Read as 0
+CTRL      4       COUNT_CLR       0      1: every counter is cleared (section 7.4). Not stored,
+                                         read as 0
+CTRL      31:5    --              0      Read as 0
 STATUS    0       sweep           1      1 from core reset until the sweep ends
 STATUS    15:8    slots in use    0      Bit 8 + *s* is 1 while slot *s* is in use
 ========  ======  ==============  =====  ==========================================================
 
-A write of ``CTRL`` is used in the core domain from the core edge that
-coincides with the ``ctl_clk`` edge after the write response handshake at
-the latest. Before that edge the engine may still use the old value.
+A write of ``CTRL`` commits at the ``ctl_clk`` edge at which
+``axi_bvalid`` rises, and the core domain uses the new value from the core
+edge that coincides with that edge at the latest, so before the write
+response handshake.
 
 7.4 Counters
 ------------
 
 The sixteen counters are 32 bits wide and wrap. They count in the core
 domain while ``CTRL.COUNT_EN`` is 1, during the sweep too, and are cleared
-only by the core reset. A read of a counter returns its value at the
-``ctl_clk`` edge that loads the read data. Two reads of a counter that is
-counting therefore return values that do not decrease (modulo wrap), and
-each value lies between the counts at the read's address handshake and at
-its data handshake.
+by the core reset and by ``CTRL.COUNT_CLR``. A read of a counter returns its
+value at the ``ctl_clk`` edge that loads the read data. Two reads of a
+counter that is counting, with no clear between them, therefore return
+values that do not decrease (modulo wrap), and each value lies between the
+counts at the read's address handshake and at its data handshake.
+
+A write of ``CTRL`` with ``axi_wstrb[0]`` and bit 4 set clears every counter
+at the core edge that coincides with the ``ctl_clk`` edge at which the write
+commits (the clearing edge), and writes bits 3 to 0 as any write does. The
+clear wins over counting, so the events of the cycle that ends at the
+clearing edge are lost, and the events of every later cycle count from 0
+under the new ``COUNT_EN``. A counter read whose data is loaded at the
+clearing edge or earlier returns the count from before the clear, and one
+loaded later returns the count since the clear. The outcome is fixed by
+these edges, and a master with a counter read outstanding while its
+clearing write commits can get either value. A read whose address is sent
+after the clearing write's response returns the count since the clear.
 
 When the block is idle (no slot in use, every queue empty) and
 ``COUNT_EN`` has been 1 since the last core reset, the counters obey these
@@ -500,8 +517,12 @@ Read of a counter that is counting             Its value at the ``ctl_clk`` edge
                                                (section 7.4)
 Write of ``CTRL`` while the engine runs        The new value is used no later than the edge given in
                                                section 7.3
-Write of ``CTRL`` with ``axi_wstrb[0]`` 0      ``CTRL`` is unchanged, because all its bits lie in byte 0.
-                                               The response is OKAY.
+Write of ``CTRL`` with ``axi_wstrb[0]`` 0      ``CTRL`` is unchanged and no counter is cleared, because
+                                               all its bits lie in byte 0. The response is OKAY.
+Clearing write and a counter event in one      The event is lost. The counter is 0 after the clearing
+cycle                                          edge and counts from the next cycle (section 7.4).
+Clearing write and a counter read              The pre-clear count if the read data is loaded at the
+                                               clearing edge or earlier, else the count since the clear
 Access at offsets 0x005 to 0x007               Refused with SLVERR, reads 0 and writes nothing
 Write address and data in different cycles     Both are accepted, and the response follows the later one
 =============================================  ============================================================
@@ -536,11 +557,13 @@ L2 fill         ``l2_fill_ready`` is low in cycles *a*\ +2 to       A fill prese
                 are discarded.                                      ``FILLS_DROP``.
 Control port    Ready and valid outputs are low from cycle *a*\ +2  The first full ``ctl_clk`` period ends at edge
                 or *a*\ +3 to cycle *b*\ +3. Every outstanding      *b*\ +3. A request presented in it is accepted
-                                                                    at edge *b*\ +5.
+                                                                    at edge *b*\ +5. A ``COUNT_CLR`` write taken
+                                                                    then clears at edge *b*\ +7.
                 transaction is cancelled, and no response is given
                 for an address or data taken before the reset
                 acts. ``CTRL`` returns to its reset value and the
-                counters to 0.
+                counters to 0. A ``COUNT_CLR`` write that has not
+                committed is cancelled.
 ``ctl_phase``   High from cycle *a*\ +2 to cycle *b*\ +1.           Low in cycle *b*\ +2, then alternating.
 ==============  ==================================================  ================================================
 
@@ -560,11 +583,15 @@ Interface       During the reset                                    First access
 ==============  ==================================================  ================================================
 Control port    A transfer at edge *A*\ +2 is discarded. Ready and  A request presented in the ``ctl_clk`` period
                 valid outputs are low in the ``ctl_clk`` periods    that ends at edge *B*\ +2 is accepted, at edge
-                that end at edges *A*\ +4 to *B*\ +2, and a         *B*\ +4 at the earliest.
+                that end at edges *A*\ +4 to *B*\ +2, and a         *B*\ +4 at the earliest. A ``COUNT_CLR``
+                                                                    write taken then clears at edge *B*\ +5.
                 response not yet given is not given. ``CTRL``
                 returns to 0x0000000F at edge *A*\ +2.
 Fetch lookup,   Unchanged, except that ``CTRL`` is back to all
 BTB miss, L2    enabled.
-Counters        Keep counting and are not cleared.
+Counters        Keep counting and are not cleared by the reset.
+                A ``COUNT_CLR`` write that committed at edge
+                *A*\ +1 or earlier has cleared them. One not
+                committed by then is discarded.
 ``ctl_phase``   Unchanged, alternating.
 ==============  ==================================================  ================================================

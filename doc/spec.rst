@@ -135,7 +135,7 @@ Reset            Resets                    While asserted                       
 ``axi_aresetn``  the control domain alone  Control register ``CTRL`` returns to its      An AXI request presented in the first ``ctl_clk``
                                            reset value (all enabled). Every AXI ready    cycle after release is accepted.
                                            and valid output is low. The engine and its
-                                           counters keep running.
+                                           counters keep running (section 5).
 ===============  ========================  ============================================  ==================================================
 
 A core reset cancels every outstanding AXI transaction. The master of the
@@ -382,7 +382,8 @@ Offset   Name          Access  Reset        Content
 =======  ============  ======  ===========  =================================================
 0x000    IDENT         RO      0x52504601   Block identifier
 0x004    CTRL          RW      0x0000000F   [0] MISS_EN, [1] INSTALL_EN, [2] LOOKUP_EN,
-                                            [3] COUNT_EN; other bits read 0
+                                            [3] COUNT_EN, [4] COUNT_CLR (not stored);
+                                            other bits read 0
 0x008    STATUS        RO      --           [0] sweep in progress, [15:8] slots in use
 0x00C    SCRATCH       RW      0x00000000   32 bits for the control software's own use,
                                             such as a test of the port
@@ -405,15 +406,47 @@ Offset   Name          Access  Reset        Content
 =======  ============  ======  ===========  =================================================
 
 The counters are 32 bits wide, wrap, count in the core domain while
-``CTRL.COUNT_EN`` is 1 and are cleared only by ``rst_n``. A read of a counter
-returns its value at the ``ctl_clk`` edge that loads the read data, so two
-reads of a counting counter return values that do not decrease (modulo
-wrap), and each lies between the counts at the address handshake and at the
-data handshake.
+``CTRL.COUNT_EN`` is 1 and are cleared by ``rst_n`` and by ``COUNT_CLR``. A
+read of a counter returns its value at the ``ctl_clk`` edge that loads the
+read data, so two reads of a counting counter with no clear between them
+return values that do not decrease (modulo wrap), and each lies between the
+counts at the address handshake and at the data handshake.
 
-``CTRL`` is written in the control domain and used in the core domain from
-the core edge that coincides with the ``ctl_clk`` edge after the write
-response handshake at the latest.
+``CTRL`` is written in the control domain at the ``ctl_clk`` edge at which
+the write commits, which is the edge at which ``axi_bvalid`` rises. The
+core domain uses the new value from the core edge that coincides with that
+edge at the latest, so always before the write response handshake.
+
+A write of ``CTRL`` with ``axi_wstrb[0]`` set and bit 4 (``COUNT_CLR``) set
+clears all sixteen counters at the core edge that coincides with the
+``ctl_clk`` edge at which the write commits (the clearing edge). The other
+bits of ``CTRL`` are written as by any other write. ``COUNT_CLR`` is not
+stored and reads 0, and a write with bit 4 at 0 or with ``axi_wstrb[0]`` at
+0 clears nothing. The clear wins over counting: the events of the cycle
+that ends at the clearing edge are not counted, and the events of every
+later cycle count from 0 under the ``COUNT_EN`` just written.
+
+A counter read and a clear meet at fixed edges. A read whose data is loaded
+at the clearing edge or earlier returns the count from before the clear, and
+one whose data is loaded at a later edge returns the count since the clear.
+A master that has a counter read outstanding while a clearing write commits
+can therefore get either of these two values, and it gets the count since
+the clear for every read whose address it sends after the write response.
+
+A core reset clears the counters itself. The control port is in reset from
+the first ``ctl_clk`` edge that samples the core reset, so a clearing write
+that has not committed by then is cancelled with the rest of the control
+state. After ``rst_n`` is sampled high at edge *b*, the first write can be
+presented in the ``ctl_clk`` period that ends at edge *b*\ +3, and if both
+channels are taken at edge *b*\ +5 it commits and clears at edge *b*\ +7.
+A control reset alone neither clears nor stops the counters. A clearing
+write that commits at a ``ctl_clk`` edge before the control reset acts has
+cleared them, even if its response is then lost. One that has not committed
+by then is discarded and clears nothing. With the edges of the control
+reset counted in ``ctl_clk`` edges, and ``axi_aresetn`` sampled high at
+edge *B*, a write presented in the period that ends at edge *B*\ +2 is
+taken at edge *B*\ +4 at the earliest and commits and clears at edge
+*B*\ +5, one ``ctl_clk`` period later.
 
 6 Memories
 ==========
@@ -537,7 +570,9 @@ The tier fits that outline as four bank slices side by side. A slice is two
 macros with their pin edges facing a 16 um channel, 2 x 16.72 + 16 =
 49.44 um wide, and two rows of macros, 84.0 um high. Four slices take
 197.8 x 84 um, which leaves a west strip of 45 um and 68 um of height for
-the north band and the south band with its 28 um region buffers.
+the north band and the south band with its 28 um region buffers. The
+channel was widened to 18 um in the floorplan (section 9.1), for a west
+strip of 37 um.
 
 At RTL freeze the synthesized design has 39,236 cells of 6,359 um2, so the
 core needs (6,359 + 12,172) / 0.52 = 35,637 um2. With the die 2.16 um
@@ -745,6 +780,10 @@ Signal                                  From, to      Meaning
 ``sweep_busy``                          inst, all     Register, high in reset and until the sweep ends
 ``miss_en``, ``install_en``,            ctl, units    ``CTRL`` bits, registers on ``ctl_clk``
 ``lookup_en``, ``count_en``
+``count_clear``                         ctl, count    A committing ``CTRL`` write with bit 4 set, high through the
+                                                      ``ctl_clk`` period that ends at its commit edge
+``ctl_phase``                           div, count    Divider register, high in the core cycle that ends at a
+                                                      ``ctl_clk`` edge. The counters clear on both
 ``counter_index``, ``counter_value``    both          Combinational read of one counter
 ``slots_in_use``                        track, ctl    Register, one bit a slot
 ======================================  ============  ===================================================================
@@ -833,7 +872,8 @@ LVT buffers and its wires on M5 to M7. The nets between tree buffers on M7
 are routed at double spacing, and the nets to the registers at the default
 rule, because the double-spacing rule on every clock net made the leaf
 routes long enough to break the 60 ps clock-slew limit. The macro clock pins
-are built 25 ps early at the slow corner, which cuts the hold buffering at
+are built 25 ps early at the slow corner (section 7.5 planned about 30),
+which cuts the hold buffering at
 their inputs and keeps the clk domain inside its 80 ps skew band. The
 constraints are read again after the tree, so that the port budgets count
 from the mean arrival at the registers.

@@ -95,6 +95,7 @@ module menkib_rpf
   logic        install_en;
   logic        lookup_en;
   logic        count_en;
+  logic        count_clear;
   logic [3:0]  counter_index;
   logic [31:0] counter_value;
   logic        sweep_busy;
@@ -126,6 +127,7 @@ module menkib_rpf
     .install_en    (install_en),
     .lookup_en     (lookup_en),
     .count_en      (count_en),
+    .count_clear   (count_clear),
     .sweep_busy    (sweep_busy),
     .slots_in_use  (slots_in_use),
     .counter_index (counter_index),
@@ -153,6 +155,8 @@ module menkib_rpf
     .core_reset      (core_reset),
     .scan_en         (scan_en),
     .count_en        (count_en),
+    .count_clear     (count_clear),
+    .ctl_phase       (ctl_phase),
     .ev_miss         (ev_miss),
     .ev_miss_tracked (ev_miss_tracked),
     .ev_miss_off     (ev_miss_off),

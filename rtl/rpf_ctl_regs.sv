@@ -32,6 +32,7 @@ module rpf_ctl_regs (
   output logic        install_en,
   output logic        lookup_en,
   output logic        count_en,
+  output logic        count_clear,
 
   // Status and counters
   input  logic        sweep_busy,
@@ -176,6 +177,11 @@ module rpf_ctl_regs (
   assign install_en = ctrl[1];
   assign lookup_en  = ctrl[2];
   assign count_en   = ctrl[3];
+
+  // COUNT_CLR is not stored. It is high through the ctl_clk period that
+  // ends at the edge at which the CTRL write takes effect.
+  assign count_clear = ~control_reset & write_commit & write_to_ctrl
+                       & write_strobe[0] & write_data[4];
 
   // -------------------------------------------------------------------------
   // Read channels

@@ -9,6 +9,8 @@ module rpf_event_counters
   input  logic        core_reset,
   input  logic        scan_en,
   input  logic        count_en,
+  input  logic        count_clear,
+  input  logic        ctl_phase,
 
   // Events of the cycle
   input  logic        ev_miss,
@@ -63,10 +65,15 @@ module rpf_event_counters
   // -------------------------------------------------------------------------
 
   logic [COUNTER_COUNT-1:0][31:0] count;
+  logic                           clear;
+
+  // A clear from the control domain acts at the clk edge that is also a
+  // ctl_clk edge, which ends a cycle with ctl_phase high
+  assign clear = count_clear & ctl_phase;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTER_COUNT; index++) begin
-      if (core_reset) begin
+      if (core_reset || clear) begin
         count[index] <= '0;
       end else if (count_en) begin
         count[index] <= count[index] + 32'(increment[index]);
