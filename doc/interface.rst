@@ -157,8 +157,10 @@ so it is low in every ``ctl_clk`` period that ends at a reset edge
 (*A*\ +2 to *B*) and no control transfer completes at such an edge, and ``CTRL`` returns to 0x0000000F at edge
 *A*\ +2. The rest of the block keeps running, and the counters are neither
 cleared nor stopped by the reset. A write of ``COUNT_CLR`` that committed at
-edge *A*\ +1 or earlier has cleared them, whether or not its response was
-given, and one that had not committed by then is discarded.
+edge *A* or earlier has cleared them, whether or not its response was
+given, and one that would commit at edge *A*\ +2 or later is discarded.
+Edges *A* and *B* are ``ctl_clk`` edges and are numbered, like every edge
+here, in ``clk`` edges.
 
 2.4 Modes
 ---------
@@ -584,14 +586,14 @@ Interface       During the reset                                    First access
 Control port    A transfer at edge *A*\ +2 is discarded. Ready and  A request presented in the ``ctl_clk`` period
                 valid outputs are low in the ``ctl_clk`` periods    that ends at edge *B*\ +2 is accepted, at edge
                 that end at edges *A*\ +4 to *B*\ +2, and a         *B*\ +4 at the earliest. A ``COUNT_CLR``
-                                                                    write taken then clears at edge *B*\ +5.
+                                                                    write taken then clears at edge *B*\ +6.
                 response not yet given is not given. ``CTRL``
                 returns to 0x0000000F at edge *A*\ +2.
 Fetch lookup,   Unchanged, except that ``CTRL`` is back to all
 BTB miss, L2    enabled.
 Counters        Keep counting and are not cleared by the reset.
                 A ``COUNT_CLR`` write that committed at edge
-                *A*\ +1 or earlier has cleared them. One not
-                committed by then is discarded.
+                *A* or earlier has cleared them. One that would
+                commit at *A*\ +2 or later is discarded.
 ``ctl_phase``   Unchanged, alternating.
 ==============  ==================================================  ================================================

@@ -439,14 +439,16 @@ that has not committed by then is cancelled with the rest of the control
 state. After ``rst_n`` is sampled high at edge *b*, the first write can be
 presented in the ``ctl_clk`` period that ends at edge *b*\ +3, and if both
 channels are taken at edge *b*\ +5 it commits and clears at edge *b*\ +7.
-A control reset alone neither clears nor stops the counters. A clearing
-write that commits at a ``ctl_clk`` edge before the control reset acts has
-cleared them, even if its response is then lost. One that has not committed
-by then is discarded and clears nothing. With the edges of the control
-reset counted in ``ctl_clk`` edges, and ``axi_aresetn`` sampled high at
-edge *B*, a write presented in the period that ends at edge *B*\ +2 is
-taken at edge *B*\ +4 at the earliest and commits and clears at edge
-*B*\ +5, one ``ctl_clk`` period later.
+A control reset alone neither clears nor stops the counters. Let the port
+sample ``axi_aresetn`` low at ``ctl_clk`` edge *A* and high at ``ctl_clk``
+edge *B*, with edges numbered in ``clk`` edges as everywhere in this
+document, so that ``ctl_clk`` edges are two apart. The control reset acts
+from edge *A*\ +2. A clearing write that commits at edge *A* or earlier has
+cleared the counters, even if its response is then lost, and one that would
+commit at edge *A*\ +2 or later is discarded and clears nothing. After
+release, a write presented in the ``ctl_clk`` period that ends at edge
+*B*\ +2 is taken at edge *B*\ +4 at the earliest and commits and clears at
+edge *B*\ +6.
 
 6 Memories
 ==========
