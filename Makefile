@@ -197,6 +197,15 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.key $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
 # ---------------------------------------------------------------------------
+# Release 1.1: the counter-clear ECO on the release 1.0 layout
+# ---------------------------------------------------------------------------
+
+# The views, the own checks and the sign-off below judge the ECO layout.
+# The stages above build a new implementation of the RTL, which release
+# 1.1 does not use for its layout.
+include flow/eco/eco.mk
+
+# ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
 
@@ -206,27 +215,27 @@ gds: $(RESULTS)/6_final.gds
 VIEWS        = $(CURDIR)/build/views
 VIEW_CORNERS = slow fast
 
-$(STAMPS)/views.key: $(STAMPS)/final.key FORCE
-	$(call content_key,$(STAMPS)/final.key $(VIEW_FILES))
+$(STAMPS)/views.key: $(ECO_STAMPS)/final.key FORCE
+	$(call content_key,$(ECO_STAMPS)/final.key $(VIEW_FILES))
 
 # The parasitics of the views come from the open extractor, with the kit's
 # via resistance. The layout tool's own extraction read up to 17 ps slower
 # on port paths and up to 7 ps faster on hold paths than the sign-off's.
-$(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
+$(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
-	DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(VIEWS)/menkib_rpf.spef \
-	  openroad -no_init -no_splash -exit flow/extract.tcl > $(LOGS)/7_extract.log 2>&1 \
-	  || { tail -20 $(LOGS)/7_extract.log; exit 1; }
+	DEF_FILE=$(ECO_RESULTS)/6_final.def SPEF_FILE=$(VIEWS)/menkib_rpf.spef \
+	  openroad -no_init -no_splash -exit flow/extract.tcl > $(ECO_LOGS)/7_extract.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/7_extract.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) RESULTS_DIR=$(RESULTS) \
-	  PIN_ORDER=$(REPORTS)/pin_order.rpt \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) RESULTS_DIR=$(ECO_RESULTS) \
+	  PIN_ORDER=$(ECO_REPORTS)/pin_order.rpt \
 	  $(LAYOUT_EXE) -threads 8 -exit -no_splash flow/views.tcl \
-	    > $(LOGS)/7_views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/7_views_$$corner.log; exit 1; }; \
+	    > $(ECO_LOGS)/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/menkib_rpf.v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/menkib_rpf.sdc
-	cp $(RESULTS)/6_final.gds $(VIEWS)/menkib_rpf.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/menkib_rpf.v
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/menkib_rpf.sdc
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/menkib_rpf.gds
 	@ls $(VIEWS)
 
 # The clock report of each corner is timed like the timing views, from the
@@ -234,15 +243,15 @@ $(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
 CLOCK_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/menkib_rpf_clock_$(corner).rpt)
 
 $(VIEWS)/menkib_rpf_clock_%.rpt: $(VIEWS)/menkib_rpf.lef scripts/clock_report.tcl scripts/check_inputs.tcl
-	CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
+	CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
 	  CHECK_SDC=$(CURDIR)/constraints/menkib_rpf.views.sdc \
 	  CHECK_CORNER=$(if $(filter slow,$*),SS,FF) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl \
-	  > $(LOGS)/7_clock_$*.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$' $(LOGS)/7_clock_$*.log > $@.new; \
+	  > $(ECO_LOGS)/7_clock_$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$' $(ECO_LOGS)/7_clock_$*.log > $@.new; \
 	  mv $@.new $@; cat $@; exit $$status
 
-views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(ROUTED_PICTURE) $(UNIT_PICTURE)
+views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(ECO_ROUTED_PICTURE) $(ECO_UNIT_PICTURE)
 
 # ---------------------------------------------------------------------------
 # Views at the level above
@@ -256,6 +265,7 @@ LEVEL_TABLES = $(foreach side,flat harness,$(foreach corner,$(VIEW_CORNERS),$(LE
 $(LEVEL_WORK)/%.tsv: $(CLOCK_VIEWS) scripts/level_above.tcl constraints/menkib_rpf.harness.sdc
 	@mkdir -p $(LEVEL_WORK)
 	LEVEL_SIDE=$(word 1,$(subst _, ,$*)) LEVEL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  LEVEL_RESULTS=$(ECO_RESULTS) \
 	  $(LAYOUT_EXE) -threads 4 -exit -no_splash scripts/level_above.tcl \
 	  > $(LEVEL_WORK)/$*.log 2>&1 || { tail -20 $(LEVEL_WORK)/$*.log; exit 1; }
 
@@ -268,7 +278,7 @@ level-above: $(LEVEL_TABLES)
 # ---------------------------------------------------------------------------
 
 clean-flow:
-	rm -rf $(BUILD) $(VIEWS)
+	rm -rf $(BUILD) $(VIEWS) $(ECO_WORK) $(START_WORK)
 
 # ---------------------------------------------------------------------------
 # Checks, equivalence, models and sign-off

@@ -5,11 +5,21 @@
 include = ["signoff/menkib_rpf.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
-# Layout files from the flow
+# Layout files of release 1.1: the counter-clear ECO on the routed layout
+# of release 1.0. The netlist of synthesis is the 1.1 RTL's, the reference
+# of the equivalence check only.
 [files]
 synth = "build/flow/synth/menkib_rpf.v"
-def   = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
-gds   = "build/flow/results/asap7/menkib_rpf/base/6_final.gds"
+def   = "build/eco/results/asap7/menkib_rpf/base/6_final.def"
+gds   = "build/eco/results/asap7/menkib_rpf/base/6_final.gds"
+
+# The ECO adds cells and wires only. Its start is the release 1.0 layout,
+# rebuilt from the release commit, and no register is added, so the clock
+# tree stays as well.
+[frozen]
+start  = "build/release_1_0/build/flow/results/asap7/menkib_rpf/base/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 is a functional ECO on the signed-off release 1.0 layout"
 
 # Macros with the project's own simulation models
 [[macro]]

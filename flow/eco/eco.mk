@@ -1,0 +1,154 @@
+# ===========================================================================
+# eco.mk : release 1.0 start and the counter-clear ECO
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Start: release 1.0 rebuilt from its own commit
+# ---------------------------------------------------------------------------
+
+# The release commit's files are taken from the repository's history and
+# built by that commit's own Makefile, so the start does not depend on the
+# 1.1 RTL or on any file changed since. A clone without that history cannot
+# build it.
+RELEASE_1_0   = 730483bb7ce33c062150a27ccf9d46f43dab7afb
+START_WORK    = $(CURDIR)/build/release_1_0
+START_RESULTS = $(START_WORK)/build/flow/results/asap7/menkib_rpf/base
+START_SUMS    = flow/eco/release_1_0.sha256
+
+$(START_WORK)/Makefile:
+	rm -rf $(START_WORK) && mkdir -p $(START_WORK)
+	git archive --format=tar $(RELEASE_1_0) | tar -x -C $(START_WORK)
+
+$(START_RESULTS)/6_final.odb: $(START_WORK)/Makefile
+	$(MAKE) --no-print-directory -C $(START_WORK) gds
+
+# The release 1.0 layout is byte for byte reproducible at a fixed thread
+# count, so the start must match the checksums of the build signed off in
+# run s7.
+.PHONY: eco-start
+eco-start: $(START_RESULTS)/6_final.odb
+	cd $(START_RESULTS) && sha256sum --check --strict $(CURDIR)/$(START_SUMS)
+
+# The checksums are those of the release 1.0 build of run s7, written by
+# this target from that build's results folder.
+.PHONY: eco-start-sums
+eco-start-sums:
+	cd $(START_RESULTS) && sha256sum 6_final.def 6_final.v 6_final.sdc scan_chains.tsv \
+	  > $(CURDIR)/$(START_SUMS)
+
+# ---------------------------------------------------------------------------
+# ECO stages
+# ---------------------------------------------------------------------------
+
+# The results folder has the flow's layout, so that the flow's GDS merge
+# and the view rules take the ECO layout as they took the base one.
+ECO_WORK    = $(CURDIR)/build/eco
+ECO_RESULTS = $(ECO_WORK)/results/asap7/menkib_rpf/base
+ECO_REPORTS = $(ECO_WORK)/reports/asap7/menkib_rpf/base
+ECO_LOGS    = $(ECO_WORK)/logs/asap7/menkib_rpf/base
+ECO_STAMPS  = $(ECO_WORK)/stamps
+
+# Libraries of the flow's two corners, LVT and RVT, with the macros' views
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+eco_libs = $(foreach flavor,LVT RVT, \
+  $(ECO_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_$(1)_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_$(1)_nldm_220122.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_$(1)_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(1)_nldm_220123.lib \
+  $(ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_$(1)_nldm_211120.lib.gz) \
+  $(ECO_LIB_DIR)/fakeram_256x64.lib $(ECO_LIB_DIR)/fakeregfile_64x64.lib
+
+ECO_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                 FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# Settings that every stage's script reads
+export ECO_SLOW_LIBS = $(call eco_libs,SS)
+export ECO_FAST_LIBS = $(call eco_libs,FF)
+export ECO_SDC       = $(START_RESULTS)/6_final.sdc
+export ECO_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+export ECO_RESULTS
+
+ECO_RUN = $(LAYOUT_EXE) -threads 8 -exit -no_splash
+
+# A key holds the checksum of a stage's inputs and changes only with them
+define eco_key
+	@mkdir -p $(ECO_STAMPS)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+ECO_SETUP = flow/eco/eco_setup.tcl
+
+# Edit, placement of the new cells and global route
+$(ECO_STAMPS)/edit.key: FORCE
+	$(call eco_key,$(START_SUMS) flow/eco/counter_clear.tcl $(ECO_SETUP))
+
+$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_STAMPS)/edit.key
+	$(MAKE) --no-print-directory eco-start
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_IN_ODB=$(START_RESULTS)/6_final.odb ECO_OUT_ODB=$@ \
+	  ECO_REPORT=$(ECO_REPORTS)/eco_1_edit.rpt ECO_CONGESTION=$(ECO_REPORTS)/eco_1_congestion.rpt \
+	  $(ECO_RUN) flow/eco/counter_clear.tcl > $(ECO_LOGS)/eco_1_edit.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_1_edit.log; exit 1; }
+	@cat $(ECO_REPORTS)/eco_1_edit.rpt
+
+# Detailed route
+$(ECO_STAMPS)/route.key: $(ECO_STAMPS)/edit.key FORCE
+	$(call eco_key,$(ECO_STAMPS)/edit.key flow/eco/eco_route.tcl)
+
+$(ECO_RESULTS)/eco_2_route.odb: $(ECO_STAMPS)/route.key $(ECO_RESULTS)/eco_1_edit.odb
+	ECO_IN_ODB=$(ECO_RESULTS)/eco_1_edit.odb ECO_OUT_ODB=$@ \
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_2_route_drc.rpt \
+	  $(ECO_RUN) flow/eco/eco_route.tcl > $(ECO_LOGS)/eco_2_route.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_2_route.log; exit 1; }
+	@grep -h "DRT-0199" $(ECO_LOGS)/eco_2_route.log | tail -1
+
+# Repair of the ECO's own nets
+$(ECO_STAMPS)/repair.key: $(ECO_STAMPS)/route.key FORCE
+	$(call eco_key,$(ECO_STAMPS)/route.key flow/eco/eco_repair.tcl)
+
+$(ECO_RESULTS)/eco_3_repair.odb: $(ECO_STAMPS)/repair.key $(ECO_RESULTS)/eco_2_route.odb
+	ECO_IN_ODB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUT_ODB=$@ \
+	  ECO_REPORT=$(ECO_REPORTS)/eco_3_repair.rpt ECO_DRC_REPORT=$(ECO_REPORTS)/eco_3_repair_drc.rpt \
+	  $(ECO_RUN) flow/eco/eco_repair.tcl > $(ECO_LOGS)/eco_3_repair.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_3_repair.log; exit 1; }
+	@cat $(ECO_REPORTS)/eco_3_repair.rpt
+
+# Refill and the final files. The scan chains and pin order are those of
+# the start, which the ECO leaves as they are.
+$(ECO_STAMPS)/final.key: $(ECO_STAMPS)/repair.key FORCE
+	$(call eco_key,$(ECO_STAMPS)/repair.key flow/eco/eco_final.tcl)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/final.key $(ECO_RESULTS)/eco_3_repair.odb
+	ECO_IN_ODB=$(ECO_RESULTS)/eco_3_repair.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_TIMING_REPORT=$(ECO_REPORTS)/6_final_timing.rpt \
+	  $(ECO_RUN) flow/eco/eco_final.tcl > $(ECO_LOGS)/6_eco_final.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_eco_final.log; exit 1; }
+	cp $(START_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
+	cp $(START_WORK)/build/flow/reports/asap7/menkib_rpf/base/pin_order.rpt $(ECO_REPORTS)/pin_order.rpt
+	@head -4 $(ECO_REPORTS)/6_final_timing.rpt
+
+# GDS by the flow's merge, then the pin shapes on the drawing datatype
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/gds_pins.py
+	$(FLOW) WORK_HOME=$(ECO_WORK) do-gds
+	klayout -zz -rd gds_file=$@ -rd pin_datatype=$(PIN_DATATYPE) \
+	  -rd drawing_datatype=$(DRAWING_DATATYPE) -r flow/gds_pins.py \
+	  > $(ECO_LOGS)/6_gds_pins.log 2>&1 || { cat $(ECO_LOGS)/6_gds_pins.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/6_gds_pins.log
+
+# Pictures of the ECO layout
+ECO_ROUTED_PICTURE = $(ECO_WORK)/menkib_rpf.route.png
+ECO_UNIT_PICTURE   = $(ECO_WORK)/menkib_rpf.units.png
+
+$(ECO_ROUTED_PICTURE): $(ECO_RESULTS)/6_final.odb
+	DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$@ HIDDEN_LAYERS="M8 M9 V8" \
+	  QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO_LOGS)/6_picture.log 2>&1
+
+$(ECO_UNIT_PICTURE): $(ECO_RESULTS)/6_final.odb flow/unit_picture.py
+	DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$@ \
+	  klayout -zz -r flow/unit_picture.py > $(ECO_LOGS)/6_unit_picture.log 2>&1
+
+.PHONY: eco eco-gds
+eco: $(ECO_RESULTS)/6_final.odb $(ECO_ROUTED_PICTURE) $(ECO_UNIT_PICTURE)
+eco-gds: $(ECO_RESULTS)/6_final.gds
