@@ -70,6 +70,15 @@ export ECO_RESULTS
 
 ECO_RUN = $(LAYOUT_EXE) -threads 8 -exit -no_splash
 
+# eco_stage SCRIPT,SETTINGS,NAME runs one stage with its log and its wall
+# time in seconds
+define eco_stage
+	@echo "ECO stage $(3)"
+	@start=$$(date +%s); $(2) $(ECO_RUN) flow/eco/$(1).tcl > $(ECO_LOGS)/$(3).log 2>&1; \
+	  status=$$?; echo "$(3) $$(( $$(date +%s) - start )) s" > $(ECO_REPORTS)/$(3).time; \
+	  if [ $$status -ne 0 ]; then tail -20 $(ECO_LOGS)/$(3).log; exit 1; fi
+endef
+
 # A key holds the checksum of a stage's inputs and changes only with them
 define eco_key
 	@mkdir -p $(ECO_STAMPS)
@@ -86,10 +95,8 @@ $(ECO_STAMPS)/edit.key: FORCE
 $(ECO_RESULTS)/eco_1_edit.odb: $(ECO_STAMPS)/edit.key
 	$(MAKE) --no-print-directory eco-start
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	ECO_IN_ODB=$(START_RESULTS)/6_final.odb ECO_OUT_ODB=$@ \
-	  ECO_REPORT=$(ECO_REPORTS)/eco_1_edit.rpt ECO_CONGESTION=$(ECO_REPORTS)/eco_1_congestion.rpt \
-	  $(ECO_RUN) flow/eco/counter_clear.tcl > $(ECO_LOGS)/eco_1_edit.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/eco_1_edit.log; exit 1; }
+	$(call eco_stage,counter_clear,ECO_IN_ODB=$(START_RESULTS)/6_final.odb ECO_OUT_ODB=$@ \
+	  ECO_REPORT=$(ECO_REPORTS)/eco_1_edit.rpt ECO_CONGESTION=$(ECO_REPORTS)/eco_1_congestion.rpt,eco_1_edit)
 	@cat $(ECO_REPORTS)/eco_1_edit.rpt
 
 # Detailed route
@@ -97,10 +104,8 @@ $(ECO_STAMPS)/route.key: $(ECO_STAMPS)/edit.key FORCE
 	$(call eco_key,$(ECO_STAMPS)/edit.key flow/eco/eco_route.tcl)
 
 $(ECO_RESULTS)/eco_2_route.odb: $(ECO_STAMPS)/route.key $(ECO_RESULTS)/eco_1_edit.odb
-	ECO_IN_ODB=$(ECO_RESULTS)/eco_1_edit.odb ECO_OUT_ODB=$@ \
-	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_2_route_drc.rpt \
-	  $(ECO_RUN) flow/eco/eco_route.tcl > $(ECO_LOGS)/eco_2_route.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/eco_2_route.log; exit 1; }
+	$(call eco_stage,eco_route,ECO_IN_ODB=$(ECO_RESULTS)/eco_1_edit.odb ECO_OUT_ODB=$@ \
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_2_route_drc.rpt,eco_2_route)
 	@grep -h "DRT-0199" $(ECO_LOGS)/eco_2_route.log | tail -1
 
 # Repair of the ECO's own nets
@@ -108,10 +113,8 @@ $(ECO_STAMPS)/repair.key: $(ECO_STAMPS)/route.key FORCE
 	$(call eco_key,$(ECO_STAMPS)/route.key flow/eco/eco_repair.tcl)
 
 $(ECO_RESULTS)/eco_3_repair.odb: $(ECO_STAMPS)/repair.key $(ECO_RESULTS)/eco_2_route.odb
-	ECO_IN_ODB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUT_ODB=$@ \
-	  ECO_REPORT=$(ECO_REPORTS)/eco_3_repair.rpt ECO_DRC_REPORT=$(ECO_REPORTS)/eco_3_repair_drc.rpt \
-	  $(ECO_RUN) flow/eco/eco_repair.tcl > $(ECO_LOGS)/eco_3_repair.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/eco_3_repair.log; exit 1; }
+	$(call eco_stage,eco_repair,ECO_IN_ODB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUT_ODB=$@ \
+	  ECO_REPORT=$(ECO_REPORTS)/eco_3_repair.rpt ECO_DRC_REPORT=$(ECO_REPORTS)/eco_3_repair_drc.rpt,eco_3_repair)
 	@cat $(ECO_REPORTS)/eco_3_repair.rpt
 
 # Refill and the final files. The scan chains and pin order are those of
@@ -120,17 +123,17 @@ $(ECO_STAMPS)/final.key: $(ECO_STAMPS)/repair.key FORCE
 	$(call eco_key,$(ECO_STAMPS)/repair.key flow/eco/eco_final.tcl)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/final.key $(ECO_RESULTS)/eco_3_repair.odb
-	ECO_IN_ODB=$(ECO_RESULTS)/eco_3_repair.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  ECO_TIMING_REPORT=$(ECO_REPORTS)/6_final_timing.rpt \
-	  $(ECO_RUN) flow/eco/eco_final.tcl > $(ECO_LOGS)/6_eco_final.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/6_eco_final.log; exit 1; }
+	$(call eco_stage,eco_final,ECO_IN_ODB=$(ECO_RESULTS)/eco_3_repair.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_TIMING_REPORT=$(ECO_REPORTS)/6_final_timing.rpt,eco_4_final)
 	cp $(START_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
 	cp $(START_WORK)/build/flow/reports/asap7/menkib_rpf/base/pin_order.rpt $(ECO_REPORTS)/pin_order.rpt
-	@head -4 $(ECO_REPORTS)/6_final_timing.rpt
+	@grep -E "^(worst slack|tns)" $(ECO_REPORTS)/6_final_timing.rpt
 
 # GDS by the flow's merge, then the pin shapes on the drawing datatype
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/gds_pins.py
-	$(FLOW) WORK_HOME=$(ECO_WORK) do-gds
+	@start=$$(date +%s); $(FLOW) WORK_HOME=$(ECO_WORK) do-gds > $(ECO_LOGS)/eco_5_gds.log 2>&1; \
+	  status=$$?; echo "eco_5_gds $$(( $$(date +%s) - start )) s" > $(ECO_REPORTS)/eco_5_gds.time; \
+	  if [ $$status -ne 0 ]; then tail -20 $(ECO_LOGS)/eco_5_gds.log; exit 1; fi
 	klayout -zz -rd gds_file=$@ -rd pin_datatype=$(PIN_DATATYPE) \
 	  -rd drawing_datatype=$(DRAWING_DATATYPE) -r flow/gds_pins.py \
 	  > $(ECO_LOGS)/6_gds_pins.log 2>&1 || { cat $(ECO_LOGS)/6_gds_pins.log; exit 1; }
