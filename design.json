@@ -43,6 +43,7 @@
       "+test=resets",
       "+test=axi",
       "+test=conflict",
+      "+test=clear",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
