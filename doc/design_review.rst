@@ -151,3 +151,72 @@ L4   Sign-off's structure check found 69 AXI input   low       A 32-bit SCRATCH 
 L5   The drop analysis read 13.4%, because a tier    high      The macros get M7 straps every 5.4 um, and M8   runs i1 to i3, sign-off
      macro could lie between two VDD straps of M7.             and M9 are denser and wider.                    ``ir``
 ===  ==============================================  ========  ==============================================  ==============================
+
+4 Release 1.1 review
+====================
+
+The counter clear of release 1.1 (block specification, section 5) and its
+ECO plan were reviewed by one reviewer who had no part in them and was
+given only the specification and the plan. The review worked the clear
+edge by edge against events, reads and both resets, and the ECO step by
+step against the frozen layout. The following table gives each finding
+and what closed it.
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+R1   The clear's control-reset edges were counted    high      The sentences count in ``clk`` edges. A clear   test=resets (first clear after
+     in ``ctl_clk`` edges against the rest of the              that commits at *A* or earlier acts, one at     each reset, clear pending at
+     documents, so the first clear after                       *A*\ +2 or later is discarded, and the first    *A* and at *A*\ +2)
+     ``axi_aresetn`` was put at *B*\ +5, where no              clear after release is at *B*\ +6.
+     write can commit, and the last effective one
+     at *A*\ +1.
+R2   The listed tests could not catch a clear one    high      Events in each of the cycles that end at        test=clear, with scratch RTL
+     or two edges late: an event only in the                   *E*\ -1, *E* and *E*\ +1, reads loaded at       copies whose clear is one edge
+     clearing cycle ends at 0 either way, and a                *E*\ -2, *E* and *E*\ +2, and ``CYCLES``        early or late
+     read that meets the clear at its data                     compared exactly.
+     handshake was loaded an edge earlier.
+R3   The plan repaired after routing with nothing    high      Every filler leaves before the edit, the new    run e1 (sign-off ``frozen``,
+     to route the repair's cells, and removed                  cells are legalized alone, a repair routes      ``routing``, ``placement``)
+     fillers only where a new cell landed, so a                again, and the rows are refilled last. The
+     repair buffer had no site.                                frozen placement item does not count fillers.
+R4   Putting the clear into the reset pins of        medium    Each of the 512 counter registers, found by     sign-off ``equiv`` and
+     logic that feeds only counters could touch the            unit and counted, gets an AND gate at D with    ``rtl``, gate-level
+     counters' event logic, and a name query could             the inverted clear. A first edit on the reset   simulation of every run, run e1
+     reach other counts of the design.                         pins missed setup by 205 ps, because the reset
+                                                               sits at the start of the carry chains.
+R5   The new load on the divider register also       medium    The decode takes the divider through a buffer   run e1 (``ctl_phase`` and gate
+     delays the ``ctl_clk`` gate enable and the                of its own, and the repair stage checks setup,  enable slack before and after)
+     ``ctl_phase`` output, and hold through the                hold and slew through every new cell.
+     new logic was not checked.
+R6   A clear with ``COUNT_EN`` at 0, a clear of      medium    Added to the tests.                             test=clear
+     counters without events and a write that sets
+     ``COUNT_EN`` from 1 to 0 were not tested.
+R7   A write response held back by ``axi_bready``    medium    Added to the tests.                             test=clear
+     and two clearing writes back to back were not
+     tested, and both depend on the response term
+     of the decode.
+R8   Writes that must not clear (strobe 4'b1110,     medium    Added to the tests. Both mutant draws run on    test=clear, sign-off
+     misaligned, ``SCRATCH``, read-only) and the               the 1.1 RTL.                                    ``mutants``
+     order of the write channels were not tested.
+R9   The resynthesized reference was not proved      medium    The rtl check compares the layout netlist with  sign-off ``rtl``, ``gatesim``
+     against the RTL, and the clear tests did not              the 1.1 RTL, and every bench run, the clear
+     run on the layout netlist.                                tests too, runs on both netlists.
+R10  The start rests on rebuilding release 1.0 bit   medium    The ECO stops when the checksums differ. The    run e1 (checksums matched)
+     for bit, which a new tool version breaks.                 tool versions and the thread count are fixed
+                                                               in the tools' notes and the Makefile.
+R11  The signal table of the units lacked            low       Both signals are listed (block specification,   --
+     ``count_clear`` and ``ctl_phase`` into the                section 8.2).
+     counters.
+R12  The scan shift simulation cannot exercise the   low       The gates lie on the functional D input of the  scan shift simulation of the
+     clear, and an edit behind the scan mux would              scan flops, whose scan mux is inside the cell.  ECO netlist
+     break shifting.
+R13  The outline derivation gave a 16 um channel     low       The sections say which figure was planned and   --
+     against 18 um built, and the macro clock                  which was built.
+     30 ps early against 25 ps built.
+===  ==============================================  ========  ==============================================  ==============================
+
+One finding was not a fault of the change. The counters have no clock gate
+(block specification, section 8.1), so a clear cannot be lost behind one.
+The bench's own model was found to count multi-hits while ``LOOKUP_EN`` was
+0, against section 4.7, and was corrected.

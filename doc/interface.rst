@@ -585,7 +585,7 @@ Interface       During the reset                                    First access
 ==============  ==================================================  ================================================
 Control port    A transfer at edge *A*\ +2 is discarded. Ready and  A request presented in the ``ctl_clk`` period
                 valid outputs are low in the ``ctl_clk`` periods    that ends at edge *B*\ +2 is accepted, at edge
-                that end at edges *A*\ +4 to *B*\ +2, and a         *B*\ +4 at the earliest. A ``COUNT_CLR``
+                that end at edges *A*\ +2 to *B*\ +2, and a         *B*\ +4 at the earliest. A ``COUNT_CLR``
                                                                     write taken then clears at edge *B*\ +6.
                 response not yet given is not given. ``CTRL``
                 returns to 0x0000000F at edge *A*\ +2.
