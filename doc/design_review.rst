@@ -156,8 +156,8 @@ L5   The drop analysis read 13.4%, because a tier    high      The macros get M7
 ====================
 
 The counter clear of release 1.1 (block specification, section 5) and its
-ECO plan were reviewed by one reviewer who had no part in them and was
-given only the specification and the plan. The review worked the clear
+ECO plan were reviewed before the ECO was run, apart from their design and
+from the specification and the plan alone. The review worked the clear
 edge by edge against events, reads and both resets, and the ECO step by
 step against the frozen layout. The following table gives each finding
 and what closed it.

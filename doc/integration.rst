@@ -256,3 +256,66 @@ driving cell, as the Liberty views are.
 ``make level-above`` reads the Liberty views, the LEF and the clock reports
 into the harness of section 4.1 and compares every port group with flat
 timing of the routed block, at SS and FF.
+
+9 Release 1.1
+=============
+
+Release 1.1 adds the counter clear ``CTRL[4]`` (``COUNT_CLR``, interface
+definition, sections 7.3 and 7.4) as a functional ECO on the routed layout
+of release 1.0. No start cell moved and no flop was added, so the die, the
+rows, the clock tree and the scan chains are those of release 1.0. The
+following table gives what the change means at each view.
+
+=============  =================================================================
+View           Change from release 1.0
+=============  =================================================================
+Ports and      None. The LEF is equal to release 1.0's apart from its header,
+LEF            and the sign-off's frozen pins and pin order items pass
+Liberty        The same arcs. Port timing moves by the few picoseconds that
+               the rerouted nets give (section 9.1)
+Clock report   The tree is unchanged. Insertion delays move by 0.1 ps at most,
+               from the extraction of the rerouted nets beside the tree
+Netlist, GDS,  548 cells more: a decode of the clear beside the control
+SPEF           registers and an AND gate at the D input of each of the 512
+               counter registers, with one buffer for each patch of at most
+               24 of them
+SDC            None
+=============  =================================================================
+
+The ECO touches every layer, because it adds cells. The base layers of
+release 1.0 hold no spare cells, so a change of function after the masks
+of the base layers are made needs spares placed, tied off and left
+unconnected in the rows before routing, of the kinds that the changes are
+likely to need (two- and three-input gates, inverters, buffers and a few
+scan flops on the clock tree), and then changes only metal and vias from
+M1 up. This layout has none, so a later change is again an all-layer ECO
+unless a new implementation adds them.
+
+9.1 Timing at the level above
+-----------------------------
+
+The port-group slack through the 1.1 views in the chip harness is given in
+the following table beside that of release 1.0, setup at SS and hold at FF
+(runs l1 and s10, ``make level-above``). Every group still agrees with flat
+timing of the routed block as in section 4.1.
+
+=============  ===================  ===================  ===================  ===================
+Group          Setup in, ps         Setup out, ps        Hold in, ps          Hold out, ps
+               1.0 / 1.1            1.0 / 1.1            1.0 / 1.1            1.0 / 1.1
+=============  ===================  ===================  ===================  ===================
+``lkp_*``      426.6 / 426.6        162.1 / 162.1        28.9 / 28.9          36.8 / 36.8
+``miss_*``     259.0 / 259.0        361.7 / 361.5        28.5 / 28.5          61.0 / 61.1
+``l2_*``       40.3 / 29.6          205.5 / 204.6        23.2 / 23.2          43.7 / 43.7
+``axi_*``      770.5 / 770.4        827.2 / 772.9        10.8 / 10.7          34.9 / 34.8
+``ctl_phase``  --                   187.4 / 180.4        --                   77.4 / 79.6
+``rst_n``      290.3 / 290.3        --                   37.8 / 37.8          --
+``scan_*``     278.4 / 277.7        174.9 / 174.9        28.5 / 28.5          32.3 / 32.4
+=============  ===================  ===================  ===================  ===================
+
+Three groups moved. The ``l2_*`` inputs lost 10.7 ps, because
+``l2_req_ready`` reaches the ``REQUESTS`` counter, whose D input now has
+the ECO's gate. The AXI outputs' clock to output grew 54 ps at SS, because
+the two control reset registers, which gate every AXI ready and valid
+output, also drive the decode of the clear. ``ctl_phase`` lost 7 ps to the
+tap of the divider register. The chip needs no change for any of them, and
+the arcs of the Liberty views are the same as in release 1.0.

@@ -14,8 +14,9 @@ engine of one core, as one flat ASAP7 block at 900 MHz with sixteen
 ``fakeram_256x64`` tier macros and four ``fakeregfile_64x64`` region
 buffers. Its RTL is the one frozen at commit ``76917ce`` (block
 specification, section 10), and its layout is the one that the whole
-sign-off runs s3 to s7 judged. The release is built from commit
-``e088aa8`` by ``make signoff`` from a clean clone.
+sign-off runs s3 to s7 judged. The release commit is ``730483b``, whose
+build inputs are those of commit ``e088aa8``, and the release is built by
+``make signoff`` from a clean clone of either.
 
 1.1 Contents
 ------------
@@ -67,8 +68,8 @@ and agrees with flat timing of the routed block within 6.5 ps, and
 within 4 ps at FF (run l1, integration notes, section 4.1). The SPEF is
 the sign-off's own extraction of the routed layout.
 
-2 Sign-off
-==========
+1.3 Sign-off
+------------
 
 The whole sign-off run of the release (run s7) gave the following
 verdict::
@@ -96,10 +97,10 @@ The die is 244.512 x 152.82 um (37,366 um2), the static drop 1.22% of the
 supply on the worst rail, and the power 98.8 mW at the workload, of which
 86.8 mW is in the macros. The recorded figures are in ``runs/signoff.csv``.
 
-3 Open items
-============
+1.4 Open items
+--------------
 
-No sign-off item is open, and ``signoff/pending`` lists none. The
+No sign-off item was open, and ``signoff/pending`` listed none. The
 following limits of the release are known, each with its reason.
 
 =====================================  =========================================================
@@ -125,4 +126,92 @@ No decap cells or metal fill           Not asked for by the limits, and the drop
                                        without them
 Views timed in a one-level harness     No chip top exists. Chip-level OCV and the block's
                                        placement by its LEF at a real top are not exercised
+=====================================  =========================================================
+
+2 Release 1.1
+=============
+
+Release 1.1 adds the counter clear ``CTRL[4]`` (``COUNT_CLR``, block
+specification, section 5) as a functional ECO on the routed layout of
+release 1.0 (run e1). It is built from commit ``573a0d1`` by ``make
+signoff`` from a clean clone that holds the repository's history, which
+rebuilds release 1.0 from its release commit ``730483b`` as the ECO's
+start, checks it against the checksums of run s7, and applies the ECO.
+The commits after ``573a0d1`` change only documents and run records.
+
+2.1 Changes
+-----------
+
+The release changes the items of the following table. Everything else is
+that of release 1.0.
+
+=====================  =======================================================
+Item                   Change
+=====================  =======================================================
+RTL                    ``count_clear`` from the control registers and the
+                       clear of the counters with ``ctl_phase`` (three files,
+                       no register added)
+Testbench              ``test=clear``, clear cases in ``test=resets``, the
+                       expectations of ``test=axi`` for writes with bit 4
+                       (verification plan, section 7)
+Layout                 548 cells added by ``flow/eco``, none moved or removed,
+                       1,081 nets rerouted, clock tree and scan chains as
+                       before
+Views                  same pins, arcs and clock tree; port timing as the
+                       integration notes, section 9, give
+Documents              specification and interface definition (``CTRL[4]``),
+                       the ECO plan, its review, the integration notes and
+                       this section
+=====================  =======================================================
+
+2.2 Sign-off
+------------
+
+The whole sign-off run of the release (run s10) judged the ECO layout
+against the unchanged locked limits, with the frozen table against the
+release 1.0 start, and gave the following verdict::
+
+   SIGNOFF PASS menkib_rpf: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed, as in release 1.0. The main figures are given in
+the following table beside those of release 1.0. Setup slack is at SS and
+hold slack at FF, with extracted parasitics and 5% OCV.
+
+===============================  ===================  ===================
+Figure                           Release 1.0          Release 1.1
+===============================  ===================  ===================
+Setup slack, SS, func            +37.8 ps             +27.2 ps
+Setup slack, SS, shift           +4,815 ps            +4,815 ps
+Hold slack, FF, func and shift   +12.4 ps             +12.4 ps
+Routed cells                     54,933               55,481
+Standard-cell area               8,572 um2            8,620 um2
+Hold buffers, share of area      7.56%                7.51%
+Power at the workload            98.8 mW              98.8 mW
+Static drop, worst rail          1.22%                1.22%
+===============================  ===================  ===================
+
+The frozen check read 548 cells added and none removed, resized or
+moved, with placement, pins, pin order, outline and clock tree unchanged.
+The recorded figures are in ``runs/signoff.csv``.
+
+2.3 Open items
+--------------
+
+No sign-off item is open, and ``signoff/pending`` lists none. The limits of
+release 1.0 (section 1.4) stand, and the following are new.
+
+=====================================  =========================================================
+Item                                   Reason
+=====================================  =========================================================
+Setup margin at SS down to 27.2 ps     The ECO's gate at the D input of each counter register
+                                       adds about 21 ps to the counters' paths, and the
+                                       ``REQUESTS`` counter's path from ``l2_req_ready`` is
+                                       now the block's worst
+All-layer ECO                          The base layers of release 1.0 hold no spare cells, so a
+                                       further change needs new base layers (integration notes,
+                                       section 9)
+Start rebuilt, not archived            The ECO's start is rebuilt from the release commit and
+                                       checked by checksum. A new tool version that changes the
+                                       layout stops the ECO until the start is taken from an
+                                       archived database
 =====================================  =========================================================

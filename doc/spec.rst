@@ -917,3 +917,9 @@ The outline of section 7.3 was fixed from the synthesis with the 16-record
 queues (39,236 cells), which the SCRATCH register grew by about 100 cells
 (39,345). Later RTL
 changes need a reason from a report, a review or a failing test.
+
+The one change since, for release 1.1, is the counter clear ``CTRL[4]``
+(section 5), asked for by the control software. It adds no register, and
+its layout is an ECO on the routed release 1.0 layout, not a new
+implementation. Its synthesis (39,583 cells) serves only as the reference
+of the equivalence check.

@@ -36,7 +36,7 @@ File                     Content
 A run is selected by ``+test=NAME`` and, for the random run, ``+seed=N``.
 It passes when its last line is ``BENCH PASS``. The random source is the
 testbench's own, so a run gives the same cycles in every simulator. The
-eight runs pass in Verilator, where the sign-off command runs them, and in
+nine runs pass in Verilator, where the sign-off command runs them, and in
 the project's simulator, which the tool setup names. A watchdog ends a run
 that passes 60,000 cycles. The testbench does not reach inside the block,
 call foreign code or write files.
@@ -116,11 +116,12 @@ Run                       Exercises                                       Sectio
                           changed target, records held in each bank at
                           every queue position, all eight slots tracked,
                           and an L2 that raises ready after valid
-``test=resets``           Core reset with lines outstanding and a fill    S 3.2, I 2.2,      2,961    0.05 s
+``test=resets``           Core reset with lines outstanding and a fill    S 3.2, I 2.2,      5,400    0.06 s
                           presented through it, control reset alone and   I 2.3, I 9
                           inside a core reset, core reset with control
-                          transfers outstanding, and an access in the
-                          first cycle after each reset
+                          transfers outstanding, an access in the first
+                          cycle after each reset, and the clears of
+                          section 7.1 around both resets
 ``test=axi``              Register map, unmapped and misaligned           S 5, I 7,          9,393    0.12 s
                           addresses, strobes, channel order and           I 8.5
                           back-pressure, each ``CTRL`` enable, an event
@@ -129,6 +130,8 @@ Run                       Exercises                                       Sectio
 ``test=conflict``         A 16-byte fetch stream while regions fill,      S 4.6, I 3,        30,935   0.52 s
                           then one bank held by lookups every cycle, and  I 8.2
                           each bank's queue filled at sixteen offsets
+``test=clear``            The counter clear of section 7.1                S 5, I 7.3,        10,800   0.17 s
+                                                                          I 7.4, I 8.5
 ``test=random +seed=1``   5,000 cycles of random steps: traffic of every  all                5,615    0.12 s
                           mix and latency, misses to recent regions,
                           stray fills, enables turned off and on, core
@@ -137,8 +140,10 @@ Run                       Exercises                                       Sectio
 ``test=random +seed=2``   The same with another seed                      all                5,666    0.10 s
 ========================  ==============================================  =================  =======  ======
 
-All eight runs take 80,573 cycles and 1.4 s of simulation, well inside the
-40 s that the sign-off command allows. The sign-off command also runs them
+All nine runs take about 91,000 cycles and 1.3 s of simulation, well
+inside the 40 s that the sign-off command allows. The cycles of the resets
+and clear runs, changed in release 1.1, are read from their finish time to
+100 cycles. The sign-off command also runs them
 on the synthesized and the routed netlists.
 
 4 Checks
@@ -308,8 +313,134 @@ the tracker.
 
 The mutant clears bit 27 of the sum that loads ``INST_STALL``, so the
 counter reads wrong only after 2^27 (134,217,728) stall cycles. The counter
-rises by one at most in a cycle, is cleared by the core reset alone and
-cannot be written (block specification, section 5), so no port can bring
-it near that value sooner. At about 60,000 cycles a second (the conflict
+rises by one at most in a cycle, and the core reset and ``COUNT_CLR`` can
+only clear it (block specification, section 5), so no port can bring it
+near that value sooner. At about 60,000 cycles a second (the conflict
 run) a run would take 37 minutes, against 40 seconds for all runs, so the
 mutant stays as a listed miss.
+
+7 Release 1.1
+=============
+
+Release 1.1 adds ``CTRL[4]`` (``COUNT_CLR``, block specification, section
+5). The reference model clears its sixteen counters at the commit edge of a
+clearing write, after the events of the cycle that ends there, and takes
+the new ``COUNT_EN`` from the next cycle. The testbench predicts each
+commit as the ``ctl_clk`` edge after both write channels are taken, and
+checks that every rise of ``axi_bvalid`` falls on it.
+
+7.1 Clear tests
+---------------
+
+The new run ``test=clear`` and the additions to ``test=resets`` check the
+cases of the following table. *E* is the clearing edge, and every count is
+compared exactly.
+
+========================================  ===============================================  ===========
+Case                                      Check                                            Run
+========================================  ===============================================  ===========
+All sixteen counters counting             Each is non-zero before the clear and equals     clear
+                                          the model after it
+Event in the clearing cycle, each         A stream of one event a cycle around the         clear
+counter                                   clear, and a read loaded at the next
+                                          ``ctl_clk`` edge returns 1
+Clearing edge                             Events in the cycles that end at *E*\ -1, *E*     clear
+                                          and *E*\ +1, alone and together, and reads of
+                                          ``CYCLES`` and ``LOOKUPS`` loaded at *E*\ -2,
+                                          *E* and *E*\ +2 (30 clears)
+Read that meets the clear                 Loaded at *E*, the count before the clear; at    clear
+                                          *E*\ +2, the count since it; held by
+                                          ``axi_rready`` past *E*, still the first
+Writes that must not clear                Strobe 4'b1110 and 4'b0000, ``SCRATCH`` with     clear
+                                          bit 4, misaligned 0x005, a counter address
+Other ``CTRL`` bits                       Written as usual; ``COUNT_EN`` 0 with the        clear
+                                          clear leaves every counter at 0, 0 to 1
+                                          gives ``CYCLES`` 1 at *E*\ +2
+Response held, back-to-back clears        ``axi_bready`` low four periods clears once;     clear
+                                          a second clear counts and clears the events
+                                          between the two edges
+Channel order                             Data first and address first, with the port      clear
+                                          values changed after each handshake
+First clear after each reset              ``rst_n``: taken at *b*\ +5, clears at *b*\ +7;    resets
+                                          ``axi_aresetn``: taken at *B*\ +4, clears at
+                                          *B*\ +6
+Clear pending under ``axi_aresetn``       Commit at *A* clears with no response; a         resets
+                                          commit due at *A*\ +2 is discarded
+Clear pending under ``rst_n``             No response, ``CTRL`` at 0x0000000F and          resets
+                                          ``CYCLES`` counted from the release edge
+========================================  ===============================================  ===========
+
+Ten faults were planted one at a time in scratch copies of the RTL and
+run against the two runs: a clear one core edge early, one late and two
+late, an event counted in the clearing cycle, a clear repeated while
+``axi_bvalid`` is high, a decode from the live ``axi_wdata`` or
+``axi_awaddr`` instead of the held values, strobe bit 0 ignored, no
+control-reset term, and a pending write that survives a core reset. Each
+failed at least one run. The copies are not kept.
+
+7.2 Expectations changed
+------------------------
+
+Three steps of ``test=axi`` write ``CTRL`` with bit 4 set and now expect
+the clear, as the following table gives. No write was removed and no check
+was relaxed.
+
+==========================================  ==================================================
+Step                                        Expectation in release 1.1
+==========================================  ==================================================
+``0xfffffff7`` with strobe 4'b0001          Clears every counter and writes ``COUNT_EN`` 0, so
+                                            ``CYCLES`` stays exactly 0
+``0xffffffff`` with every strobe            Clears and counting restarts, ``CYCLES`` exact.
+                                            Every later counter check counts from this clear
+Misaligned writes of 0xfffffff0 to 0x005    Refused, so nothing is cleared, ``CYCLES`` exact
+to 0x007
+==========================================  ==================================================
+
+The bench's own prediction of the control reset moved. It let a write
+commit at *A*\ +2 and discarded commits only from *A*\ +4, and it now
+discards from *A*\ +2 as the interface definition (section 2.3) gives.
+The reference model also counted multi-hits for lookups answered while
+``LOOKUP_EN`` was 0, against block specification section 4.7, which the
+new ``LOOKUP_EN`` case found (5 read against a model value of 43), and it
+no longer does.
+
+7.3 Results
+-----------
+
+The nine runs pass in the project's simulator and in the sign-off
+command's bench check, and ``test=clear`` and ``test=resets`` also pass
+with seeds 2, 3 and 7. The sign-off figures on the 1.1 RTL are given in
+the following table.
+
+=====================================================================  ====================================
+Command                                                                Result
+=====================================================================  ====================================
+``signoff run signoff/menkib_rpf.toml --only bench,coverage``          Lines 99.6% (555 of 557), branches
+                                                                       99.5% (183 of 184), PASS
+``signoff run signoff/menkib_rpf.toml --only bench,mutants --seed 2``  29 of 30 and 18 of 20 caught, PASS
+=====================================================================  ====================================
+
+In the whole sign-off run of the release (run s10) the first draw caught
+30 of 30 and 20 of 20, and every run passed on the synthesized and the
+routed netlists of release 1.1. The second draw leaves the three survivors
+of section 6, now at line 79 for ``INST_STALL``, and no new one.
+
+7.4 Weaknesses
+--------------
+
+- The exact clearing edge is pinned by ``CYCLES`` and ``LOOKUPS`` only. The
+  other counters rest on the streams of one event a cycle, which assume
+  that the counting stage lags its port by at most 12 cycles (9 for
+  ``REC_CAP``), and for ``RECORDS``, ``INSTALLS`` and the ``REC_*``
+  counters the stream is checked only at the fill port.
+- The model counts engine events where they cross the ports, so a clear
+  under arbitrary traffic cannot be checked exactly, and every case ends
+  with a clear of a quiet block. The random run writes no clear.
+- The core reset is modelled loosely around a pending write: the bench
+  drops every commit within three cycles of ``rst_n`` falling, and a
+  response that a master could take when ``rst_n`` falls at the commit
+  edge itself is not tested.
+- "Taken as soon as the first response completes" in the back-to-back case
+  is read as exactly one ``ctl_clk`` edge after that handshake, which the
+  specification does not state.
+- The planted faults were run in the project's simulator only.

@@ -35,11 +35,12 @@ q1     16-record bank queues       routed      +21.6    0         +12.6      non
 i1     q1 layout, first drop run   routed      +14.5    0         +12.4      none      0      8,664     ``i1_to_i3_power_grid.rst``
 i2     denser M7, wider M8 and M9  routed      +36.6    0         +11.3      none      0      8,533     ``i1_to_i3_power_grid.rst``
 i3     region buffer grid          routed      +37.8    0         +12.4      none      0      8,572     ``i1_to_i3_power_grid.rst``
+e1     counter-clear ECO on i3     routed      +27.2    0         +12.4      none      0      8,620     ``e1_eco.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
-the last one are recorded in ``runs/signoff.csv``, and runs s3 to s7
-gave the same figures.
+the last one are recorded in ``runs/signoff.csv``. Runs s3 to s7 gave the
+same figures, those of release 1.0.
 
 =====  ======  ===========================  ======================================================
 Run    Layout  Verdict                      Failed checks
@@ -61,6 +62,14 @@ s7     i3      PASS, 28 passed              none; release 1.0, ``make signoff`` 
                                             with ``--record`` (``s7_release.rst``)
 s8     i3      PASS, 29 passed              none; ``signoff run --release`` on the build of s7,
                                             release bars, record check included
+s9     e1      FAIL, 21 passed              bench, coverage, mutants and gatesim on the
+                                            release 1.0 testbench, whose axi test writes
+                                            ``CTRL`` bit 4; stopped before its timing audit
+                                            (sdc, exceptions, clocks, constrained) ended;
+                                            ``make signoff`` from a clean clone of ``f13f591``
+s10    e1      PASS, 29 passed              none; release 1.1, ``make signoff`` from a clean
+                                            clone of commit ``573a0d1`` beside the locked
+                                            limits, with ``--record`` (``s10_release.rst``)
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1
