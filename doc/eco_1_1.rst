@@ -86,9 +86,12 @@ and net named ``eco_clr_*``:
 - The clear is decoded from the QN outputs of the control registers that
   hold the write (address and data held, response valid, word address,
   alignment, strobe bit 0, data bit 4) and of the two control reset
-  registers, and gated with the divider register through a buffer of its
-  own. The divider register also drives the ``ctl_clk`` gate and the
-  ``ctl_phase`` port, which thus see one small extra load.
+  registers, and gated with the divider register. Each of these 19
+  register outputs is taken through a buffer of its own beside its
+  register, so that the register's own paths (the AXI ready and valid
+  outputs, the ``ctl_clk`` gate enable and the ``ctl_phase`` port among
+  them) see one small load and no new wire. Without these taps the AXI
+  outputs' clock to output grew 54 ps.
 - Each of the 512 counter registers (``u_counters.count[*]``, counted
   before the edit) gets an AND gate at its D input with the inverted
   clear. Every counter loads 0 at a clear, so D AND NOT clear is the 1.1

@@ -77,6 +77,20 @@ proc add_net {name} {
   odb::dbNet_create $::block $name
 }
 
+# Every register output that the decode reads is taken through a buffer of
+# its own beside the register. The register's own paths, among them the
+# AXI ready and valid outputs, the ctl_clk gate and the ctl_phase port,
+# then see one small load and no new wire.
+set tap_count 0
+
+proc register_tap {pattern} {
+  set net [add_net eco_clr_tap_$::tap_count]
+  add_cell BUFx2_ASAP7_75t_R eco_clr_tap_${::tap_count}_cell \
+    [dict create A [register_qn $pattern] Y $net]
+  incr ::tap_count
+  return $net
+}
+
 # Clear decode. The control registers hold only QN, so the decode takes
 # each bit in the polarity that QN gives:
 #   clear = ~core_reset_seen & aresetn_port & write_address_held
@@ -85,25 +99,20 @@ proc add_net {name} {
 # where ~core_reset_seen & aresetn_port is the inverted control reset, and
 # with it ~bvalid_reg equals the ~axi_bvalid of write_commit.
 set high_inputs [list \
-  [register_qn {u_ctl_regs.core_reset_seen$*}] \
-  [register_qn {u_ctl_regs.bvalid_reg$*}]]
+  [register_tap {u_ctl_regs.core_reset_seen$*}] \
+  [register_tap {u_ctl_regs.bvalid_reg$*}]]
 for {set bit 1} {$bit < 10} {incr bit} {
-  lappend high_inputs [register_qn "u_ctl_regs.write_word\\\[$bit\\\]\$*"]
+  lappend high_inputs [register_tap "u_ctl_regs.write_word\\\[$bit\\\]\$*"]
 }
 set low_inputs [list \
-  [register_qn {u_ctl_regs.aresetn_port$*}] \
-  [register_qn {u_ctl_regs.write_address_held$*}] \
-  [register_qn {u_ctl_regs.write_data_held$*}] \
-  [register_qn {u_ctl_regs.write_aligned$*}] \
-  [register_qn {u_ctl_regs.write_word\[0\]$*}] \
-  [register_qn {u_ctl_regs.write_strobe\[0\]$*}] \
-  [register_qn {u_ctl_regs.write_data\[4\]$*}] \
-  [add_net eco_clr_phase]]
-
-# The divider register also drives the ctl_clk gate and the ctl_phase
-# port, so the decode takes it through a buffer of its own
-add_cell BUFx2_ASAP7_75t_R eco_clr_phase_cell [dict create \
-  A [register_qn {u_divider.phase$*}] Y [lindex $low_inputs 7]]
+  [register_tap {u_ctl_regs.aresetn_port$*}] \
+  [register_tap {u_ctl_regs.write_address_held$*}] \
+  [register_tap {u_ctl_regs.write_data_held$*}] \
+  [register_tap {u_ctl_regs.write_aligned$*}] \
+  [register_tap {u_ctl_regs.write_word\[0\]$*}] \
+  [register_tap {u_ctl_regs.write_strobe\[0\]$*}] \
+  [register_tap {u_ctl_regs.write_data\[4\]$*}] \
+  [register_tap {u_divider.phase$*}]]
 
 set and_a  [add_net eco_clr_and_a]
 set and_b  [add_net eco_clr_and_b]
@@ -211,6 +220,17 @@ proc pin_centre {inst pins} {
   list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]
 }
 
+# A tap starts on its register
+proc register_centre {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "ECO: no driver on the input of [$inst getName]"
+}
+
 proc centre_pins {inst} {
   set name [$inst getName]
   if {[string match eco_clr_gate_* $name]} {
@@ -240,20 +260,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The D gates first, which meet only start cells, then the patch buffers
-# among them, then the decode, twice so that it sees its final loads
+# The taps and D gates first, which meet only start cells, then the patch
+# buffers among the gates, then the decode, twice so that it sees its
+# final loads
+set taps    {}
 set gates   {}
 set buffers {}
 set decode  {}
 foreach inst $added {
   switch -glob [$inst getName] {
+    eco_clr_tap_*   { lappend taps $inst }
     eco_clr_gate_*  { lappend gates $inst }
     eco_clr_patch_* { lappend buffers $inst }
     default         { lappend decode $inst }
   }
 }
-set order [concat $gates $buffers $decode $decode]
-foreach inst $order {
+foreach inst $taps {
+  lassign [register_centre $inst] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+foreach inst [concat $gates $buffers $decode $decode] {
   lassign [pin_centre $inst [centre_pins $inst]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
