@@ -185,10 +185,11 @@ R4   Putting the clear into the reset pins of        medium    Each of the 512 c
      counters' event logic, and a name query could             the inverted clear. A first edit on the reset   simulation of every run, run e1
      reach other counts of the design.                         pins missed setup by 205 ps, because the reset
                                                                sits at the start of the carry chains.
-R5   The new load on the divider register also       medium    The decode takes the divider through a buffer   run e1 (``ctl_phase`` and gate
-     delays the ``ctl_clk`` gate enable and the                of its own, and the repair stage checks setup,  enable slack before and after)
-     ``ctl_phase`` output, and hold through the                hold and slew through every new cell.
-     new logic was not checked.
+R5   The new load on the divider register also       medium    Every register output that the decode reads     run e1 (``ctl_phase``, gate
+     delays the ``ctl_clk`` gate enable and the                goes through a buffer of its own on its         enable and AXI outputs before
+     ``ctl_phase`` output, and hold through the                register, and the repair stage checks setup,    and after), ``make level-above``
+     new logic was not checked.                                hold and slew through every new cell. Without
+                                                               the buffers the AXI outputs lost 54 ps.
 R6   A clear with ``COUNT_EN`` at 0, a clear of      medium    Added to the tests.                             test=clear
      counters without events and a write that sets
      ``COUNT_EN`` from 1 to 0 were not tested.

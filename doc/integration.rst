@@ -275,10 +275,11 @@ Liberty        The same arcs. Port timing moves by the few picoseconds that
                the rerouted nets give (section 9.1)
 Clock report   The tree is unchanged. Insertion delays move by 0.1 ps at most,
                from the extraction of the rerouted nets beside the tree
-Netlist, GDS,  548 cells more: a decode of the clear beside the control
-SPEF           registers and an AND gate at the D input of each of the 512
-               counter registers, with one buffer for each patch of at most
-               24 of them
+Netlist, GDS,  566 cells more: a decode of the clear beside the control
+SPEF           registers, a buffer on each of the 19 registers that it reads,
+               and an AND gate at the D input of each of the 512 counter
+               registers, with one buffer for each patch of at most 24 of
+               them
 SDC            None
 =============  =================================================================
 
@@ -296,7 +297,7 @@ unless a new implementation adds them.
 
 The port-group slack through the 1.1 views in the chip harness is given in
 the following table beside that of release 1.0, setup at SS and hold at FF
-(runs l1 and s10, ``make level-above``). Every group still agrees with flat
+(runs l1 and s12, ``make level-above``). Every group still agrees with flat
 timing of the routed block as in section 4.1.
 
 =============  ===================  ===================  ===================  ===================
@@ -304,18 +305,19 @@ Group          Setup in, ps         Setup out, ps        Hold in, ps          Ho
                1.0 / 1.1            1.0 / 1.1            1.0 / 1.1            1.0 / 1.1
 =============  ===================  ===================  ===================  ===================
 ``lkp_*``      426.6 / 426.6        162.1 / 162.1        28.9 / 28.9          36.8 / 36.8
-``miss_*``     259.0 / 259.0        361.7 / 361.5        28.5 / 28.5          61.0 / 61.1
+``miss_*``     259.0 / 259.0        361.7 / 361.4        28.5 / 28.5          61.0 / 61.1
 ``l2_*``       40.3 / 29.6          205.5 / 204.6        23.2 / 23.2          43.7 / 43.7
-``axi_*``      770.5 / 770.4        827.2 / 772.9        10.8 / 10.7          34.9 / 34.8
-``ctl_phase``  --                   187.4 / 180.4        --                   77.4 / 79.6
+``axi_*``      770.5 / 769.7        827.2 / 820.3        10.8 / 10.7          34.9 / 35.0
+``ctl_phase``  --                   187.4 / 193.6        --                   77.4 / 74.6
 ``rst_n``      290.3 / 290.3        --                   37.8 / 37.8          --
-``scan_*``     278.4 / 277.7        174.9 / 174.9        28.5 / 28.5          32.3 / 32.4
+``scan_*``     278.4 / 277.8        174.9 / 174.9        28.5 / 28.5          32.3 / 32.4
 =============  ===================  ===================  ===================  ===================
 
-Three groups moved. The ``l2_*`` inputs lost 10.7 ps, because
-``l2_req_ready`` reaches the ``REQUESTS`` counter, whose D input now has
-the ECO's gate. The AXI outputs' clock to output grew 54 ps at SS, because
-the two control reset registers, which gate every AXI ready and valid
-output, also drive the decode of the clear. ``ctl_phase`` lost 7 ps to the
-tap of the divider register. The chip needs no change for any of them, and
-the arcs of the Liberty views are the same as in release 1.0.
+Three groups moved by more than 1 ps. The ``l2_*`` inputs lost 10.7 ps,
+because ``l2_req_ready`` reaches the ``REQUESTS`` counter, whose D input
+now has the ECO's gate. The AXI outputs lost 6.9 ps and ``ctl_phase``
+gained 6.2 ps of setup and lost 2.8 ps of hold, from the buffers on the
+control and divider registers and the wires rerouted beside them. Without
+those buffers the AXI outputs had lost 54 ps (run s10). The chip needs no
+change for any of them, and the Liberty views hold the same arcs as in
+release 1.0.

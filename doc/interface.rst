@@ -524,7 +524,8 @@ Write of ``CTRL`` with ``axi_wstrb[0]`` 0      ``CTRL`` is unchanged and no coun
 Clearing write and a counter event in one      The event is lost. The counter is 0 after the clearing
 cycle                                          edge and counts from the next cycle (section 7.4).
 Clearing write and a counter read              The pre-clear count if the read data is loaded at the
-                                               clearing edge or earlier, else the count since the clear
+                                               clearing edge or earlier, whenever its data handshake
+                                               comes, else the count since the clear
 Access at offsets 0x005 to 0x007               Refused with SLVERR, reads 0 and writes nothing
 Write address and data in different cycles     Both are accepted, and the response follows the later one
 =============================================  ============================================================

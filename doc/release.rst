@@ -133,11 +133,11 @@ Views timed in a one-level harness     No chip top exists. Chip-level OCV and th
 
 Release 1.1 adds the counter clear ``CTRL[4]`` (``COUNT_CLR``, block
 specification, section 5) as a functional ECO on the routed layout of
-release 1.0 (run e1). It is built from commit ``573a0d1`` by ``make
+release 1.0 (run e1). It is built from commit ``33ce500`` by ``make
 signoff`` from a clean clone that holds the repository's history, which
 rebuilds release 1.0 from its release commit ``730483b`` as the ECO's
 start, checks it against the checksums of run s7, and applies the ECO.
-The commits after ``573a0d1`` change only documents and run records.
+The commits after ``33ce500`` change only documents and run records.
 
 2.1 Changes
 -----------
@@ -154,8 +154,8 @@ RTL                    ``count_clear`` from the control registers and the
 Testbench              ``test=clear``, clear cases in ``test=resets``, the
                        expectations of ``test=axi`` for writes with bit 4
                        (verification plan, section 7)
-Layout                 548 cells added by ``flow/eco``, none moved or removed,
-                       1,081 nets rerouted, clock tree and scan chains as
+Layout                 566 cells added by ``flow/eco``, none moved or removed,
+                       1,100 nets rerouted, clock tree and scan chains as
                        before
 Views                  same pins, arcs and clock tree; port timing as the
                        integration notes, section 9, give
@@ -167,12 +167,13 @@ Documents              specification and interface definition (``CTRL[4]``),
 2.2 Sign-off
 ------------
 
-The whole sign-off run of the release (run s10) judged the ECO layout
+The whole sign-off run of the release (run s12) judged the ECO layout
 against the unchanged locked limits, with the frozen table against the
 release 1.0 start, and gave the following verdict::
 
    SIGNOFF PASS menkib_rpf: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The same build passed the sign-off again with the release bars (run s13).
 Every own check passed, as in release 1.0. The main figures are given in
 the following table beside those of release 1.0. Setup slack is at SS and
 hold slack at FF, with extracted parasitics and 5% OCV.
@@ -180,18 +181,18 @@ hold slack at FF, with extracted parasitics and 5% OCV.
 ===============================  ===================  ===================
 Figure                           Release 1.0          Release 1.1
 ===============================  ===================  ===================
-Setup slack, SS, func            +37.8 ps             +27.2 ps
+Setup slack, SS, func            +37.8 ps             +26.4 ps
 Setup slack, SS, shift           +4,815 ps            +4,815 ps
 Hold slack, FF, func and shift   +12.4 ps             +12.4 ps
-Routed cells                     54,933               55,481
-Standard-cell area               8,572 um2            8,620 um2
+Routed cells                     54,933               55,499
+Standard-cell area               8,572 um2            8,622 um2
 Hold buffers, share of area      7.56%                7.51%
 Power at the workload            98.8 mW              98.8 mW
 Static drop, worst rail          1.22%                1.22%
 ===============================  ===================  ===================
 
-The frozen check read 548 cells added and none removed, resized or
-moved, with placement, pins, pin order, outline and clock tree unchanged.
+The frozen check read 566 cells added and none removed, resized or
+moved, 1,100 nets rerouted, with placement, pins, pin order, outline and clock tree unchanged.
 The recorded figures are in ``runs/signoff.csv``.
 
 2.3 Open items
@@ -203,7 +204,7 @@ release 1.0 (section 1.4) stand, and the following are new.
 =====================================  =========================================================
 Item                                   Reason
 =====================================  =========================================================
-Setup margin at SS down to 27.2 ps     The ECO's gate at the D input of each counter register
+Setup margin at SS down to 26.4 ps     The ECO's gate at the D input of each counter register
                                        adds about 21 ps to the counters' paths, and the
                                        ``REQUESTS`` counter's path from ``l2_req_ready`` is
                                        now the block's worst

@@ -426,12 +426,16 @@ stored and reads 0, and a write with bit 4 at 0 or with ``axi_wstrb[0]`` at
 that ends at the clearing edge are not counted, and the events of every
 later cycle count from 0 under the ``COUNT_EN`` just written.
 
-A counter read and a clear meet at fixed edges. A read whose data is loaded
-at the clearing edge or earlier returns the count from before the clear, and
-one whose data is loaded at a later edge returns the count since the clear.
-A master that has a counter read outstanding while a clearing write commits
-can therefore get either of these two values, and it gets the count since
-the clear for every read whose address it sends after the write response.
+A counter read and a clear meet at fixed edges. The read data is loaded at
+one ``ctl_clk`` edge and held until its data handshake, at that edge or
+later. A read whose data is loaded at the clearing edge or earlier returns
+the count from before the clear, even if its data handshake comes after the
+clear, and one whose data is loaded at a later edge returns the count since
+the clear. The outcome is therefore fixed by the loading edge, not by the
+handshake. A master that has a counter read outstanding while a clearing
+write commits can get either of these two values, and it gets the count
+since the clear for every read whose address it sends after the write
+response.
 
 A core reset clears the counters itself. The control port is in reset from
 the first ``ctl_clk`` edge that samples the core reset, so a clearing write

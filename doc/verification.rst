@@ -420,7 +420,7 @@ Command                                                                Result
 ``signoff run signoff/menkib_rpf.toml --only bench,mutants --seed 2``  29 of 30 and 18 of 20 caught, PASS
 =====================================================================  ====================================
 
-In the whole sign-off run of the release (run s10) the first draw caught
+In the whole sign-off run of the release (run s12) the first draw caught
 30 of 30 and 20 of 20, and every run passed on the synthesized and the
 routed netlists of release 1.1. The second draw leaves the three survivors
 of section 6, now at line 79 for ``INST_STALL``, and no new one.

@@ -36,6 +36,7 @@ i1     q1 layout, first drop run   routed      +14.5    0         +12.4      non
 i2     denser M7, wider M8 and M9  routed      +36.6    0         +11.3      none      0      8,533     ``i1_to_i3_power_grid.rst``
 i3     region buffer grid          routed      +37.8    0         +12.4      none      0      8,572     ``i1_to_i3_power_grid.rst``
 e1     counter-clear ECO on i3     routed      +27.2    0         +12.4      none      0      8,620     ``e1_eco.rst``
+e2     e1, decode inputs buffered  routed      +26.4    0         +12.4      none      0      8,622     ``e1_eco.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
@@ -67,9 +68,17 @@ s9     e1      FAIL, 21 passed              bench, coverage, mutants and gatesim
                                             ``CTRL`` bit 4; stopped before its timing audit
                                             (sdc, exceptions, clocks, constrained) ended;
                                             ``make signoff`` from a clean clone of ``f13f591``
-s10    e1      PASS, 29 passed              none; release 1.1, ``make signoff`` from a clean
-                                            clone of commit ``573a0d1`` beside the locked
-                                            limits, with ``--record`` (``s10_release.rst``)
+s10    e1      PASS, 29 passed              none; ``make signoff`` from a clean clone of
+                                            commit ``573a0d1`` beside the locked limits, with
+                                            ``--record``; AXI outputs 54 ps slower at the level
+                                            above (``s10_release.rst``)
+s11    e1      PASS, 30 passed              none; ``signoff run --release`` on the build of
+                                            s10, record check included
+s12    e2      PASS, 29 passed              none; release 1.1, ``make signoff`` from a clean
+                                            clone of commit ``33ce500`` beside the locked
+                                            limits, with ``--record`` (``s12_release.rst``)
+s13    e2      PASS, 30 passed              none; ``signoff run --release`` on the build of
+                                            s12, release bars, record check included
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1

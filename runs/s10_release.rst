@@ -2,9 +2,9 @@
 .. s10_release.rst : release 1.1 sign-off from a clean clone
 .. ===========================================================================
 
-==========================
-Run s10: release 1.1, PASS
-==========================
+====================================
+Run s10: release 1.1 candidate, PASS
+====================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` was run in a clean clone of commit
 ``573a0d1``, placed beside the locked limits so that the lock check compared
@@ -95,3 +95,12 @@ equivalence with the resynthesized 1.1 RTL and the rtl check against the
 1.1 RTL passed. The die is unchanged at 37,366 um2, the routed design holds
 55,481 cells of 8,620 um2, the power is 98.8 mW (86.8 mW in the macros) and
 the static drop 1.22% on VSS.
+
+4 Outcome
+=========
+
+The run passed, but its views at the level above gave the AXI outputs
+54 ps more clock to output than release 1.0, because the decode loaded the
+two control reset registers over a new wire. Buffers on the decode's
+register outputs were added, and run s12 signed off that layout as release
+1.1 (``s12_release.rst``).
