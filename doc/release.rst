@@ -191,9 +191,9 @@ Power at the workload            98.8 mW              98.8 mW
 Static drop, worst rail          1.22%                1.22%
 ===============================  ===================  ===================
 
-The frozen check read 566 cells added and none removed, resized or
-moved, 1,100 nets rerouted, with placement, pins, pin order, outline and clock tree unchanged.
-The recorded figures are in ``runs/signoff.csv``.
+The frozen check read 566 cells added, none removed, resized or moved
+and 1,100 nets rerouted, with placement, pins, pin order, outline and clock
+tree unchanged. The recorded figures are in ``runs/signoff.csv``.
 
 2.3 Open items
 --------------
