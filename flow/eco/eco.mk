@@ -155,3 +155,14 @@ $(ECO_UNIT_PICTURE): $(ECO_RESULTS)/6_final.odb flow/unit_picture.py
 .PHONY: eco eco-gds
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_ROUTED_PICTURE) $(ECO_UNIT_PICTURE)
 eco-gds: $(ECO_RESULTS)/6_final.gds
+
+# The start check must refuse a start whose DEF differs from release 1.0's.
+# The case holds the release checksums with one digit of the DEF's changed.
+.PHONY: eco-start-selftest
+eco-start-selftest: $(START_RESULTS)/6_final.odb
+	@if (cd $(START_RESULTS) && sha256sum --check --strict --quiet \
+	      $(CURDIR)/tests/cases/eco_start_wrong.sha256) > /dev/null 2>&1; then \
+	  echo "eco-start-selftest: FAIL, a wrong DEF checksum was accepted"; exit 1; \
+	else \
+	  echo "eco-start-selftest: PASS, a wrong DEF checksum was refused"; \
+	fi
