@@ -137,7 +137,9 @@ release 1.0 (run e1). It is built from commit ``33ce500`` by ``make
 signoff`` from a clean clone that holds the repository's history, which
 rebuilds release 1.0 from its release commit ``730483b`` as the ECO's
 start, checks it against the checksums of run s7, and applies the ECO.
-The commits after ``33ce500`` change only documents and run records.
+The commits after ``33ce500`` change only documents, run records and a
+self-test target of the ECO's start check, none of which the build of the
+layout or the sign-off reads.
 
 2.1 Changes
 -----------
