@@ -73,7 +73,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Hooks of the stages from the clock tree on, which the floorplan key
 # leaves out so that a change to them starts at their own stage
 CTS_HOOKS   = flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_HOOKS = flow/global_route_post.tcl tools/route_repair.tcl flow/fill_post.tcl
+ROUTE_HOOKS = flow/global_route_post.tcl flow/decap.tcl tools/route_repair.tcl flow/fill_post.tcl
 FINAL_HOOKS = flow/final_pre.tcl flow/final_post.tcl
 VIEW_FILES  = flow/views.tcl flow/extract.tcl constraints/menkib_rpf.views.sdc
 LATE_HOOKS  = $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/views.tcl flow/extract.tcl
@@ -197,12 +197,9 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.key $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
 # ---------------------------------------------------------------------------
-# Release 1.1: the counter-clear ECO on the release 1.0 layout
+# Release 1.0 start and ECO stages
 # ---------------------------------------------------------------------------
 
-# The views, the own checks and the sign-off below judge the ECO layout.
-# The stages above build a new implementation of the RTL, which release
-# 1.1 does not use for its layout.
 include flow/eco/eco.mk
 
 # ---------------------------------------------------------------------------
@@ -215,27 +212,27 @@ include flow/eco/eco.mk
 VIEWS        = $(CURDIR)/build/views
 VIEW_CORNERS = slow fast
 
-$(STAMPS)/views.key: $(ECO_STAMPS)/final.key FORCE
-	$(call content_key,$(ECO_STAMPS)/final.key $(VIEW_FILES))
+$(STAMPS)/views.key: $(STAMPS)/gds.key FORCE
+	$(call content_key,$(STAMPS)/gds.key $(VIEW_FILES))
 
 # The parasitics of the views come from the open extractor, with the kit's
 # via resistance. The layout tool's own extraction read up to 17 ps slower
 # on port paths and up to 7 ps faster on hold paths than the sign-off's.
-$(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(ECO_RESULTS)/6_final.gds
+$(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
-	DEF_FILE=$(ECO_RESULTS)/6_final.def SPEF_FILE=$(VIEWS)/menkib_rpf.spef \
-	  openroad -no_init -no_splash -exit flow/extract.tcl > $(ECO_LOGS)/7_extract.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/7_extract.log; exit 1; }
+	DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(VIEWS)/menkib_rpf.spef \
+	  openroad -no_init -no_splash -exit flow/extract.tcl > $(LOGS)/7_extract.log 2>&1 \
+	  || { tail -20 $(LOGS)/7_extract.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) RESULTS_DIR=$(ECO_RESULTS) \
-	  PIN_ORDER=$(ECO_REPORTS)/pin_order.rpt \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) RESULTS_DIR=$(RESULTS) \
+	  PIN_ORDER=$(REPORTS)/pin_order.rpt \
 	  $(LAYOUT_EXE) -threads 8 -exit -no_splash flow/views.tcl \
-	    > $(ECO_LOGS)/7_views_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/7_views_$$corner.log; exit 1; }; \
+	    > $(LOGS)/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/menkib_rpf.v
-	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/menkib_rpf.sdc
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/menkib_rpf.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/menkib_rpf.v
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/menkib_rpf.sdc
+	cp $(RESULTS)/6_final.gds $(VIEWS)/menkib_rpf.gds
 	@ls $(VIEWS)
 
 # The clock report of each corner is timed like the timing views, from the
@@ -243,15 +240,28 @@ $(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(ECO_RESULTS)/6_final.gds
 CLOCK_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/menkib_rpf_clock_$(corner).rpt)
 
 $(VIEWS)/menkib_rpf_clock_%.rpt: $(VIEWS)/menkib_rpf.lef scripts/clock_report.tcl scripts/check_inputs.tcl
-	CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
 	  CHECK_SDC=$(CURDIR)/constraints/menkib_rpf.views.sdc \
 	  CHECK_CORNER=$(if $(filter slow,$*),SS,FF) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl \
-	  > $(ECO_LOGS)/7_clock_$*.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$' $(ECO_LOGS)/7_clock_$*.log > $@.new; \
+	  > $(LOGS)/7_clock_$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$' $(LOGS)/7_clock_$*.log > $@.new; \
 	  mv $@.new $@; cat $@; exit $$status
 
-views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(ECO_ROUTED_PICTURE) $(ECO_UNIT_PICTURE)
+# Spare-cell list for metal-only ECOs, and the picture of the spare
+# clusters and decap over the layout
+SPARE_LIST    = $(VIEWS)/menkib_rpf_spares.tsv
+SPARE_PICTURE = $(BUILD)/menkib_rpf.spares.png
+
+$(SPARE_LIST): $(VIEWS)/menkib_rpf.lef flow/spare_list.py
+	python3 flow/spare_list.py $(RESULTS)/6_final.def $(REPORTS)/3_spare_clusters.rpt $@
+
+$(SPARE_PICTURE): $(RESULTS)/6_final.odb flow/spare_picture.py
+	DEF_FILE=$(RESULTS)/6_final.def CLUSTER_REPORT=$(REPORTS)/3_spare_clusters.rpt IMAGE_FILE=$@ \
+	  klayout -zz -r flow/spare_picture.py > $(LOGS)/6_spare_picture.log 2>&1 \
+	  || { tail -5 $(LOGS)/6_spare_picture.log; exit 1; }
+
+views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(SPARE_LIST) $(ROUTED_PICTURE) $(UNIT_PICTURE) $(SPARE_PICTURE)
 
 # ---------------------------------------------------------------------------
 # Views at the level above
@@ -265,7 +275,7 @@ LEVEL_TABLES = $(foreach side,flat harness,$(foreach corner,$(VIEW_CORNERS),$(LE
 $(LEVEL_WORK)/%.tsv: $(CLOCK_VIEWS) scripts/level_above.tcl constraints/menkib_rpf.harness.sdc
 	@mkdir -p $(LEVEL_WORK)
 	LEVEL_SIDE=$(word 1,$(subst _, ,$*)) LEVEL_CORNER=$(word 2,$(subst _, ,$*)) \
-	  LEVEL_RESULTS=$(ECO_RESULTS) \
+	  LEVEL_RESULTS=$(RESULTS) \
 	  $(LAYOUT_EXE) -threads 4 -exit -no_splash scripts/level_above.tcl \
 	  > $(LEVEL_WORK)/$*.log 2>&1 || { tail -20 $(LEVEL_WORK)/$*.log; exit 1; }
 

@@ -117,6 +117,10 @@ export HOLD_SLACK_MARGIN  = 10
 # carry the supply alone.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
 
+# Decap goes into free sites after global routing and before the detailed
+# router draws any wire over the rows
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/decap.tcl
+
 # Timing is repaired once more on the extracted routes, by the layout
 # tool's own command, which reroutes what it changes.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
@@ -130,10 +134,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Fill
 # ---------------------------------------------------------------------------
 
-# Filler cells only. Decaps placed after detailed routing can break the
-# spacing to wires already drawn over the rows.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
-                    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# Filler cells only, because decap placed after detailed routing can break
+# the spacing to wires already drawn over the rows. The platform appends its
+# decap cells of the second flavour to a plain setting, so this one is an
+# override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                             FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export POST_FILLCELL_TCL = $(PROJECT_ROOT)/flow/fill_post.tcl
 
 # ---------------------------------------------------------------------------

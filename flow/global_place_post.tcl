@@ -8,3 +8,6 @@ if {[file exists $scan_stitch]} {
 } else {
   puts "Scan stitching skipped: [file tail $scan_stitch] is not in the flow yet."
 }
+
+# Spare cells join after the chains, so that none is stitched
+source [file join [file dirname [info script]] spare_cells.tcl]

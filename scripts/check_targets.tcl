@@ -402,11 +402,16 @@ proc scan_loads { net } {
   return $found
 }
 
+# Spare flops stay out of the chains, with D, SE and SI tied low, and are
+# judged on their own below
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst $cells {
   set cell [[$inst getMaster] getName]
-  if { [regexp {^SDF} $cell] } {
+  if { [regexp {^SDF} $cell] && [string match spare_* [$inst getName]] } {
+    lappend spare_flops $inst
+  } elseif { [regexp {^SDF} $cell] } {
     lappend scan_flops $inst
   } elseif { [regexp {^DFF} $cell] } {
     lappend plain_flops [$inst getName]
@@ -494,6 +499,25 @@ set off_chain [expr { [llength $scan_flops] - [array size visited] }]
 report scan_flops [expr { [llength $scan_flops] > 0 && [llength $plain_flops] == 0 && $off_chain == 0 }] \
   "[llength $scan_flops] scan flops, $off_chain off every chain,\
    [llength $plain_flops] without scan [lrange $plain_flops 0 3]"
+set spare_faults {}
+foreach inst $spare_flops {
+  foreach pin { D SE SI } {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr { $net == "NULL" ? "NULL" : [driver_of $net] }]
+    if { $driver == "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]] } {
+      lappend spare_faults "[$inst getName]/$pin"
+    }
+  }
+  if { [lindex [source_of [[$inst findITerm CLK] getNet]] 0] != "clk" } {
+    lappend spare_faults "[$inst getName]/CLK"
+  }
+  if { [info exists visited($inst)] } {
+    lappend spare_faults "[$inst getName] on chain $visited($inst)"
+  }
+}
+report spare_flops [expr { [llength $spare_faults] == 0 }] \
+  "[llength $spare_flops] off the chains, tied low and clocked from clk,\
+   [llength $spare_faults] faults [lrange $spare_faults 0 3]"
 report scan_enable [expr { [llength $enable_faults] == 0 }] \
   "[llength $enable_faults] flops with SE not on scan_en [lrange $enable_faults 0 3]"
 report scan_chains [expr { [llength $chain_faults] == 0 && [llength $lengths] == $chain_count }] \

@@ -8,8 +8,10 @@
 
 set utilization_target  52.0
 set utilization_range   { 48.0 56.0 }
-set excluded_cells      {^(FILLER|DECAP)}
+set excluded_cells      {^FILLER}
 set tap_cells           {^TAPCELL}
+set decap_cells         {^DECAP}
+set spare_instances     {^spare_}
 
 # ---------------------------------------------------------------------------
 # Reporting
@@ -63,8 +65,8 @@ report 1 design [file tail $def] "[llength $lefs] abstracts"
 # ---------------------------------------------------------------------------
 
 set unit [$block getDbUnitsPerMicron]
-set area [dict create cells 0.0 taps 0.0 macros 0.0]
-set count [dict create cells 0 taps 0 macros 0]
+set area [dict create cells 0.0 taps 0.0 macros 0.0 spares 0.0 decap 0.0]
+set count [dict create cells 0 taps 0 macros 0 spares 0 decap 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -75,6 +77,10 @@ foreach inst [$block getInsts] {
     set kind macros
   } elseif { [regexp $tap_cells $name] } {
     set kind taps
+  } elseif { [regexp $decap_cells $name] } {
+    set kind decap
+  } elseif { [regexp $spare_instances [$inst getName]] } {
+    set kind spares
   } else {
     set kind cells
   }
@@ -85,7 +91,7 @@ foreach inst [$block getInsts] {
 
 set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / $unit / $unit }]
-foreach kind { cells taps macros } {
+foreach kind { cells taps macros spares decap } {
   report 1 $kind [dict get $count $kind] [format "%.1f um2" [dict get $area $kind]]
 }
 report [expr { $core_area > 0 }] core_area [format "%.1f um2" $core_area] "above 0"
@@ -121,8 +127,17 @@ if { $synth_area == "" } {
     [format "%.0f %% from %.1f um2 synthesized, %.0f to %.0f" $utilization_target $synth_area $low $high]
 }
 
+# Spare cells with their tie cells, and decap, are reported on their own
 set used [expr { [dict get $area cells] + [dict get $area taps] + [dict get $area macros] }]
 set utilization [expr { 100.0 * $used / $core_area }]
+if { $stage != "floorplan" } {
+  set with_spares [expr { $used + [dict get $area spares] }]
+  set with_decap  [expr { $with_spares + [dict get $area decap] }]
+  report 1 with_spares [format "%.1f %%" [expr { 100.0 * $with_spares / $core_area }]] \
+    "cells, taps, macros and spare cells"
+  report 1 with_decap [format "%.1f %%" [expr { 100.0 * $with_decap / $core_area }]] \
+    "and decap"
+}
 if { $stage == "floorplan" } {
   report [expr { $utilization >= $low && $utilization <= $high }] utilization \
     [format "%.1f %%" $utilization] \

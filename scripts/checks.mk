@@ -23,10 +23,10 @@ CHECK_CLOCK_DEF     ?= $(CHECKS_RESULTS)/4_cts.def
 CHECK_CLOCK_SPEF    ?=
 CHECK_FINAL_DEF     ?= $(CHECKS_RESULTS)/6_final.def
 
-.PHONY: checks checks-selftest check-utilization clock-report check-hold-buffers \
+.PHONY: checks checks-selftest check-utilization check-utilization-routed clock-report check-hold-buffers \
   check-vt-share selftest-layout-checks
 
-checks: check-utilization clock-report check-hold-buffers check-vt-share check-reset-x
+checks: check-utilization check-utilization-routed clock-report check-hold-buffers check-vt-share check-reset-x
 
 checks-selftest: selftest-layout-checks selftest-reset-x
 
@@ -38,12 +38,21 @@ checks-selftest: selftest-layout-checks selftest-reset-x
 # shown here, and the whole output is kept in the log.
 CHECKS_SHOW = grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$'
 
+# The starting utilization is judged at the floorplan, and the routed
+# figures with and without spare cells and decap are reported
 check-utilization:
 	@mkdir -p $(CHECKS_OUT)
 	@CHECK_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_STAGE=floorplan CHECK_SYNTH_REPORT=$(CHECK_SYNTH_REPORT) \
 	  $(CHECKS_OPENROAD) $(CHECKS_FLAGS) $(CHECKS_SCRIPTS)/check_utilization.tcl \
 	  > $(CHECKS_OUT)/utilization.log 2>&1; status=$$?; \
 	  $(CHECKS_SHOW) $(CHECKS_OUT)/utilization.log; exit $$status
+
+check-utilization-routed:
+	@mkdir -p $(CHECKS_OUT)
+	@CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_STAGE=routed CHECK_SYNTH_REPORT=$(CHECK_SYNTH_REPORT) \
+	  $(CHECKS_OPENROAD) $(CHECKS_FLAGS) $(CHECKS_SCRIPTS)/check_utilization.tcl \
+	  > $(CHECKS_OUT)/utilization_routed.log 2>&1; status=$$?; \
+	  $(CHECKS_SHOW) $(CHECKS_OUT)/utilization_routed.log; exit $$status
 
 # The report is also kept for hand-off
 clock-report:

@@ -5,21 +5,19 @@
 include = ["signoff/menkib_rpf.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
-# Layout files of release 1.1: the counter-clear ECO on the routed layout
-# of release 1.0. The netlist of synthesis is the 1.1 RTL's, the reference
-# of the equivalence check only.
+# Layout of release 1.2, laid out anew from the RTL of release 1.1 with
+# spare cells and decap
 [files]
 synth = "build/flow/synth/menkib_rpf.v"
-def   = "build/eco/results/asap7/menkib_rpf/base/6_final.def"
-gds   = "build/eco/results/asap7/menkib_rpf/base/6_final.gds"
+def   = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
+gds   = "build/flow/results/asap7/menkib_rpf/base/6_final.gds"
 
-# The ECO adds cells and wires only. Its start is the release 1.0 layout,
-# rebuilt from the release commit, and no register is added, so the clock
-# tree stays as well.
+# The chip's abstract of release 1.0 is kept. Its start is the release 1.0
+# layout, rebuilt from the release commit.
 [frozen]
 start  = "build/release_1_0/build/flow/results/asap7/menkib_rpf/base/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the signed-off release 1.0 layout"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.2 is a new base-layer layout that the chip integrates with the abstract of release 1.0"
 
 # Macros with the project's own simulation models
 [[macro]]

@@ -35,19 +35,16 @@ check-targets-selftest:
 # and the views, and then the whole sign-off. The bump feed points must be
 # those that the committed signoff/bumps.toml holds, or the drop analysis
 # would read another grid. SIGNOFF_FLAGS passes --record for a release.
-# The layout is the release 1.1 ECO, on the floorplan of release 1.0,
-# whose synthesis report gives the starting utilization. The netlist of
-# the 1.1 RTL is synthesized as the reference of the equivalence check.
-SIGNOFF_RESULTS = build/eco/results/asap7/menkib_rpf/base
-SIGNOFF_START   = build/release_1_0/build/flow
+# The frozen check compares the layout with release 1.0, which is rebuilt
+# from its release commit first.
+SIGNOFF_RESULTS = build/flow/results/asap7/menkib_rpf/base
 SIGNOFF_FLAGS   =
 
 .PHONY: signoff scan-shift bumps-current
 signoff: views synth
+	$(MAKE) --no-print-directory frozen-start
 	$(MAKE) --no-print-directory bumps-current
 	$(MAKE) --no-print-directory checks \
-	  CHECK_FLOORPLAN_DEF=$(CURDIR)/$(SIGNOFF_START)/results/asap7/menkib_rpf/base/2_floorplan.def \
-	  CHECK_SYNTH_REPORT=$(CURDIR)/$(SIGNOFF_START)/synth/units.rpt \
 	  CHECK_FINAL_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
 	  CHECK_CLOCK_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
 	  CHECK_CLOCK_SPEF=$(CURDIR)/build/views/menkib_rpf.spef

@@ -15,15 +15,17 @@ export FLOW_HOME
 #   case        settings                           design                    fails          passes
 CASE_layer   := $(TEST_CASES)/check_targets_layer.mk $(TEST_CASES)/check_targets_small.def routing_layer macro_orient
 CASE_orient  := $(TEST_ROOT)/flow/config.mk          $(TEST_CASES)/check_targets_r90.def   macro_orient  routing_layer
+CASE_spare   := $(TEST_ROOT)/flow/config.mk          $(TEST_CASES)/check_targets_spare.def spare_flops   routing_layer
 
 .PHONY: check-targets-test
 check-targets-test:
 	@mkdir -p $(TEST_OUT)
 	@passed=0; failed=0; \
-	for name in layer orient; do \
+	for name in layer orient spare; do \
 	  case $$name in \
 	    layer)  set -- $(CASE_layer) ;; \
 	    orient) set -- $(CASE_orient) ;; \
+	    spare)  set -- $(CASE_spare) ;; \
 	  esac; \
 	  log=$(TEST_OUT)/$$name.log; \
 	  CHECK_CONFIG=$$1 CHECK_DEF=$$2 $(CHECK_EXE) -exit -no_splash -no_init \

@@ -1,15 +1,16 @@
 # ===========================================================================
-# eco.mk : release 1.0 start and the counter-clear ECO
+# eco.mk : release 1.0 start and the ECO stages
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
-# Start: release 1.0 rebuilt from its own commit
+# Release 1.0 rebuilt from its own commit
 # ---------------------------------------------------------------------------
 
-# The release commit's files are taken from the repository's history and
-# built by that commit's own Makefile, so the start does not depend on the
-# 1.1 RTL or on any file changed since. A clone without that history cannot
-# build it.
+# The sign-off's frozen check compares the layout with the abstract of
+# release 1.0. The release commit's files are taken from the repository's
+# history and built by that commit's own Makefile, so the start does not
+# depend on the RTL or on any file changed since. A clone without that
+# history cannot build it.
 RELEASE_1_0   = 730483bb7ce33c062150a27ccf9d46f43dab7afb
 START_WORK    = $(CURDIR)/build/release_1_0
 START_RESULTS = $(START_WORK)/build/flow/results/asap7/menkib_rpf/base
@@ -25,14 +26,14 @@ $(START_RESULTS)/6_final.odb: $(START_WORK)/Makefile
 # The release 1.0 layout is byte for byte reproducible at a fixed thread
 # count, so the start must match the checksums of the build signed off in
 # run s7.
-.PHONY: eco-start
-eco-start: $(START_RESULTS)/6_final.odb
+.PHONY: frozen-start
+frozen-start: $(START_RESULTS)/6_final.odb
 	cd $(START_RESULTS) && sha256sum --check --strict $(CURDIR)/$(START_SUMS)
 
 # The checksums are those of the release 1.0 build of run s7, written by
 # this target from that build's results folder.
-.PHONY: eco-start-sums
-eco-start-sums:
+.PHONY: frozen-start-sums
+frozen-start-sums:
 	cd $(START_RESULTS) && sha256sum 6_final.def 6_final.v 6_final.sdc scan_chains.tsv \
 	  > $(CURDIR)/$(START_SUMS)
 
@@ -40,8 +41,17 @@ eco-start-sums:
 # ECO stages
 # ---------------------------------------------------------------------------
 
-# The results folder has the flow's layout, so that the flow's GDS merge
-# and the view rules take the ECO layout as they took the base one.
+# An ECO starts from the routed layout of the flow above. ECO_EDIT names
+# the script that edits the netlist (new cells, or spares joined by metal
+# alone), and ECO_CELLS the patterns of the cells that it touched, which
+# the repair and the reports follow. ECO_METAL_ONLY = 1 forbids resizing.
+# The release 1.1 edit on release 1.0, counter_clear.tcl, is built from its
+# own release commit.
+ECO_EDIT       ?=
+ECO_CELLS      ?=
+ECO_METAL_ONLY ?= 1
+export ECO_CELLS ECO_METAL_ONLY
+
 ECO_WORK    = $(CURDIR)/build/eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/menkib_rpf/base
 ECO_REPORTS = $(ECO_WORK)/reports/asap7/menkib_rpf/base
@@ -64,7 +74,7 @@ ECO_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
 # Settings that every stage's script reads
 export ECO_SLOW_LIBS = $(call eco_libs,SS)
 export ECO_FAST_LIBS = $(call eco_libs,FF)
-export ECO_SDC       = $(START_RESULTS)/6_final.sdc
+export ECO_SDC       = $(RESULTS)/6_final.sdc
 export ECO_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 export ECO_RESULTS
 
@@ -74,7 +84,7 @@ ECO_RUN = $(LAYOUT_EXE) -threads 8 -exit -no_splash
 # time in seconds
 define eco_stage
 	@echo "ECO stage $(3)"
-	@start=$$(date +%s); $(2) $(ECO_RUN) flow/eco/$(1).tcl > $(ECO_LOGS)/$(3).log 2>&1; \
+	@start=$$(date +%s); $(2) $(ECO_RUN) $(1) > $(ECO_LOGS)/$(3).log 2>&1; \
 	  status=$$?; echo "$(3) $$(( $$(date +%s) - start )) s" > $(ECO_REPORTS)/$(3).time; \
 	  if [ $$status -ne 0 ]; then tail -20 $(ECO_LOGS)/$(3).log; exit 1; fi
 endef
@@ -88,14 +98,15 @@ endef
 
 ECO_SETUP = flow/eco/eco_setup.tcl
 
-# Edit, placement of the new cells and global route
-$(ECO_STAMPS)/edit.key: FORCE
-	$(call eco_key,$(START_SUMS) flow/eco/counter_clear.tcl $(ECO_SETUP))
+# Edit, placement of new cells and global route
+$(ECO_STAMPS)/edit.key: $(STAMPS)/final.key FORCE
+	@test -n "$(ECO_EDIT)" -a -n "$(ECO_CELLS)" || \
+	  { echo "ECO: give ECO_EDIT=SCRIPT and ECO_CELLS=PATTERNS"; exit 1; }
+	$(call eco_key,$(STAMPS)/final.key $(ECO_EDIT) $(ECO_SETUP))
 
-$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_STAMPS)/edit.key
-	$(MAKE) --no-print-directory eco-start
+$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_STAMPS)/edit.key $(RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	$(call eco_stage,counter_clear,ECO_IN_ODB=$(START_RESULTS)/6_final.odb ECO_OUT_ODB=$@ \
+	$(call eco_stage,$(ECO_EDIT),ECO_IN_ODB=$(RESULTS)/6_final.odb ECO_OUT_ODB=$@ \
 	  ECO_REPORT=$(ECO_REPORTS)/eco_1_edit.rpt ECO_CONGESTION=$(ECO_REPORTS)/eco_1_congestion.rpt,eco_1_edit)
 	@cat $(ECO_REPORTS)/eco_1_edit.rpt
 
@@ -104,7 +115,7 @@ $(ECO_STAMPS)/route.key: $(ECO_STAMPS)/edit.key FORCE
 	$(call eco_key,$(ECO_STAMPS)/edit.key flow/eco/eco_route.tcl)
 
 $(ECO_RESULTS)/eco_2_route.odb: $(ECO_STAMPS)/route.key $(ECO_RESULTS)/eco_1_edit.odb
-	$(call eco_stage,eco_route,ECO_IN_ODB=$(ECO_RESULTS)/eco_1_edit.odb ECO_OUT_ODB=$@ \
+	$(call eco_stage,flow/eco/eco_route.tcl,ECO_IN_ODB=$(ECO_RESULTS)/eco_1_edit.odb ECO_OUT_ODB=$@ \
 	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_2_route_drc.rpt,eco_2_route)
 	@grep -h "DRT-0199" $(ECO_LOGS)/eco_2_route.log | tail -1
 
@@ -113,20 +124,20 @@ $(ECO_STAMPS)/repair.key: $(ECO_STAMPS)/route.key FORCE
 	$(call eco_key,$(ECO_STAMPS)/route.key flow/eco/eco_repair.tcl)
 
 $(ECO_RESULTS)/eco_3_repair.odb: $(ECO_STAMPS)/repair.key $(ECO_RESULTS)/eco_2_route.odb
-	$(call eco_stage,eco_repair,ECO_IN_ODB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUT_ODB=$@ \
+	$(call eco_stage,flow/eco/eco_repair.tcl,ECO_IN_ODB=$(ECO_RESULTS)/eco_2_route.odb ECO_OUT_ODB=$@ \
 	  ECO_REPORT=$(ECO_REPORTS)/eco_3_repair.rpt ECO_DRC_REPORT=$(ECO_REPORTS)/eco_3_repair_drc.rpt,eco_3_repair)
 	@cat $(ECO_REPORTS)/eco_3_repair.rpt
 
 # Refill and the final files. The scan chains and pin order are those of
-# the start, which the ECO leaves as they are.
+# the start, which the edit must leave as they are or write anew.
 $(ECO_STAMPS)/final.key: $(ECO_STAMPS)/repair.key FORCE
 	$(call eco_key,$(ECO_STAMPS)/repair.key flow/eco/eco_final.tcl)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/final.key $(ECO_RESULTS)/eco_3_repair.odb
-	$(call eco_stage,eco_final,ECO_IN_ODB=$(ECO_RESULTS)/eco_3_repair.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
+	$(call eco_stage,flow/eco/eco_final.tcl,ECO_IN_ODB=$(ECO_RESULTS)/eco_3_repair.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_TIMING_REPORT=$(ECO_REPORTS)/6_final_timing.rpt,eco_4_final)
-	cp $(START_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
-	cp $(START_WORK)/build/flow/reports/asap7/menkib_rpf/base/pin_order.rpt $(ECO_REPORTS)/pin_order.rpt
+	test -f $(ECO_RESULTS)/scan_chains.tsv || cp $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
+	cp $(REPORTS)/pin_order.rpt $(ECO_REPORTS)/pin_order.rpt
 	@grep -E "^(worst slack|tns)" $(ECO_REPORTS)/6_final_timing.rpt
 
 # GDS by the flow's merge, then the pin shapes on the drawing datatype
@@ -158,11 +169,11 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 
 # The start check must refuse a start whose DEF differs from release 1.0's.
 # The case holds the release checksums with one digit of the DEF's changed.
-.PHONY: eco-start-selftest
-eco-start-selftest: $(START_RESULTS)/6_final.odb
+.PHONY: frozen-start-selftest
+frozen-start-selftest: $(START_RESULTS)/6_final.odb
 	@if (cd $(START_RESULTS) && sha256sum --check --strict --quiet \
 	      $(CURDIR)/tests/cases/eco_start_wrong.sha256) > /dev/null 2>&1; then \
-	  echo "eco-start-selftest: FAIL, a wrong DEF checksum was accepted"; exit 1; \
+	  echo "frozen-start-selftest: FAIL, a wrong DEF checksum was accepted"; exit 1; \
 	else \
-	  echo "eco-start-selftest: PASS, a wrong DEF checksum was refused"; \
+	  echo "frozen-start-selftest: PASS, a wrong DEF checksum was refused"; \
 	fi

@@ -43,6 +43,7 @@ report_tns -min -digits 1         >> $timing
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay min_max -group_path_count 5 -format end >> $timing
 }
-report_checks -through [get_pins eco_clr_*/Y] -path_delay max -digits 1 >> $timing
-report_checks -through [get_pins eco_clr_*/Y] -path_delay min -digits 1 >> $timing
+set eco_outputs [get_pins -of_objects [get_cells $::env(ECO_CELLS)] -filter "direction == output"]
+report_checks -through $eco_outputs -path_delay max -digits 1 >> $timing
+report_checks -through $eco_outputs -path_delay min -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing

@@ -12,14 +12,25 @@ proc extract {} {
 # ECO cells and their misses
 # ---------------------------------------------------------------------------
 
+# The edit names its cells by the patterns of ECO_CELLS: new cells, or
+# the spares that a metal-only edit joined
+proc eco_cell {name} {
+  foreach pattern $::env(ECO_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set eco_cells {}
 foreach inst [$block getInsts] {
-  if {[string match eco_clr_* [$inst getName]]} {
+  if {[eco_cell [$inst getName]]} {
     lappend eco_cells [$inst getName]
   }
 }
 if {[llength $eco_cells] == 0} {
-  error "ECO: no eco_clr_* cells in the database"
+  error "ECO: no cells match ECO_CELLS ($::env(ECO_CELLS))"
 }
 
 # Cells whose output breaks a slew, load or fanout limit, from the
@@ -34,7 +45,7 @@ proc eco_misses {label} {
     if {[string first $name $text] >= 0} {
       dict set misses $name limit
     }
-    set pin [get_pins $name/Y]
+    set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     if {[get_property $pin slack_max] < 0} {
       dict set misses $name setup
     }
@@ -50,7 +61,7 @@ proc eco_table {title} {
   set worst_hold  1e9
   set worst_slew  0
   foreach name $::eco_cells {
-    set pin [get_pins $name/Y]
+    set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
     set worst_hold  [expr {min($worst_hold,  [get_property $pin slack_min])}]
     set worst_slew  [expr {max($worst_slew,  [get_property $pin slew_max])}]
@@ -71,6 +82,13 @@ dict for {name kind} $misses {
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+
+# A metal-only edit must keep every cell's size, so there a miss stops the
+# stage and the edit must take a stronger spare.
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) && [dict size $misses] > 0} {
+  close $report
+  error "ECO: [dict size $misses] spares miss, and a metal-only edit cannot resize them"
+}
 
 # Only the new cells change. A cell with a miss takes the next drive
 # strength of its kind, and its nets are routed again. Hold is not mended
@@ -115,7 +133,7 @@ while {[dict size $misses] > 0 && $round < 3} {
   }
   set start_status [dict create]
   foreach inst [$block getInsts] {
-    if {![string match eco_clr_* [$inst getName]]} {
+    if {![eco_cell [$inst getName]]} {
       dict set start_status [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus FIRM
     }
