@@ -261,7 +261,18 @@ $(SPARE_PICTURE): $(RESULTS)/6_final.odb flow/spare_picture.py
 	  klayout -zz -r flow/spare_picture.py > $(LOGS)/6_spare_picture.log 2>&1 \
 	  || { tail -5 $(LOGS)/6_spare_picture.log; exit 1; }
 
-views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(SPARE_LIST) $(ROUTED_PICTURE) $(UNIT_PICTURE) $(SPARE_PICTURE)
+# Worst register slack around each spare cluster, one session a corner on
+# the views' parasitics
+SPARE_SLACK = $(foreach corner,SS FF,$(VIEWS)/menkib_rpf_spare_slack_$(corner).tsv)
+
+$(VIEWS)/menkib_rpf_spare_slack_%.tsv: $(VIEWS)/menkib_rpf.lef scripts/spare_slack.tcl
+	CHECK_CORNER=$* CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
+	  SPARE_CLUSTERS=$(REPORTS)/3_spare_clusters.rpt SPARE_SLACK=$@ \
+	  openroad -no_init -no_splash -exit scripts/spare_slack.tcl > $(LOGS)/7_spare_slack_$*.log 2>&1 \
+	  || { tail -5 $(LOGS)/7_spare_slack_$*.log; exit 1; }
+
+views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(SPARE_LIST) $(SPARE_SLACK) \
+  $(ROUTED_PICTURE) $(UNIT_PICTURE) $(SPARE_PICTURE)
 
 # ---------------------------------------------------------------------------
 # Views at the level above

@@ -146,6 +146,14 @@ foreach {group patterns} $focus_groups {
 }
 
 # Base grid, each point skipped where a cluster lies within half the pitch
+# or where fewer registers than a focus tile needs lie within that reach
+set register_places {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] ix iy
+    lappend register_places [list [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]]
+  }
+}
 lassign $::spare_core_box core_x0 core_y0 core_x1 core_y1
 for {set y [expr {$core_y0 + $base_pitch / 2}]} {$y < $core_y1} {set y [expr {$y + $base_pitch}]} {
   for {set x [expr {$core_x0 + $base_pitch / 2}]} {$x < $core_x1} {set x [expr {$x + $base_pitch}]} {
@@ -161,7 +169,14 @@ for {set y [expr {$core_y0 + $base_pitch / 2}]} {$y < $core_y1} {set y [expr {$y
         set near 1
       }
     }
-    if {!$near} {
+    set registers 0
+    foreach register $register_places {
+      lassign $register rx ry
+      if {abs($rx - $sx) + abs($ry - $sy) <= $base_pitch / 2} {
+        incr registers
+      }
+    }
+    if {!$near && $registers >= $focus_minimum} {
       lappend sites [list base $sx $sy]
     }
   }

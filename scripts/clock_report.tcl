@@ -120,13 +120,17 @@ foreach cell [get_cells -hierarchical -quiet -filter {ref_name =~ fakeregfile_64
 }
 
 # The macros' Liberty describes their memories as registers, so they are
-# taken out of the register list by name.
+# taken out of the register list by name. A spare flop joins the control
+# flops when it hangs on ctl_clk.
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if { [string match fake* [get_property $cell ref_name]] } {
     continue
   }
-  if { [regexp $control_instances [plain [get_full_name $cell]]] } {
+  set name [plain [get_full_name $cell]]
+  set spare_on_control [expr { [string match spare_* $name]
+    && [lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] ctl_clk] >= 0 }]
+  if { [regexp $control_instances $name] || $spare_on_control } {
     dict lappend groups control_flops $pin
   } else {
     dict lappend groups core_flops $pin
