@@ -5,8 +5,9 @@
 # Global-route estimates put the scan links' clock skew about 10 ps off the
 # extracted figure, which left hold at FF within 1 ps of zero. Setup and
 # hold are repaired again on extracted wires, rerouting what changes. The
-# 8 ps of hold margin covers sign-off's extraction, which read hold about
-# 1 ps lower than this one.
+# hold margin of 11 ps keeps the fast corner at release 1.0's 12.4 ps in
+# sign-off, which read hold about 1 ps lower than this extraction (8 ps
+# gave 11.05 ps there).
 
 # With the decap in place every round of this repair was undone by its
 # own legalization (DPL-0002, a gap of one site that it could not fill,
@@ -24,8 +25,8 @@ foreach inst [$block getInsts] {
 }
 
 repair_routed_timing \
-  -setup_margin 0 \
-  -hold_margin  8 \
+  -setup_margin 35 \
+  -hold_margin  11 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Cells of the rows, to find the decap sites that the repair took
