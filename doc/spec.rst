@@ -909,6 +909,221 @@ break the cut-spacing rules. The drop analysis feeds each rail at bump
 sites on its own M9 straps, in columns at least 20 um apart and rows 40 um
 apart (section 7.6), each site a 16 um pad.
 
+9.4 Spare cells
+---------------
+
+From release 1.2 the layout carries spare cells, so that a later change of
+function can be made in the metal layers alone. A spare is placed for the
+logic where a change is most likely, found by the names of its registers
+as given in the following table.
+
+==============  ===============================================  ===================================================
+Group           Registers                                        Changes expected
+==============  ===============================================  ===================================================
+control         ``u_ctl_regs.*``, ``u_counters.*``               new CTRL bits, counter events and read decode
+tracker         ``u_tracker.in_use``, ``miss_*``, ``order_*``,   slot allocation, miss drop and request order
+                ``done_*``
+lookup          ``u_lookup.r2_*``, ``r3_*``,                     pending-install match and hit merge
+                ``u_installer.match_*``, ``pending_*``
+installer       ``u_installer.candidate_*``, ``queue_*``,        bank write arbitration and queue limits
+                ``group_*``
+==============  ===============================================  ===================================================
+
+Spares come in clusters of 20 cells. The mix covers what a small change of
+function uses: inverters and buffers, two- and three-input NAND and NOR,
+AOI and OAI, XOR and XNOR, AND and OR, and scan flip-flops. The cells are
+LVT, except the flip-flops, which are RVT like the design's registers. The
+content of one cluster is given in the following table.
+
+=========  ==========  =====  ======  =============================================
+Kind       Cell        Count  Inputs  Use
+=========  ==========  =====  ======  =============================================
+inv        INVx2       2      1       inversion, polarity of a new term
+buf        BUFx4f      1      1       driving a long new net
+buf2       BUFx2       1      1       hold delay on a new short path
+nand2      NAND2x1     2      2       two-term enable or decode
+nor2       NOR2x1      2      2       two-term enable or decode
+nand3      NAND3x1     1      3       three-term decode (an address and a strobe)
+nor3       NOR3x1      1      3       three-term decode
+aoi21      AOI21x1     1      3       set or clear term on a next-state
+oai21      OAI21x1     1      3       set or clear term on a next-state
+aoi22      AOI22x1     1      4       two-way select, a hold mux with an inverter
+oai22      OAI22x1     1      4       two-way select
+xor2       XOR2x1      1      2       polarity, compare bit, parity
+xnor2      XNOR2x1     1      2       compare bit
+and2       AND2x2      1      2       gating a term
+or2        OR2x2       1      2       merging an event
+flop       SDFHx1      2      3       a new state bit
+=========  ==========  =====  ======  =============================================
+
+No clock gate is spared. A new register with an enable is made from a spare
+flip-flop and a hold mux of spare gates (AOI22 and an inverter), because a
+new gated branch would need a place in the balanced clock tree, which the
+metal layers alone cannot give it.
+
+The clusters lie on a grid whose pitch follows from the wire that an ECO
+adds. A spare at a Manhattan distance *d* from the logic that it joins adds
+about 2 *d* of wire, out to the spare and back. On the signal layers the
+platform's wire values are 32 ohm/um and 0.173 fF/um. A x1 spare drives
+about 5.1 kOhm at SS (NAND2x1, 58.5 ps more into 11.5 fF more in the kit's
+Liberty), so its wire costs 0.88 ps/um, and the wire's own resistance adds
+0.0028 ps/um2 times its length squared. The gate that feeds the spare sees
+the same. A spare therefore costs about 1.8 *d* + 0.0056 *d*\ :sup:`2` ps
+of wire plus its own delay of 20 to 30 ps at SS.
+
+On a square grid of pitch *p* no point lies further than *p* from the
+nearest cluster. The grid has a pitch of 20 um over the groups above and
+40 um elsewhere, which gives the costs in the following table.
+
+=========  ========  ============  ==========  =========  =============
+Grid       Pitch     Worst *d*     Wire        Gate       Spare at SS
+=========  ========  ============  ==========  =========  =============
+focus      20 um     20 um         38 ps       25 ps      63 ps
+base       40 um     40 um         81 ps       25 ps      106 ps
+=========  ========  ============  ==========  =========  =============
+
+A change that puts one spare gate on a path therefore closes at 900 MHz at
+SS where the path has about 65 ps of slack in a focus area and 110 ps
+elsewhere. The control registers run on the 2,222 ps ``ctl_clk`` and have
+hundreds of picoseconds. The slack of the registers around each cluster is
+given in the spare map below. Hold at FF only gains from an added gate. A
+new short path into a spare flip-flop takes the cluster's BUFx2 as a delay.
+
+A focus cluster is placed at the centroid of the group's registers in every
+20 um tile that holds at least eight of them. A base cluster is placed at
+each point of the 40 um grid that lies more than 20 um from every focus
+cluster. A point on a macro, or within 3 um of one, moves to the nearest
+free edge, and it is left out where that edge is more than 20 um away. The
+script (``flow/spare_cells.tcl``) runs after global placement, after the
+scan chains are stitched, and the detailed placer legalizes the clusters
+with the rest.
+
+Every spare input is tied low by a ``TIELOx1`` of its own, so that a tie
+net holds one to four pins (four on AOI22 and OAI22, three on a
+flip-flop) and stays within the cell's neighbourhood. An ECO that takes a
+spare then cuts only that spare's tie net, and no other spare changes. The
+outputs are left open. The combinational spares, the tie cells and the tie
+nets are marked dont_touch, so that repair neither sizes nor buffers them.
+
+The spare flip-flops are left free, because the clock tree builder stops on
+a dont_touch sink. Their clock pin joins ``clk`` before the tree is built,
+so that the tree takes them as sinks and balances them with the core flops.
+In a control cluster the second flip-flop hangs on ``ctl_clk``. D, SE and
+SI are tied low, and the spare flip-flops stay out of the scan chains,
+because a constant flip-flop adds nothing to the test until it is used. A
+metal-only ECO that uses one must connect D, join SE to the nearest
+``scan_en`` net, and cut the nearest link of a chain in the same clock
+domain so that the link runs through the new flip-flop's SI and QN. The
+chain file is then written anew, with one more inversion on that chain
+(``SDFHx1`` has QN only), and a link from a core flip-flop into a control
+flip-flop needs a lockup latch, as the stitching script places at every
+such entry. An ECO that leaves the
+flip-flop off the chains must list the lost coverage. The clock needs no
+change, since the flip-flop already sits on a leaf of the tree, and its
+arrival is checked by the sign-off's timing as for every register.
+
+The spare map of the release 1.2 layout (run s14) is given in the
+following table, with the worst slack of the registers that lie within
+20 um of each cluster, at SS for setup and at FF for hold, on the
+extracted parasitics of the views. The spare list view holds every spare.
+
+=======  =========  ======  ======  =========  ==========  =========
+Cluster  Group      x (um)  y (um)  Registers  Setup (ps)  Hold (ps)
+=======  =========  ======  ======  =========  ==========  =========
+c00      control      13.6    73.0        358        84.1       15.0
+c01      control      11.2    89.4        312        81.5       25.4
+c02      control       5.7   122.4         11       829.9       26.9
+c03      control      33.6    55.0        318        84.1       15.2
+c04      control      27.8    71.1        364        80.1       15.0
+c05      control      26.9    85.1        339        80.1       23.2
+c06      tracker      26.7    32.1        288        71.6       23.8
+c07      tracker      31.6   127.2         33       419.5       20.9
+c08      lookup      110.4    93.7        262        85.8       36.1
+c09      lookup      132.8    48.7        424        88.8       26.4
+c10      lookup      147.7    51.1        422        90.8       21.6
+c11      lookup      150.0   146.4        304        67.0       22.9
+c12      lookup      182.7   145.0        236        69.8       33.6
+c13      installer    61.9    37.5        362        46.4       39.3
+c14      installer    63.6    47.8        405        46.4       29.8
+c15      installer    64.6    65.6        286        46.4       25.2
+c16      installer    87.4    49.2        263        50.6       34.9
+c17      installer   108.9    36.1        285        65.6       43.7
+c18      installer   106.2    51.6        161        69.9       35.0
+c19      base        102.2    16.1        587        75.9       19.6
+c20      base        142.2    22.2        658        76.7       32.3
+c21      base        184.9    22.2        360       116.3       24.4
+c22      base        222.2    22.2          9       291.2       24.3
+c23      base        182.2    52.8        356        86.4       38.5
+c24      base        222.2    62.2         23       241.0      151.1
+c25      base         22.2   102.2        100        81.5       23.2
+c26      base         62.2   102.2        355        98.9       53.2
+c27      base        171.2   102.2        317        86.3       39.8
+c28      base        222.2   102.2         83       236.9       48.1
+c29      base         62.2   142.2        407        98.4       23.8
+c30      base        102.2   142.9        325        96.5       96.5
+=======  =========  ======  ======  =========  ==========  =========
+
+The layout holds 31 clusters (19 focus and 12 base), so 620 spares (558
+combinational and 62 flip-flops, six of them on ``ctl_clk``) and 620 tie
+cells. A cluster takes 3.63 um2, of which the tie cells are 0.87 um2, and
+the whole 112.5 um2, 1.3% of the standard-cell area. The routed
+utilization of the core is given in the following table (run s14).
+
+==========================================  ===========  ===========
+Cells counted                               Area (um2)   Utilization
+==========================================  ===========  ===========
+Cells, taps and macros                      20,849       58.5%
+With the spare and tie cells                20,962       58.8%
+With the decap                              24,931       69.9%
+==========================================  ===========  ===========
+
+The starting utilization stays as defined at RTL freeze, on the
+synthesized cells and the macros (52.0% with the release 1.1 RTL, 6,371
+um2 of cells). Global routing ends with 1,324 overflowing gcell edges, of
+which 0.6% of the die is above the capacity that detailed routing can
+fill (the tightest at the installer's crossbar, 112%), against 1,067 for
+release 1.0. Detailed routing then finishes without a violation in both.
+
+A metal-only ECO finds its spares by name. Each spare is
+``spare_c``\ *NN*\ ``_``\ *kind*\ ``_``\ *index*, its tie cell has the
+suffix ``_tie`` and its tie net ``_tie_lo``, and the spare list view
+(section 8 of the integration notes) gives each spare's cell, cluster,
+group, place and tie net. The ECO script takes the spare nearest to the
+logic, clears its dont_touch, moves its inputs from the tie net to the
+new nets and its output to the new loads, and leaves the tie cell in place
+without a load. The ECO stages of the flow (``flow/eco``, ``make eco
+ECO_EDIT=script ECO_CELLS=patterns``) then route the changed nets
+incrementally and repair nothing by resizing (``ECO_METAL_ONLY = 1``). The
+sign-off judges the result with a ``[frozen]`` table whose start is the
+release 1.2 layout and whose ``keep`` holds ``base_layers``, ``pins``,
+``pin_order`` and ``outline``.
+
+9.5 Decap
+---------
+
+Decap is placed in free sites where the supply current changes fastest:
+within 4 um of the clock buffers of eight times drive and up, over the
+predecoder and the lookup (every 10 um tile with at least 40 of their
+cells) and within 2 um of the macro edges. The soft blockages along the
+macro pin edges stay free for hold buffers. Free sites elsewhere get
+filler.
+
+The script (``flow/decap.tcl``) runs after the clock tree and the repair at
+global routing and before detailed routing, because decap placed after the
+router has drawn the wires over the rows can break the spacing rules. It
+fills each free gap from its left end with the largest ``DECAPx*`` that
+fits, in the threshold flavour of the cell to its left so that no new
+implant edge appears, and leaves four sites at the end of every gap for the
+buffers of the repair on the routed layout. The decap is placed fixed.
+
+The layout of release 1.2 holds 19,906 decap cells of 3,969 um2 (run s14),
+which is 20,940 placed less 1,034 sites that the routed repair took. The
+kit's Liberty and LEF give no capacitance for the decap cells, so none is
+stated here. The kit's cell netlists give a ``DECAPx``\ *N* as 2 *N*
+transistors of three fins each, 697,308 fins in all. The decap cells
+have no Liberty model either, so their leakage is left out of the power
+figures.
+
 10 RTL freeze
 =============
 
@@ -927,3 +1142,7 @@ The one change since, for release 1.1, is the counter clear ``CTRL[4]``
 its layout is an ECO on the routed release 1.0 layout, not a new
 implementation. Its synthesis (39,583 cells) serves only as the reference
 of the equivalence check.
+
+Release 1.2 keeps the release 1.1 RTL unchanged and lays it out anew, with
+the spare cells and decap of sections 9.4 and 9.5, inside the outline and
+under the pins of release 1.0.
