@@ -132,18 +132,20 @@ Run                       Exercises                                       Sectio
                           each bank's queue filled at sixteen offsets
 ``test=clear``            The counter clear of section 7.1                S 5, I 7.3,        10,800   0.17 s
                                                                           I 7.4, I 8.5
-``test=random +seed=1``   5,000 cycles of random steps: traffic of every  all                5,615    0.12 s
+``test=random +seed=1``   5,000 cycles of random steps: traffic of every  all                5,835    0.09 s
                           mix and latency, misses to recent regions,
                           stray fills, enables turned off and on, core
-                          and control resets, scans and a held request
-                          channel
-``test=random +seed=2``   The same with another seed                      all                5,666    0.10 s
+                          and control resets, scans, a held request
+                          channel, and the clears and counter reads of
+                          section 8.1
+``test=random +seed=2``   The same with another seed                      all                5,716    0.08 s
 ========================  ==============================================  =================  =======  ======
 
 All nine runs take about 91,000 cycles and 1.3 s of simulation, well
 inside the 40 s that the sign-off command allows. The cycles of the resets
 and clear runs, changed in release 1.1, are read from their finish time to
-100 cycles. The sign-off command also runs them
+100 cycles, and the random runs' cycles and times are those of release
+1.2. The sign-off command also runs them
 on the synthesized and the routed netlists.
 
 4 Checks
@@ -444,3 +446,80 @@ of section 6, now at line 79 for ``INST_STALL``, and no new one.
   is read as exactly one ``ctl_clk`` edge after that handshake, which the
   specification does not state.
 - The planted faults were run in the project's simulator only.
+
+The second of these points is met in release 1.2 (section 8) for the
+random run.
+
+8 Release 1.2
+=============
+
+Release 1.2 keeps the RTL of release 1.1 and lays it out anew with spare
+cells and decap (block specification, sections 9.4 and 9.5). The
+testbench changes in the random run only.
+
+8.1 Clears in the random run
+----------------------------
+
+``test=random`` now writes ``COUNT_CLR`` 14 to 25 times a run: under
+traffic, in quiet stretches (some after counting was held with
+``COUNT_EN`` at 0), on the writes that turn each enable off and on, and 0
+to 8 cycles before a core or control reset or in the first cycles after
+its release. The other ``CTRL`` bits keep their values, bits 31 to 5 and
+the strobes of bytes 1 to 3 are random, and decoy writes with bit 4 that
+must not clear (strobe bit 0 low, ``SCRATCH``, a misaligned ``CTRL``, a
+counter address) are mixed in. Over 20 seeds there were 362 clearing
+commits, 168 of them under traffic, and 5 dropped or discarded by a reset.
+
+The run reads all sixteen counters 13 to 22 times, in random order. The
+reference model keeps totals that no clear resets and checks each read
+against the counting delay of section 7.2 of the block specification, as
+the following table gives.
+
+===============================================  ===================================================
+Counters                                         Check of a read after a clear
+===============================================  ===================================================
+``CYCLES``, ``LOOKUPS``, ``HITS``, ``REQUESTS``  Exact, from the read's loading edge
+``LINES``, ``FILLS_DROP``, ``REC_CAP``,          Events counted one to two edges after their port
+``REC_RANGE``                                    cycle
+``RECORDS``                                      One to ten edges after the line's port cycle
+``REC_OFF``                                      One to twelve edges
+``MISSES``, ``MISS_TRACKED``, ``MISS_OFF``       One to twelve edges (assumed, no stage timed)
+``MULTI_HITS``                                   Between the sure and the possible multi-hits of the
+                                                 way compares that end three edges before the answer
+``INSTALLS``                                     Records not yet written lie in a bank queue or in a
+                                                 slot in use
+``INST_STALL``                                   At most ``CYCLES``
+===============================================  ===================================================
+
+Over 100 full reads of six seeds the bounded counters were exact in 58
+reads (``INSTALLS``, ``RECORDS``, ``MISSES``) to 100 (``REC_CAP``,
+``REC_RANGE``), and ``INST_STALL`` in 10. At the end of the other seven
+runs every bound collapses to the exact value that release 1.1 checked,
+and their cycles and check counts are unchanged.
+
+Eight faults were planted one at a time in scratch copies of the RTL, and
+``test=random`` failed on each, in 13 to 20 of seeds 1 to 20: a clear one
+core edge late, a clear that skips ``LINES``, ``INSTALLS``,
+``MISS_TRACKED`` or ``REC_RANGE``, a clear only while ``COUNT_EN`` is 1, a
+write strobe ignored, and a clear from any aligned address. The late clear,
+``LINES``, ``COUNT_EN`` and strobe faults failed in Verilator as well. The
+copies are not kept.
+
+8.2 Weaknesses
+--------------
+
+- Every counter but ``CYCLES``, ``LOOKUPS``, ``HITS`` and ``REQUESTS`` is
+  checked against a bound after a clear under traffic. ``INSTALLS`` has a
+  wide bound, because no deadline is set for a tier write, and
+  ``INST_STALL`` was never above 0 in a random read, so it is in effect
+  unchecked there.
+- The twelve-edge lag of the miss path is assumed, not specified, and the
+  one-edge lag of the port counters rests on every input being taken by a
+  port register.
+- A clear that skips ``MISS_OFF``, ``REC_OFF``, ``FILLS_DROP``,
+  ``MULTI_HITS`` or ``INST_STALL`` was not planted. The last would escape
+  the random run.
+- The ``COUNT_EN`` fault escapes seed 2 of ``design.json``, so the random
+  run's detection depends on its seed.
+- The bench still drops any commit within three cycles of ``rst_n``
+  falling.
