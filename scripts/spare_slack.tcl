@@ -45,7 +45,8 @@ foreach pin [all_registers -edge_triggered -data_pins] {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend registers [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin]
+  lappend registers [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
 # Worst setup and hold slack of the registers within reach of each cluster
@@ -59,13 +60,13 @@ foreach site $sites {
   set setup 1e9
   set hold  1e9
   foreach register $registers {
-    lassign $register x y pin
+    lassign $register x y register_setup register_hold
     if {abs($x - $cx) + abs($y - $cy) > $reach} {
       continue
     }
     incr count
-    set setup [expr {min($setup, [get_property $pin slack_max])}]
-    set hold  [expr {min($hold,  [get_property $pin slack_min])}]
+    set setup [expr {min($setup, $register_setup)}]
+    set hold  [expr {min($hold,  $register_hold)}]
   }
   puts $out [format "%s\t%s\t%.1f\t%.1f\t%d\t%.1f\t%.1f" $cluster $group $cx $cy $count $setup $hold]
 }
