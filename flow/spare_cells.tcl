@@ -12,23 +12,25 @@ set dbu   [$block getDefUnits]
 
 # Cell kind, master and count of one cluster. Every input is tied low by a
 # tie cell of its own, so an ECO that takes one spare edits no net of
-# another.
+# another. The kinds that a register with an enable and a reset takes
+# (AOI22, inverters, AND2 or OR2) come twice or more, so that one cluster
+# holds a whole new state bit.
 set spare_mix {
-  inv    INVx2_ASAP7_75t_L    2
+  inv    INVx2_ASAP7_75t_L    4
   buf    BUFx4f_ASAP7_75t_L   1
-  buf2   BUFx2_ASAP7_75t_L    1
+  buf2   BUFx2_ASAP7_75t_L    2
   nand2  NAND2x1_ASAP7_75t_L  2
   nor2   NOR2x1_ASAP7_75t_L   2
   nand3  NAND3x1_ASAP7_75t_L  1
   nor3   NOR3x1_ASAP7_75t_L   1
   aoi21  AOI21x1_ASAP7_75t_L  1
   oai21  OAI21x1_ASAP7_75t_L  1
-  aoi22  AOI22x1_ASAP7_75t_L  1
+  aoi22  AOI22x1_ASAP7_75t_L  2
   oai22  OAI22x1_ASAP7_75t_L  1
   xor2   XOR2x1_ASAP7_75t_L   1
   xnor2  XNOR2x1_ASAP7_75t_L  1
-  and2   AND2x2_ASAP7_75t_L   1
-  or2    OR2x2_ASAP7_75t_L    1
+  and2   AND2x2_ASAP7_75t_L   2
+  or2    OR2x2_ASAP7_75t_L    2
   flop   SDFHx1_ASAP7_75t_R   2
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
@@ -38,16 +40,18 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 # ---------------------------------------------------------------------------
 
 # Registers of the logic where a change of function is most likely get
-# clusters at a 20 um pitch, the rest of the core at 40 um (block
-# specification, section 9.4).
+# clusters at a 20 um pitch, those of the installer's arbitration, whose
+# paths have the least slack, at 10 um, and the rest of the core at 40 um
+# (block specification, section 9.4). Group, tile pitch, registers a tile
+# needs, and register names.
 set focus_groups {
-  control   {u_ctl_regs.* u_counters.*}
-  tracker   {u_tracker.in_use* u_tracker.miss_* u_tracker.order_* u_tracker.done_*}
-  lookup    {u_lookup.r2_* u_lookup.r3_* u_installer.match_* u_installer.pending_*}
-  installer {u_installer.candidate_* u_installer.queue_* u_installer.group_*}
+  control   20.0 8 {u_ctl_regs.* u_counters.*}
+  tracker   20.0 8 {u_tracker.in_use* u_tracker.miss_* u_tracker.order_* u_tracker.done_*}
+  lookup    20.0 8 {u_lookup.r2_* u_lookup.r3_* u_lookup.g_compare* u_installer.match_*
+                    u_installer.pending_*}
+  installer 10.0 4 {u_installer.candidate_* u_installer.queue_* u_installer.group_*}
 }
 set ::spare_focus_pitch    20.0
-set focus_minimum  8
 set base_pitch     40.0
 set macro_margin   3.0
 
@@ -106,7 +110,7 @@ proc spare_free_site {x y} {
 # Focus clusters at the register centroid of each 20 um tile that holds
 # enough registers of a group
 set sites {}
-foreach {group patterns} $focus_groups {
+foreach {group pitch minimum patterns} $focus_groups {
   array unset tile_sum
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
@@ -126,7 +130,7 @@ foreach {group patterns} $focus_groups {
     lassign [$inst getLocation] ix iy
     set x [expr {$ix / double($dbu)}]
     set y [expr {$iy / double($dbu)}]
-    set key "[expr {int($x / $::spare_focus_pitch)}],[expr {int($y / $::spare_focus_pitch)}]"
+    set key "[expr {int($x / $pitch)}],[expr {int($y / $pitch)}]"
     if {![info exists tile_sum($key)]} {
       set tile_sum($key) {0 0.0 0.0}
     }
@@ -135,7 +139,7 @@ foreach {group patterns} $focus_groups {
   }
   foreach key [lsort [array names tile_sum]] {
     lassign $tile_sum($key) count sum_x sum_y
-    if {$count < $focus_minimum} {
+    if {$count < $minimum} {
       continue
     }
     set site [spare_free_site [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
@@ -146,7 +150,7 @@ foreach {group patterns} $focus_groups {
 }
 
 # Base grid, each point skipped where a cluster lies within half the pitch
-# or where fewer registers than a focus tile needs lie within that reach
+# or where no register lies within that reach
 set register_places {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
@@ -176,7 +180,7 @@ for {set y [expr {$core_y0 + $base_pitch / 2}]} {$y < $core_y1} {set y [expr {$y
         incr registers
       }
     }
-    if {!$near && $registers >= $focus_minimum} {
+    if {!$near && $registers > 0} {
       lappend sites [list base $sx $sy]
     }
   }

@@ -4,7 +4,11 @@
 
 source [file join [file dirname [info script]] eco_setup.tcl]
 
-filler_placement $::env(FILL_CELLS)
+# A metal-only edit keeps every filler and decap cell where it is, since
+# both are base layers
+if {!([info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY))} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 
