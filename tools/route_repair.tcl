@@ -5,9 +5,9 @@
 # Global-route estimates put the scan links' clock skew about 10 ps off the
 # extracted figure, which left hold at FF within 1 ps of zero. Setup and
 # hold are repaired again on extracted wires, rerouting what changes. The
-# hold margin of 11 ps keeps the fast corner at release 1.0's 12.4 ps in
-# sign-off, which read hold about 1 ps lower than this extraction (8 ps
-# gave 11.05 ps there).
+# hold margin of 14 ps keeps the fast corner at release 1.0's 12.4 ps in
+# sign-off, which read hold up to 1.3 ps lower than this extraction (an
+# aim of 11 ps ended at 12.8 ps here and 11.5 ps there).
 
 # With the decap in place every round of this repair was undone by its
 # own legalization (DPL-0002, a gap of one site that it could not fill,
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 
 repair_routed_timing \
   -setup_margin 35 \
-  -hold_margin  11 \
+  -hold_margin  14 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Cells of the rows, to find the decap sites that the repair took
