@@ -41,16 +41,21 @@ SIGNOFF_RESULTS = build/flow/results/asap7/menkib_rpf/base
 SIGNOFF_FLAGS   =
 
 .PHONY: signoff scan-shift bumps-current
+# A failing own check does not stop the run: the sign-off command still
+# gives its verdict, and the target then fails, naming the own checks that
+# failed, each of which must stand in signoff/pending.
 signoff: views synth
 	$(MAKE) --no-print-directory frozen-start
 	$(MAKE) --no-print-directory bumps-current
+	@failed=""; \
 	$(MAKE) --no-print-directory checks \
 	  CHECK_FINAL_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
 	  CHECK_CLOCK_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
-	  CHECK_CLOCK_SPEF=$(CURDIR)/build/views/menkib_rpf.spef
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory level-above
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	  CHECK_CLOCK_SPEF=$(CURDIR)/build/views/menkib_rpf.spef || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory level-above || failed="$$failed level-above"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 bumps-current:
 	python3 scripts/bump_sources.py $(SIGNOFF_RESULTS)/6_final.def build/bumps.toml
