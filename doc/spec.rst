@@ -920,46 +920,54 @@ as given in the following table.
 ==============  ===============================================  ===================================================
 Group           Registers                                        Changes expected
 ==============  ===============================================  ===================================================
-control         ``u_ctl_regs.*``, ``u_counters.*``               new CTRL bits, counter events and read decode
+control         ``u_ctl_regs.*``, ``u_counters.*``               new CTRL bits and their read-back, a one-bit event
+                                                                 added to an existing counter
 tracker         ``u_tracker.in_use``, ``miss_*``, ``order_*``,   slot allocation, miss drop and request order
                 ``done_*``
-lookup          ``u_lookup.r2_*``, ``r3_*``,                     pending-install match and hit merge
+lookup          ``u_lookup.r2_*``, ``r3_*``, ``g_compare*``,     pending-install match, hit merge and way compare
                 ``u_installer.match_*``, ``pending_*``
 installer       ``u_installer.candidate_*``, ``queue_*``,        bank write arbitration and queue limits
                 ``group_*``
 ==============  ===============================================  ===================================================
 
-Spares come in clusters of 20 cells. The mix covers what a small change of
-function uses: inverters and buffers, two- and three-input NAND and NOR,
-AOI and OAI, XOR and XNOR, AND and OR, and scan flip-flops. The cells are
-LVT, except the flip-flops, which are RVT like the design's registers. The
-content of one cluster is given in the following table.
+Spares serve changes of a few gates on existing paths, a new state bit (a
+flip-flop with an enable and a reset), and the merging of two one-bit
+events that never coincide. A new counter, a multi-bit event into an
+adder, or a new priority chain needs tens of gates and flip-flops in one
+place and is a change of the base layers.
+
+Spares come in clusters of 26 cells, whose content is given in the
+following table. The cells are LVT, except the flip-flops, which are RVT
+like the design's registers. Every kind that a new state bit takes comes
+twice or more, so one cluster holds a whole new bit.
 
 =========  ==========  =====  ======  =============================================
 Kind       Cell        Count  Inputs  Use
 =========  ==========  =====  ======  =============================================
-inv        INVx2       2      1       inversion, polarity of a new term
-buf        BUFx4f      1      1       driving a long new net
-buf2       BUFx2       1      1       hold delay on a new short path
-nand2      NAND2x1     2      2       two-term enable or decode
+inv        INVx2       4      1       inversion, the enable's complement
+buf        BUFx4f      1      1       driving a new net of over 40 um
+buf2       BUFx2       2      1       hold delay on a new short path
+nand2      NAND2x1     2      2       two-term enable, decode or read-back
 nor2       NOR2x1      2      2       two-term enable or decode
 nand3      NAND3x1     1      3       three-term decode (an address and a strobe)
 nor3       NOR3x1      1      3       three-term decode
 aoi21      AOI21x1     1      3       set or clear term on a next-state
 oai21      OAI21x1     1      3       set or clear term on a next-state
-aoi22      AOI22x1     1      4       two-way select, a hold mux with an inverter
+aoi22      AOI22x1     2      4       hold mux of a new state bit, two-way select
 oai22      OAI22x1     1      4       two-way select
 xor2       XOR2x1      1      2       polarity, compare bit, parity
 xnor2      XNOR2x1     1      2       compare bit
-and2       AND2x2      1      2       gating a term
-or2        OR2x2       1      2       merging an event
+and2       AND2x2      2      2       gating a term
+or2        OR2x2       2      2       the reset of a new bit, merging an event
 flop       SDFHx1      2      3       a new state bit
 =========  ==========  =====  ======  =============================================
 
-No clock gate is spared. A new register with an enable is made from a spare
-flip-flop and a hold mux of spare gates (AOI22 and an inverter), because a
-new gated branch would need a place in the balanced clock tree, which the
-metal layers alone cannot give it.
+A new state bit is made from a spare flip-flop, whose only output is QN, as
+D = OR2(reset, AOI22(enable, data, INV(enable), QN)). QN then carries the
+bit, the bit resets to 0 synchronously with its domain's own reset (section
+3.2), and the bit takes four cells of one cluster. No clock gate is spared,
+because a new gated branch would need a place in the balanced clock tree,
+which the metal layers alone cannot give it.
 
 The clusters lie on a grid whose pitch follows from the wire that an ECO
 adds. A spare at a Manhattan distance *d* from the logic that it joins adds
@@ -969,34 +977,132 @@ about 5.1 kOhm at SS (NAND2x1, 58.5 ps more into 11.5 fF more in the kit's
 Liberty), so its wire costs 0.88 ps/um, and the wire's own resistance adds
 0.0028 ps/um2 times its length squared. The gate that feeds the spare sees
 the same. A spare therefore costs about 1.8 *d* + 0.0056 *d*\ :sup:`2` ps
-of wire plus its own delay of 20 to 30 ps at SS.
+of wire plus its own delay at SS, 20 to 30 ps for the inverting gates and
+34 to 38 ps for XOR2 and XNOR2.
 
 On a square grid of pitch *p* no point lies further than *p* from the
-nearest cluster. The grid has a pitch of 20 um over the groups above and
-40 um elsewhere, which gives the costs in the following table.
+nearest cluster. The grid has a pitch of 20 um over the groups above, 10 um
+over the installer's arbitration, whose paths have the least slack, and
+40 um elsewhere, which gives the costs of one inverting gate in the
+following table.
 
 =========  ========  ============  ==========  =========  =============
 Grid       Pitch     Worst *d*     Wire        Gate       Spare at SS
 =========  ========  ============  ==========  =========  =============
+installer  10 um     10 um         19 ps       25 ps      44 ps
 focus      20 um     20 um         38 ps       25 ps      63 ps
 base       40 um     40 um         81 ps       25 ps      106 ps
 =========  ========  ============  ==========  =========  =============
 
-A change that puts one spare gate on a path therefore closes at 900 MHz at
-SS where the path has about 65 ps of slack in a focus area and 110 ps
-elsewhere. The control registers run on the 2,222 ps ``ctl_clk`` and have
-hundreds of picoseconds. The slack of the registers around each cluster is
-given in the spare map below. Hold at FF only gains from an added gate. A
-new short path into a spare flip-flop takes the cluster's BUFx2 as a delay.
+A change closes at 900 MHz at SS where the slack of its path exceeds that
+cost at the distance to the cluster that holds its cells. The spare map
+below gives the worst register slack around each cluster, which bounds the
+slack of the paths that end there. A second cell of one kind, where the
+cluster has only one, comes from the next cluster, at its distance. A path
+between ``clk`` and ``ctl_clk`` has one core period, 1,111 ps, with the
+control flops clocked up to 70 ps after the core flops (section 7.5).
+
+Hold at FF gains from a gate inserted into an existing path. A new
+connection is a new hold check, which the sign-off times with the rest,
+and takes the cluster's two BUFx2 (about 15 ps each at FF) where it is
+short. The clock report views give both domains' insertion delay at FF,
+which a new crossing between them must be checked against.
 
 A focus cluster is placed at the centroid of the group's registers in every
-20 um tile that holds at least eight of them. A base cluster is placed at
-each point of the 40 um grid that lies more than 20 um from every focus
-cluster. A point on a macro, or within 3 um of one, moves to the nearest
-free edge, and it is left out where that edge is more than 20 um away. The
-script (``flow/spare_cells.tcl``) runs after global placement, after the
-scan chains are stitched, and the detailed placer legalizes the clusters
-with the rest.
+tile of the group's pitch that holds enough of them (eight in a 20 um tile,
+four in a 10 um tile). A base cluster is placed at each point of the 40 um
+grid that has a register within 20 um and no cluster within 20 um. A point
+on a macro, or within 3 um of one, moves to the nearest free edge, and it
+is left out where that edge is more than 20 um away or lies on another
+macro. No cluster lies over the north-east corner of the tier, where no
+register lies within 20 um of a grid point. The script
+(``flow/spare_cells.tcl``) runs after global placement, after the scan
+chains are stitched, and the detailed placer legalizes the clusters with
+the rest.
+
+The spare map of the release 1.2 layout (run s14) is given in the
+following table, with the worst slack of the registers that lie within
+20 um of each cluster, at SS for setup and at FF for hold, on the
+extracted parasitics of the views. The spare list view holds every spare.
+
+=======  =========  ======  ======  =========  ==========  =========
+Cluster  Group      x (um)  y (um)  Registers  Setup (ps)  Hold (ps)
+=======  =========  ======  ======  =========  ==========  =========
+c00      control      13.6    73.0        358        70.5       16.4
+c01      control      11.2    89.4        312        70.5       30.8
+c02      control       5.7   122.4         11       834.3       30.8
+c03      control      33.6    55.0        319        82.4       14.6
+c04      control      27.8    71.1        366        68.1       14.6
+c05      control      26.9    85.1        343        68.1       20.4
+c06      tracker      26.7    32.1        284        77.1       25.4
+c07      tracker      31.6   127.2         33       410.5       21.2
+c08      lookup      205.3    52.8        130       230.6       71.4
+c09      lookup      210.6    62.5         64       312.8      159.7
+c10      lookup      211.2    98.0         85       285.1       59.4
+c11      lookup      211.6   104.0         85       285.1       59.4
+c12      lookup       52.4    52.8        382        50.3       32.3
+c13      lookup       56.3    97.3        323       125.2       60.3
+c14      lookup       56.3   103.7        333       125.2       60.3
+c15      lookup       71.2    52.8        292        46.4       28.1
+c16      lookup       67.1    98.3        297       125.2       60.3
+c17      lookup       67.4   104.6        293       124.7       60.3
+c18      lookup       87.3    52.8        238        46.4       34.2
+c19      lookup      110.0    57.7        147        53.6       35.0
+c20      lookup      114.0    67.0        133       126.5       33.2
+c21      lookup      114.1    91.5        253       125.7       33.2
+c22      lookup      111.5   104.0        333       122.3       65.5
+c23      lookup      129.1    52.2        307        86.5       25.8
+c24      lookup      149.8    52.8        390       103.4       29.6
+c25      lookup      150.8   144.9        306        81.0       24.3
+c26      lookup      169.8   103.7        357        92.2       47.1
+c27      lookup      191.1    52.1        279       100.5       42.4
+c28      lookup      182.7   145.0        237       105.3       32.4
+c29      installer   108.4    36.0        278        76.9       47.7
+c30      installer   103.3    52.7        168        53.6       35.0
+c31      installer   111.6    36.4        299        76.9       47.7
+c32      installer    61.9    37.5        368        50.3       39.3
+c33      installer    62.1    45.6        417        50.3       39.7
+c34      installer    64.2    51.2        388        50.3       28.1
+c35      installer    64.6    65.6        284        50.3       26.0
+c36      installer    83.3    39.8        273        46.4       34.2
+c37      installer    82.1    43.5        262        46.4       34.2
+c38      installer    83.3    52.2        240        46.4       34.2
+c39      installer    91.8    49.5        234        46.4       34.2
+c40      installer    94.0    52.6        194        46.4       34.2
+c41      base        102.2    16.1        589        72.5       20.0
+c42      base        142.2    22.2        664        70.8       26.8
+c43      base        184.9    22.2        360       100.5       21.3
+c44      base        222.2    22.2          9       283.7       25.2
+c45      base         22.2   102.2         98        67.4       20.4
+c46      base         22.2   142.2          5       413.7       30.2
+c47      base         62.2   142.2        413       109.5       27.2
+c48      base        102.2   142.9        322       116.3      110.1
+=======  =========  ======  ======  =========  ==========  =========
+
+The layout holds 49 clusters (6 control, 2 tracker, 21 lookup, 12
+installer and 8 base), so 1,274 spares (1,176 combinational and
+98 flip-flops, six of them on ``ctl_clk``) and 1,274 tie cells. A cluster
+takes 4.40 um2, of which the tie cells are 1.14 um2, and the whole 215.8
+um2, 2.5% of the standard-cell area. The routed utilization of the core is
+given in the following table (run s14).
+
+==========================================  ===========  ===========
+Cells counted                               Area (um2)   Utilization
+==========================================  ===========  ===========
+Cells, taps and macros                           20,915        58.6%
+With the spare and tie cells                     21,131        59.2%
+With the decap                                   24,974        70.0%
+==========================================  ===========  ===========
+
+The starting utilization stays as defined at RTL freeze, on the
+synthesized cells and the macros (52.0% with the release 1.1 RTL, 6,371
+um2 of cells). Global routing ends with 1,163 gcell edges over their
+capacity (1,067 in release 1.0), and 0.6% of the die above what detailed
+routing can fill, the tightest area at the installer's crossbar at 112%.
+Detailed routing then finishes without a violation. The decap adds no
+routing demand, since it has no signal pin. Clusters in the crossbar band
+(the installer's and some of the lookup's) may need a detour there, which
+an ECO takes into its wire estimate.
 
 Every spare input is tied low by a ``TIELOx1`` of its own, so that a tie
 net holds one to four pins (four on AOI22 and OAI22, three on a
@@ -1008,95 +1114,40 @@ nets are marked dont_touch, so that repair neither sizes nor buffers them.
 The spare flip-flops are left free, because the clock tree builder stops on
 a dont_touch sink. Their clock pin joins ``clk`` before the tree is built,
 so that the tree takes them as sinks and balances them with the core flops.
-In a control cluster the second flip-flop hangs on ``ctl_clk``. D, SE and
+In a control cluster the second flip-flop hangs on ``ctl_clk`` for the
+control registers, and the first serves the counters on ``clk``. D, SE and
 SI are tied low, and the spare flip-flops stay out of the scan chains,
 because a constant flip-flop adds nothing to the test until it is used. A
 metal-only ECO that uses one must connect D, join SE to the nearest
-``scan_en`` net, and cut the nearest link of a chain in the same clock
-domain so that the link runs through the new flip-flop's SI and QN. The
-chain file is then written anew, with one more inversion on that chain
-(``SDFHx1`` has QN only), and a link from a core flip-flop into a control
-flip-flop needs a lockup latch, as the stitching script places at every
-such entry. An ECO that leaves the
-flip-flop off the chains must list the lost coverage. The clock needs no
-change, since the flip-flop already sits on a leaf of the tree, and its
-arrival is checked by the sign-off's timing as for every register.
-
-The spare map of the release 1.2 layout (run s14) is given in the
-following table, with the worst slack of the registers that lie within
-20 um of each cluster, at SS for setup and at FF for hold, on the
-extracted parasitics of the views. The spare list view holds every spare.
-
-=======  =========  ======  ======  =========  ==========  =========
-Cluster  Group      x (um)  y (um)  Registers  Setup (ps)  Hold (ps)
-=======  =========  ======  ======  =========  ==========  =========
-c00      control      13.6    73.0        358        84.1       15.0
-c01      control      11.2    89.4        312        81.5       25.4
-c02      control       5.7   122.4         11       829.9       26.9
-c03      control      33.6    55.0        318        84.1       15.2
-c04      control      27.8    71.1        364        80.1       15.0
-c05      control      26.9    85.1        339        80.1       23.2
-c06      tracker      26.7    32.1        288        71.6       23.8
-c07      tracker      31.6   127.2         33       419.5       20.9
-c08      lookup      110.4    93.7        262        85.8       36.1
-c09      lookup      132.8    48.7        424        88.8       26.4
-c10      lookup      147.7    51.1        422        90.8       21.6
-c11      lookup      150.0   146.4        304        67.0       22.9
-c12      lookup      182.7   145.0        236        69.8       33.6
-c13      installer    61.9    37.5        362        46.4       39.3
-c14      installer    63.6    47.8        405        46.4       29.8
-c15      installer    64.6    65.6        286        46.4       25.2
-c16      installer    87.4    49.2        263        50.6       34.9
-c17      installer   108.9    36.1        285        65.6       43.7
-c18      installer   106.2    51.6        161        69.9       35.0
-c19      base        102.2    16.1        587        75.9       19.6
-c20      base        142.2    22.2        658        76.7       32.3
-c21      base        184.9    22.2        360       116.3       24.4
-c22      base        222.2    22.2          9       291.2       24.3
-c23      base        182.2    52.8        356        86.4       38.5
-c24      base        222.2    62.2         23       241.0      151.1
-c25      base         22.2   102.2        100        81.5       23.2
-c26      base         62.2   102.2        355        98.9       53.2
-c27      base        171.2   102.2        317        86.3       39.8
-c28      base        222.2   102.2         83       236.9       48.1
-c29      base         62.2   142.2        407        98.4       23.8
-c30      base        102.2   142.9        325        96.5       96.5
-=======  =========  ======  ======  =========  ==========  =========
-
-The layout holds 31 clusters (19 focus and 12 base), so 620 spares (558
-combinational and 62 flip-flops, six of them on ``ctl_clk``) and 620 tie
-cells. A cluster takes 3.63 um2, of which the tie cells are 0.87 um2, and
-the whole 112.5 um2, 1.3% of the standard-cell area. The routed
-utilization of the core is given in the following table (run s14).
-
-==========================================  ===========  ===========
-Cells counted                               Area (um2)   Utilization
-==========================================  ===========  ===========
-Cells, taps and macros                      20,849       58.5%
-With the spare and tie cells                20,962       58.8%
-With the decap                              24,931       69.9%
-==========================================  ===========  ===========
-
-The starting utilization stays as defined at RTL freeze, on the
-synthesized cells and the macros (52.0% with the release 1.1 RTL, 6,371
-um2 of cells). Global routing ends with 1,324 overflowing gcell edges, of
-which 0.6% of the die is above the capacity that detailed routing can
-fill (the tightest at the installer's crossbar, 112%), against 1,067 for
-release 1.0. Detailed routing then finishes without a violation in both.
+``scan_en`` net, and cut a link of a chain between two flip-flops of the
+flip-flop's own domain, so that the link runs through its SI and QN. No
+latch is spared, so a ``ctl_clk`` flip-flop goes only between two control
+flip-flops, behind the lockup latch that the chain already has. The chain
+file is then written anew, with one more inversion on that chain
+(``SDFHx1`` has QN only). An ECO that leaves the flip-flop off the chains
+leaves an unscanned register, whose lost coverage it must list. The clock
+needs no change, since the flip-flop already sits on a leaf of the tree,
+and its arrival is checked by the sign-off's timing as for every register.
 
 A metal-only ECO finds its spares by name. Each spare is
 ``spare_c``\ *NN*\ ``_``\ *kind*\ ``_``\ *index*, its tie cell has the
 suffix ``_tie`` and its tie net ``_tie_lo``, and the spare list view
-(section 8 of the integration notes) gives each spare's cell, cluster,
-group, place and tie net. The ECO script takes the spare nearest to the
-logic, clears its dont_touch, moves its inputs from the tie net to the
-new nets and its output to the new loads, and leaves the tie cell in place
-without a load. The ECO stages of the flow (``flow/eco``, ``make eco
-ECO_EDIT=script ECO_CELLS=patterns``) then route the changed nets
-incrementally and repair nothing by resizing (``ECO_METAL_ONLY = 1``). The
-sign-off judges the result with a ``[frozen]`` table whose start is the
-release 1.2 layout and whose ``keep`` holds ``base_layers``, ``pins``,
-``pin_order`` and ``outline``.
+(integration notes, section 8) gives each spare's cell, cluster, group,
+place and tie net. The ECO script takes the nearest spare of each kind
+that it needs, clears the dont_touch of the spare, of its tie cell and of
+its tie net, moves the spare's inputs from the tie net to the new nets and
+its output to the new loads, and leaves the tie cell in place without a
+load, where a later ECO can take it as a logic 0. The tie net is routed
+again as a changed net, which removes its stubs on the spare's pins. The
+ECO stages of the flow (``flow/eco``, ``make eco ECO_EDIT=script
+ECO_CELLS=patterns``) route the changed nets incrementally and, with
+``ECO_METAL_ONLY = 1``, resize, buffer or clone nothing and lay no filler,
+because each of those changes a base layer. A spare that misses a limit
+stops the stage, and the script must take a stronger spare (the BUFx4f
+for a net of over 40 um). An antenna fault must be mended by a change of
+layer, not by a diode. The sign-off judges the result with a
+``[frozen]`` table whose start is the release 1.2 layout and whose
+``keep`` holds ``base_layers``, ``pins``, ``pin_order`` and ``outline``.
 
 9.5 Decap
 ---------
@@ -1104,9 +1155,11 @@ release 1.2 layout and whose ``keep`` holds ``base_layers``, ``pins``,
 Decap is placed in free sites where the supply current changes fastest:
 within 4 um of the clock buffers of eight times drive and up, over the
 predecoder and the lookup (every 10 um tile with at least 40 of their
-cells) and within 2 um of the macro edges. The soft blockages along the
-macro pin edges stay free for hold buffers. Free sites elsewhere get
-filler.
+cells) and within 2 um of the macro edges. The pin edges of the macros
+keep their 2 um soft blockages free for hold buffers, and the other tier
+macro edges abut a neighbouring macro, the 0.096 um gap between the rows
+or the core's edge, so the decap at the macros lies along the north band,
+the crossbar band and the west strip. Free sites elsewhere get filler.
 
 The script (``flow/decap.tcl``) runs after the clock tree and the repair at
 global routing and before detailed routing, because decap placed after the
@@ -1114,15 +1167,25 @@ router has drawn the wires over the rows can break the spacing rules. It
 fills each free gap from its left end with the largest ``DECAPx*`` that
 fits, in the threshold flavour of the cell to its left so that no new
 implant edge appears, and leaves four sites at the end of every gap for the
-buffers of the repair on the routed layout. The decap is placed fixed.
+buffers of the repair on the routed layout. The decap is placed fixed. The
+repair on the routed layout could not legalize its buffers with the decap
+in place, so the decap is lifted for that repair and every cell is put
+back on its site unless a new cell took it.
 
-The layout of release 1.2 holds 19,906 decap cells of 3,969 um2 (run s14),
-which is 20,940 placed less 1,034 sites that the routed repair took. The
-kit's Liberty and LEF give no capacitance for the decap cells, so none is
-stated here. The kit's cell netlists give a ``DECAPx``\ *N* as 2 *N*
-transistors of three fins each, 697,308 fins in all. The decap cells
-have no Liberty model either, so their leakage is left out of the power
-figures.
+The kit's LEF gives the decap cells the class of filler (``CORE SPACER``),
+so any step that removes filler removes them too. The flow removes none
+after they are placed, and a metal-only ECO must not either.
+
+The layout of release 1.2 holds 19,486 decap cells of 3,843 um2 (run s14),
+which is 20,571 placed less 1,085 cells that the routed repair displaced.
+The kit's Liberty and LEF give no capacitance for the decap cells, and
+their cell netlists give a ``DECAPx``\ *N* as 2 *N* transistors of three
+fins each, 673,836 fins in all. At the gate capacitance of an inverter's
+input, 0.62 fF for six fins (INVx1, RVT, TT, in the kit's Liberty), that
+is an estimate of about 70 pF. The decap has no target, no check of its
+effect and no Liberty model, so its leakage is left out of the power
+figures and the sign-off's drop analysis, which is static, does not see
+it.
 
 10 RTL freeze
 =============
