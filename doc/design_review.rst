@@ -221,3 +221,79 @@ One finding was not a fault of the change. The counters have no clock gate
 (block specification, section 8.1), so a clear cannot be lost behind one.
 The bench's own model was found to count multi-hits while ``LOOKUP_EN`` was
 0, against section 4.7, and was corrected.
+
+5 Release 1.2 review
+====================
+
+The spare-cell and decap plan of release 1.2 (block specification,
+sections 9.4 and 9.5) was reviewed apart from its design, from the
+specification and the plan alone, with the first spare map (31 clusters of
+20 cells). The review worked five changes of function onto the map: a new
+``CTRL`` bit that lets a miss to a tracked region allocate (closes, 63 ps
+against 72 ps of slack), the macro hit winning over a pending record (fails
+beyond 10 um), one write per bank under a new ``CTRL`` bit (fails beyond 12
+to 14 um), a new 32-bit counter (cannot be made in metal) and
+``MISS_TRACKED`` counting ``MISS_OFF`` as well (closes, 63 ps against
+80 ps). The following table gives each finding and what closed it.
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+S1   The installer clusters listed 46 and 51 ps of   high      The installer's arbitration gets clusters at a  run s14 spare map (12
+     slack against the 63 ps that one gate costs               10 um pitch (44 ps at the worst distance,       installer clusters, 46 to 54 ps
+     at the plan's worst distance, so a change of              against 46 to 54 ps of slack there), and        of slack)
+     its arbitration closed only within 12 to 14               closure is read from the map per cluster.
+     um.
+S2   A new event counter needs 32 flip-flops, an     high      Counter changes are limited to a one-bit event  --
+     incrementer and a read path spread over                   merged into an existing counter. A new counter
+     clusters 100 um apart, so it cannot be made               or a multi-bit event is a base-layer change.
+     in metal.
+S3   Twelve kinds had one cell a cluster, so a       medium    Clusters of 26 cells, with four inverters and   run s14 (49 clusters, 1,274
+     second cell of a kind came from the next                  two each of BUFx2, AOI22, AND2 and OR2. The     spares)
+     cluster, 34 to 46 um away (93 to 120 ps                   map gives the distance to the next cluster.
+     against 67 to 86 ps).
+S4   The map did not follow the stated rule: a       medium    The rule as run is stated: a base point needs   run s14 spare map
+     base point was dropped for having fewer than              a register within 20 um. The way-compare
+     eight registers, and the way-compare                      registers joined the lookup group, which now
+     registers of three bank channels had no                   has clusters in every channel. No register
+     lookup cluster (99 to 104 ps against 86 ps).              lies near the tier's north-east corner.
+S5   The recipe for a new register with an enable    medium    D = OR2(reset, AOI22(enable, data,              --
+     had no reset, and the spare flip-flop has no              INV(enable), QN)), with QN as the bit, in one
+     reset pin and only QN.                                    cluster.
+S6   The ECO cleared only the spare's dont_touch,    medium    The ECO clears the dont_touch of the spare,     --
+     but the tie net is dont_touch too, and the                its tie cell and its tie net, and routes the
+     database refuses to disconnect a pin from a               tie net again.
+     dont_touch net.
+S7   Resizing was barred, but buffering, cloning,    medium    With ``ECO_METAL_ONLY`` the repair stage only   ``flow/eco`` (not run on the
+     antenna diodes and refilling also change base             reports and stops on a miss, and the final      1.2 layout)
+     layers.                                                   stage lays no filler. Antennas are mended by a
+                                                               change of layer.
+S8   The decap was said to be fixed, yet 1,034       medium    The plan names the lift around the routed       run s14 (``tools/route_repair.tcl``
+     cells left in the routed repair, and the kit              repair and says that no later step, ECOs        log)
+     classes decap as filler, which any filler                 included, removes filler.
+     removal deletes.
+S9   The decap had no capacitance figure, no         medium    An estimate of 0.1 fF a fin (70 pF) is given    --
+     target and no check, and sits along three                 as such, with no target, and the plan says
+     bands only.                                               that nothing checks its effect.
+S10  Five clusters lie in the crossbar band at 112%  medium    The plan says that an ECO there takes a detour  --
+     of routing use, and the congestion figure was             into its wire estimate. Decap adds no routing
+     taken before the decap.                                   demand, having no signal pin.
+S11  The control clusters showed 80 to 84 ps, not    medium    Corrected. A path between the two domains has   --
+     hundreds, because the counters run on                     one core period.
+     ``clk``.
+S12  "Hold only gains" holds for an inserted gate,   low       A new connection is a new hold check. The       sign-off ``slack`` of any ECO
+     not for a new connection.                                 clusters have two BUFx2 each.
+S13  No latch is spared, so a metal-only ECO         low       A ``ctl_clk`` flip-flop goes only between two   --
+     cannot add a lockup latch.                                control flip-flops of a chain.
+S14  XOR2 and XNOR2 take 34 to 38 ps at SS, not 20   low       Corrected.                                      --
+     to 30.
+S15  The overflow sentence mixed a count of edges    low       Corrected. The equal setup and hold figures of  --
+     with a share of the die, decap was counted in             one cluster were checked and are two different
+     sites, and one cluster's setup and hold were              registers.
+     equal.
+===  ==============================================  ========  ==============================================  ==============================
+
+The review also recomputed and found sound the wire cost, the grid-pitch
+argument, the counts and areas of the first map, the one tie cell for each
+spare, the spare flip-flops' polarity in a chain and their freedom from
+dont_touch for the clock tree.
