@@ -241,6 +241,9 @@ Netlist        ``menkib_rpf.v``                        --            ``make view
 SDC            ``menkib_rpf.sdc``                      --            ``make views``
 Clock report   ``menkib_rpf_clock_slow.rpt``           SS            ``make views``
 Clock report   ``menkib_rpf_clock_fast.rpt``           FF            ``make views``
+Spare list     ``menkib_rpf_spares.tsv``               --            ``make views``
+Spare map      ``menkib_rpf_spare_slack_SS.tsv``       SS            ``make views``
+Spare map      ``menkib_rpf_spare_slack_FF.tsv``       FF            ``make views``
 =============  ======================================  ============  =================
 
 The LEF holds the pins in the port order of the interface definition,
@@ -290,7 +293,7 @@ unconnected in the rows before routing, of the kinds that the changes are
 likely to need (two- and three-input gates, inverters, buffers and a few
 scan flops on the clock tree), and then changes only metal and vias from
 M1 up. This layout has none, so a later change is again an all-layer ECO
-unless a new implementation adds them.
+unless a new implementation adds them, as release 1.2 does (section 10).
 
 9.1 Timing at the level above
 -----------------------------
@@ -321,3 +324,84 @@ control and divider registers and the wires rerouted beside them. Without
 those buffers the AXI outputs had lost 54 ps (run s10). The chip needs no
 change for any of them, and the Liberty views hold the same arcs as in
 release 1.0.
+
+10 Release 1.2
+==============
+
+Release 1.2 is a new layout of the release 1.1 RTL, with spare cells and
+decap in the base layers (block specification, sections 9.4 and 9.5), so
+that a later change of function can be made in metal alone. The abstract
+that the chip integrates is kept, and the sign-off's frozen check compares
+the pins, the pin order and the outline with release 1.0. The following
+table gives what the release means at each view.
+
+=============  =================================================================
+View           Change from release 1.1
+=============  =================================================================
+Ports and      None. The LEF is equal to release 1.1's byte for byte,
+LEF            obstructions included
+Liberty        The same pins and arcs (865 pins, 1,658 timing groups in each
+               corner). Port timing moves as section 10.1 gives
+Clock report   A new tree. The insertion delays and skews are given below
+Netlist, GDS,  A new placement and routing. 49 spare clusters of 26 cells with
+SPEF           1,274 tie cells, and 19,486 decap cells
+SDC            None
+Spare list     New: ``menkib_rpf_spares.tsv``, every spare with its cell,
+               cluster, group, place, tie net and clock net, and
+               ``menkib_rpf_spare_slack_SS.tsv`` and ``_FF.tsv``, the worst
+               register slack around each cluster
+=============  =================================================================
+
+The clock report views of the two releases at SS are compared in the
+following table (``make views``, release 1.1 rebuilt from its release
+commit).
+
+=====================  ======================  ======================
+Group                  Release 1.1, ps         Release 1.2, ps
+                       mean / skew             mean / skew
+=====================  ======================  ======================
+Core flops             268.8 / 40.4            267.5 / 37.0
+Control flops          263.2 / 3.7             256.7 / 4.0
+Region buffers         247.8 / 4.2             241.6 / 7.3
+Bank 0                 228.1 / 4.9             228.9 / 0.7
+Bank 1                 242.0 / 19.1            240.5 / 13.3
+Bank 2                 245.0 / 17.4            237.4 / 19.2
+Bank 3                 234.7 / 3.8             234.6 / 3.6
+``clk`` domain         -- / 66.2               -- / 58.9
+``ctl_clk`` domain     -- / 3.7                -- / 4.0
+=====================  ======================  ======================
+
+The spare flip-flops are sinks of the tree, 92 of ``clk`` among the core
+flops and 6 of ``ctl_clk`` among the control flops. The spare cells
+take 0.23 mW at TT with the analysis tool's default activity, nearly all
+of it in the clock pins of the spare flip-flops, and 1.4 uW of leakage.
+The decap cells have no Liberty model, so their leakage is in no power
+figure of the block. Its gate leakage is the one cost of the decap that
+the chip's power budget must allow for.
+
+10.1 Timing at the level above
+------------------------------
+
+The port-group slack through the views in the chip harness is given in
+the following table for releases 1.1 and 1.2, setup at SS and hold at FF
+(``make level-above``, run s14 for 1.2). Every figure of release 1.2 agrees
+with flat timing within the check's 7.0 ps but one: the hold into the
+``miss_*`` inputs at SS, which the views read 8.5 ps above flat (52.7
+against 44.2 ps). That figure stands open (release notes, section 3.3).
+
+=============  ===================  ===================  ===================  ===================
+Group          Setup in, ps         Setup out, ps        Hold in, ps          Hold out, ps
+               1.1 / 1.2            1.1 / 1.2            1.1 / 1.2            1.1 / 1.2
+=============  ===================  ===================  ===================  ===================
+``lkp_*``      426.6 / 450.5        162.1 / 182.0        28.9 / 29.6          36.8 / 29.7
+``miss_*``     259.0 / 239.5        361.4 / 387.7        28.5 / 23.9          61.1 / 51.4
+``l2_*``       29.6 / 67.6          204.6 / 202.3        23.2 / 21.9          43.7 / 47.9
+``axi_*``      769.7 / 800.7        820.3 / 818.1        10.7 / 15.2          35.0 / 36.4
+``ctl_phase``  --                   193.6 / 257.2        --                   74.6 / 60.0
+``rst_n``      290.3 / 249.2        --                   37.8 / 45.4          --
+``scan_*``     277.8 / 266.1        174.9 / 243.1        28.5 / 27.7          32.4 / 33.9
+=============  ===================  ===================  ===================  ===================
+
+The chip needs no change for any of these. The ``l2_*`` inputs regain the
+margin that the release 1.1 ECO took, because the counter clear is now
+synthesized into the counters' logic.

@@ -12,7 +12,7 @@ with a record of its own where one was written. Timing is at the slow corner
 uncertainty, scan flops and clock gates in, and ideal clocks before the
 clock tree. From r4 on, the routed figures are the sign-off command's own
 timing (slack check, extracted parasitics) where it was run, and the flow's
-final report otherwise (r1, r3, q1). Hold is the worst hold slack at the
+final report otherwise (r1, r3, q1, f1 to f4, f7). Hold is the worst hold slack at the
 fast corner after the tree. Overflow is the routing-grid estimate of the
 congestion step, DRC the router's violation count. Area is standard-cell
 area without macros, taps or fill.
@@ -37,6 +37,16 @@ i2     denser M7, wider M8 and M9  routed      +36.6    0         +11.3      non
 i3     region buffer grid          routed      +37.8    0         +12.4      none      0      8,572     ``i1_to_i3_power_grid.rst``
 e1     counter-clear ECO on i3     routed      +27.2    0         +12.4      none      0      8,620     ``e1_eco.rst``
 e2     e1, decode inputs buffered  routed      +26.4    0         +12.4      none      0      8,622     ``e1_eco.rst``
+f1     1.1 RTL laid out anew       routed      +22.0    0         +11.5      --        0      8,565     ``f1_to_f10_release_1_2.rst``
+f2     33 spare clusters, decap    routed      +48.3    0         +5.0       --        0      8,727     ``f1_to_f10_release_1_2.rst``
+f3     decap by flavour, fixed     routed      +48.3    0         +5.0       --        0      --        ``f1_to_f10_release_1_2.rst``
+f4     decap lifted for repair     routed      +48.3    0         +13.6      --        0      8,821     ``f1_to_f10_release_1_2.rst``
+f5     fillers alone at fill       routed      +54.8    0         +11.1      --        0      8,669     ``f1_to_f10_release_1_2.rst``
+f6     routed hold aim 11 ps       routed      +55.2    0         +13.0      --        0      8,679     ``f1_to_f10_release_1_2.rst``
+f7     base cluster needs 8 regs   routed      +27.3    0         +12.9      --        0      --        ``f1_to_f10_release_1_2.rst``
+f8     routed setup aim 35 ps      routed      +46.3    0         +13.1      --        0      8,628     ``f1_to_f10_release_1_2.rst``
+f9     49 clusters of 26 cells     routed      +46.3    0         +11.5      --        0      8,782     ``f1_to_f10_release_1_2.rst``
+f10    routed hold aim 14 ps       routed      +46.3    0         +14.6      314       0      8,797     ``f1_to_f10_release_1_2.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
