@@ -105,11 +105,10 @@ foreach box $occupied {
 # Insertion
 # ---------------------------------------------------------------------------
 
-# Decap is fixed, because the repair on the routed layout takes loose
-# spacer cells for its own fill and lays them again. Largest cell first, in
-# the threshold flavour of the cell to the left, so
+# Largest cell first, in the threshold flavour of the cell to the left, so
 # that no implant edge is added. Four sites are left free at the end of
-# every gap for the buffers of timing repair on the routed layout.
+# every gap for the buffers of timing repair on the routed layout, and the
+# decap is fixed, so that no legalization moves it.
 set decap_masters {
   DECAPx10_ASAP7_75t_
   DECAPx6_ASAP7_75t_
