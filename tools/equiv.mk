@@ -13,7 +13,7 @@ endif
 # ---------------------------------------------------------------------------
 
 EQUIV_ODB_place = $(RESULTS)/3_place.odb
-EQUIV_ODB_route = $(ECO_RESULTS)/6_final.odb
+EQUIV_ODB_route = $(RESULTS)/6_final.odb
 
 EQUIV_TOP     = menkib_rpf
 EQUIV_REMOVED = scan_out
