@@ -24,7 +24,7 @@ for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
              "fakeram_256x64.lef", "fakeregfile_64x64.lef"):
     with open(os.path.join(platform, name)) as lef:
         for macro, width, height in re.findall(
-                r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", lef.read(), re.S):
+                r"^MACRO (\S+)\s*$.*?SIZE ([\d.]+) BY ([\d.]+)", lef.read(), re.S | re.M):
             sizes[macro] = (float(width) * units, float(height) * units)
 
 # Instances by kind
@@ -64,8 +64,8 @@ layout = pya.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("menkib_rpf_spares")
 colours = {
-    "cell":  0xd0d0d0,
-    "macro": 0xe8e8e8,
+    "cell":  0xdcdcdc,
+    "macro": 0x9a9a9a,
     "decap": 0x2c7fb8,
     "tie":   0x000000,
     "spare": 0xe6550d,
@@ -75,6 +75,10 @@ outline = layout.layer(20, 0)
 ring = layout.layer(21, 0)
 top.shapes(outline).insert(pya.Box(*die))
 for kind, layer in layers.items():
+    if kind == "macro":
+        for box in boxes[kind]:
+            top.shapes(layer).insert(box)
+        continue
     region = pya.Region(boxes[kind])
     if kind in ("spare", "tie"):
         region = region.sized(int(0.6 * units))

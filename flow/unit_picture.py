@@ -23,7 +23,7 @@ units = [
     ("lookup",       0x2ca02c, ["u_lookup"]),
     ("control port", 0xe6ab02, ["u_ctl_regs", "u_divider"]),
     ("counters",     0x9467bd, ["u_counters"]),
-    ("clear ECO",    0x000000, ["eco_clr"]),
+    ("spare cells",  0x000000, ["spare"]),
 ]
 other_colour = 0xb4b4b4
 macro_fill   = 0xf2f2f2
@@ -139,8 +139,8 @@ for words, x, y, orient in statements(sections["COMPONENTS"]):
         width, height = height, width
     box = pya.Box(x, y, x + width, y + height)
     top = re.split(r"[.\[]", name, maxsplit=1)[0]
-    if name.startswith("eco_clr_"):
-        top = "eco_clr"
+    if name.startswith("spare_"):
+        top = "spare"
     if master.startswith("fake"):
         macros.append(box)
     elif top in unit_of:
@@ -276,10 +276,10 @@ shrink = round(frame.width() * um / (image_width * oversampling) / 2)
 for layer, boxes in zip(unit_layers + [other_layer], cells + [others]):
     top_cell.shapes(layer).insert(pya.Region(boxes).merged().sized(-shrink))
 
-# The ECO's cells are single gates among the counters, a pixel or two
-# wide, so they are drawn two pixels larger to be seen
-eco_layer = unit_layers[unit_of["eco_clr"]]
-top_cell.shapes(eco_layer).insert(pya.Region(cells[unit_of["eco_clr"]]).sized(4 * shrink))
+# The spare cells are single gates, a pixel or two wide, so they are drawn
+# two pixels larger to be seen
+spare_layer = unit_layers[unit_of["spare"]]
+top_cell.shapes(spare_layer).insert(pya.Region(cells[unit_of["spare"]]).sized(4 * shrink))
 
 # ---------------------------------------------------------------------------
 # Image
