@@ -16,6 +16,12 @@ sections 7.3, 7.4, 8.5 and 9. Release 1.0 is signed off, so the change is
 made as a functional ECO on its routed layout and not by a new run of the
 flow.
 
+This plan describes release 1.1, whose edit script
+(``flow/eco/counter_clear.tcl``) and stages are in its release commit
+``37809f5``, from which ``make eco`` still builds it. From release 1.2 the
+flow lays the clear out with the rest of the RTL, and ``flow/eco`` keeps
+the general stages only.
+
 2 RTL
 =====
 

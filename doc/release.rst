@@ -122,8 +122,9 @@ draw                                   specification, one mutant is equivalent b
 DRC on 80 of 400 windows, LVS of       The kit's deck and the sign-off command's LVS, which
 metal only                             traces the GDS to the cells' pins with the macros as
                                        black boxes
-No decap cells or metal fill           Not asked for by the limits, and the drop is 1.22%
-                                       without them
+No planned decap, no metal fill        Not asked for by the limits, and the drop is 1.22%
+                                       without them. The fill stage did lay 28,263 decap
+                                       cells after routing (section 3.4)
 Views timed in a one-level harness     No chip top exists. Chip-level OCV and the block's
                                        placement by its LEF at a real top are not exercised
 =====================================  =========================================================
@@ -218,3 +219,121 @@ Start rebuilt, not archived            The ECO's start is rebuilt from the relea
                                        layout stops the ECO until the start is taken from an
                                        archived database
 =====================================  =========================================================
+
+3 Release 1.2
+=============
+
+Release 1.2 lays out the RTL of release 1.1 anew, unchanged, with spare
+cells and decap in the base layers (block specification, sections 9.4 and
+9.5), so that the next change of function can be a metal-only ECO. The
+chip's abstract is kept: the LEF equals release 1.1's, and the sign-off's
+frozen check keeps the pins, the pin order and the outline of release 1.0,
+which ``make signoff`` rebuilds from its release commit ``730483b``.
+Release 1.1 (commit ``37809f5``, layout built from ``33ce500``) is still
+built by its own Makefile from its commit, which gave its ECO layout again
+byte for byte (run r11, ``make views`` in a clean clone of ``37809f5``,
+ECO DEF checksum ``cf58f37d``).
+
+3.1 Changes
+-----------
+
+The release changes the items of the following table. Everything else is
+that of release 1.1.
+
+=====================  =======================================================
+Item                   Change
+=====================  =======================================================
+Layout                 the whole flow from the 1.1 RTL, with 49 spare
+                       clusters placed after global placement and decap
+                       before detailed routing, and filler cells alone at
+                       the fill stage
+Repair                 the routed repair aims at 35 ps of setup and 14 ps of
+                       hold, and lifts the decap while it runs
+ECO stages             general, from the routed layout of the flow, with the
+                       edit script and cell patterns given to ``make eco``
+                       and a metal-only mode
+Testbench              the random run writes ``COUNT_CLR`` and checks every
+                       counter read (verification plan, section 8)
+Views                  the spare list and the register slack around each
+                       cluster
+Documents              the spare and decap plan, its review, the
+                       integration notes, section 10, and this section
+=====================  =======================================================
+
+3.2 Sign-off
+------------
+
+The whole sign-off of the release 1.2 layout (run s14, ``make signoff``
+from a clean clone of commit ``e265bd3``) judged it against the unchanged
+locked limits and the frozen table against release 1.0, and gave the
+following verdict::
+
+   SIGNOFF PASS menkib_rpf: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed but one figure of the level-above comparison
+(section 3.3). The main figures are given in the following table beside
+those of releases 1.0 and 1.1. Setup slack is at SS and hold slack at FF,
+with extracted parasitics and 5% OCV.
+
+===============================  =============  =============  =============
+Figure                           Release 1.0    Release 1.1    Release 1.2
+===============================  =============  =============  =============
+Setup slack, SS, func            +37.8 ps       +26.4 ps       +46.3 ps
+Setup slack, SS, shift           +4,815 ps      +4,815 ps      +4,769 ps
+Hold slack, FF, func and shift   +12.4 ps       +12.4 ps       +14.6 ps
+Routed cells                     54,933         55,499         58,436
+Standard-cell area               8,572 um2      8,622 um2      8,797 um2
+Spare and tie cells              --             --             2,548
+Decap cells                      28,263         --             19,486
+Hold buffers, share of area      7.56%          7.51%          7.70%
+Power at the workload            98.8 mW        98.8 mW        98.6 mW
+Static drop, worst rail          1.22%          1.22%          1.22%
+===============================  =============  =============  =============
+
+The frozen check kept the pins, the pin order and the outline of release
+1.0, and read 10,178 cells added, 6,675 removed, 29,762 resized and 48,210
+moved, and 63,605 nets rerouted, as a new layout under the same abstract
+gives. The recorded figures are in ``runs/signoff.csv``.
+
+3.3 Open items
+--------------
+
+One own check is open, and ``signoff/pending`` lists it. The limits of
+releases 1.0 and 1.1 stand where the table of section 1.4 gives them,
+except that setup at SS is back above release 1.0's margin, and the
+following are new.
+
+=====================================  =========================================================
+Item                                   Reason
+=====================================  =========================================================
+Level-above hold into ``miss_*`` at    The Liberty view reads 52.7 ps against 44.2 ps in flat
+SS, 8.5 ps over flat timing            timing, over the 7.0 ps that the comparison allows for
+                                       the flat constraints' clk driver and the model's lumped
+                                       pin capacitance. The excess was not traced. At FF the
+                                       group agrees within 2.1 ps
+Spares proved on paper only            No metal-only ECO has been run on the spares, and the
+                                       ECO stages have not been run on the 1.2 layout. Closure
+                                       is read from the spare map, and large changes need new
+                                       base layers (block specification, section 9.4)
+Decap unchecked                        The kit gives no capacitance (an estimate is about
+                                       70 pF), the decap has no Liberty model, and no check
+                                       judges its effect
+Global routing overflow                1,163 gcell edges over capacity, which detailed routing
+                                       resolves without a violation
+Random-run clear checks are bounds     Twelve of the sixteen counters are checked against
+                                       bounds after a clear under traffic (verification plan,
+                                       section 8.3)
+=====================================  =========================================================
+
+3.4 Correction to release 1.0
+-----------------------------
+
+The notes of release 1.0 say that its layout holds no decap. The fill
+stage of that layout in fact laid 28,263 decap cells of the second
+threshold flavour in the free sites after detailed routing, because the
+platform appends its decap cells to a plain filler setting of the flow.
+The release 1.1 ECO removed them with the fillers and refilled with
+fillers only, so release 1.1 holds none. The sign-off of release 1.0 passed
+with them in place (DRC on 80 of 400 windows). From release 1.2 the filler
+setting is an override, and decap is placed only by the flow's own step,
+before routing.

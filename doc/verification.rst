@@ -505,7 +505,16 @@ write strobe ignored, and a clear from any aligned address. The late clear,
 ``LINES``, ``COUNT_EN`` and strobe faults failed in Verilator as well. The
 copies are not kept.
 
-8.2 Weaknesses
+8.2 Results
+-----------
+
+In the whole sign-off of release 1.2 (run s14) the nine runs passed in
+the bench check, and all eighteen gate-level runs passed, on the
+synthesized netlist and on the routed one with its spare and tie cells.
+Coverage was 99.6% of lines and 99.5% of branches, and the first mutant
+draw caught 30 of 30 and 20 of 20. SECONDDRAW
+
+8.3 Weaknesses
 --------------
 
 - Every counter but ``CYCLES``, ``LOOKUPS``, ``HITS`` and ``REQUESTS`` is

@@ -89,6 +89,10 @@ s12    e2      PASS, 29 passed              none; release 1.1, ``make signoff`` 
                                             limits, with ``--record`` (``s12_release.rst``)
 s13    e2      PASS, 30 passed              none; ``signoff run --release`` on the build of
                                             s12, release bars, record check included
+s14    f10     PASS, 29 passed              none; ``make signoff`` from a clean clone of commit
+                                            ``e265bd3`` beside the locked limits, with
+                                            ``--record``; own check level-above failed on one
+                                            figure (``s14_release.rst``)
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1
