@@ -512,7 +512,10 @@ In the whole sign-off of release 1.2 (run s14) the nine runs passed in
 the bench check, and all eighteen gate-level runs passed, on the
 synthesized netlist and on the routed one with its spare and tie cells.
 Coverage was 99.6% of lines and 99.5% of branches, and the first mutant
-draw caught 30 of 30 and 20 of 20. SECONDDRAW
+draw caught 30 of 30 and 20 of 20. The second draw (``signoff run
+signoff/menkib_rpf.toml --only bench,mutants --seed 2``) caught 29 of 30
+and 18 of 20, with the survivors 23, 90 and 93 of section 6, which the
+random run's clears do not reach.
 
 8.3 Weaknesses
 --------------

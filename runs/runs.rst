@@ -98,3 +98,8 @@ s14    f10     PASS, 29 passed              none; ``make signoff`` from a clean 
 The views of the layout were timed at the level above in run l1
 (``l1_level_above.rst``), which found the clock-to-output arcs of the
 Liberty views 5% fast and led to their derate.
+
+Release 1.1 was rebuilt from its release commit ``37809f5`` in run r11
+(``make views`` in a clean clone, 6 minutes), which gave its ECO layout
+again byte for byte (DEF checksum ``cf58f37d``) and the LEF that release
+1.2 keeps.
