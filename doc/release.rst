@@ -234,6 +234,11 @@ built by its own Makefile from its commit, which gave its ECO layout again
 byte for byte (run r11, ``make views`` in a clean clone of ``37809f5``,
 ECO DEF checksum ``cf58f37d``).
 
+Release 1.2 is built from commit ``34bea6d`` by ``make signoff`` from a
+clean clone that holds the repository's history (run s16), and the
+release commit is the one that records runs s16 and s17. The commits
+after ``34bea6d`` change only documents and run records.
+
 3.1 Changes
 -----------
 
@@ -263,12 +268,18 @@ Documents              the spare and decap plan, its review, the
 3.2 Sign-off
 ------------
 
-The whole sign-off of the release 1.2 layout (run s14, ``make signoff``
-from a clean clone of commit ``e265bd3``) judged it against the unchanged
-locked limits and the frozen table against release 1.0, and gave the
-following verdict::
+The whole sign-off of the release 1.2 layout (run s16, ``make signoff``
+with ``--record`` from a clean clone of commit ``34bea6d``) judged it
+against the unchanged locked limits and the frozen table against release
+1.0, and gave the following verdict, as run s14 had at commit
+``e265bd3``::
 
    SIGNOFF PASS menkib_rpf: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The same build passed the sign-off again with the release bars (run
+s17)::
+
+   SIGNOFF PASS menkib_rpf: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every own check passed but one figure of the level-above comparison
 (section 3.3). The main figures are given in the following table beside

@@ -93,6 +93,12 @@ s14    f10     PASS, 29 passed              none; ``make signoff`` from a clean 
                                             ``e265bd3`` beside the locked limits, with
                                             ``--record``; own check level-above failed on one
                                             figure (``s14_release.rst``)
+s16    f10     PASS, 29 passed              none; release 1.2, ``make signoff`` from a clean
+                                            clone of commit ``34bea6d`` beside the locked
+                                            limits, with ``--record``, figures equal to s14's;
+                                            own check level-above failed on the same figure
+s17    f10     PASS, 30 passed              none; ``signoff run --release`` on the build of
+                                            s16, release bars, record check included
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1

@@ -28,6 +28,14 @@ The counts show a new layout under the same abstract, as intended. The make
 target ended with ``make signoff: failed: level-above``, the one own check
 that failed, which stands in ``signoff/pending``.
 
+Run s16 repeated ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of commit ``34bea6d`` in 29 minutes, with the same verdict, the same
+own-check failure and every recorded figure equal, and run s17 passed the
+release bars on its build (30 checks, record included). A comment changed
+in the decap script between the two commits, which reran the routing stage
+and gave a DEF of another checksum (``99dca53f``) whose recorded figures
+equal those of s14.
+
 1 Own checks
 ============
 
