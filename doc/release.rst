@@ -237,7 +237,8 @@ ECO DEF checksum ``cf58f37d``).
 Release 1.2 is built from commit ``34bea6d`` by ``make signoff`` from a
 clean clone that holds the repository's history (run s16), and the
 release commit is the one that records runs s16 and s17. The commits
-after ``34bea6d`` change only documents and run records.
+after ``34bea6d`` change only documents, run records and the reason given
+in ``signoff/pending``.
 
 3.1 Changes
 -----------
@@ -320,8 +321,8 @@ Item                                   Reason
 Level-above hold into ``miss_*`` at    The Liberty view reads 52.7 ps against 44.2 ps in flat
 SS, 8.5 ps over flat timing            timing, over the 7.0 ps that the comparison allows for
                                        the flat constraints' clk driver and the model's lumped
-                                       pin capacitance. The excess was not traced. At FF the
-                                       group agrees within 2.1 ps
+                                       pin capacitance. The path reports put 4.7 and 3.4 ps on
+                                       these two effects. At FF the group agrees within 2.1 ps
 Spares proved on paper only            No metal-only ECO has been run on the spares, and the
                                        ECO stages have not been run on the 1.2 layout. Closure
                                        is read from the spare map, and large changes need new

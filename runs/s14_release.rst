@@ -65,8 +65,14 @@ The level-above comparison reads the SS hold into the ``miss_*`` inputs
 8.5 ps higher through the Liberty view than in flat timing, against an
 allowance of 7.0 ps. The worst flat path runs from ``miss_pc[12]`` through
 a hold buffer into ``u_tracker.miss_region[4]``, whose clock passes the
-tracker's miss clock gate. Every other figure agrees within 5.1 ps at SS
-and 2.1 ps at FF. The clock report is in ``runs/s14_clock_report.txt``.
+tracker's miss clock gate. Measured from the block's clock edge, the flat
+path's reference comes 28.0 ps later and its capture 32.7 ps later than
+in the views, because the flat constraints drive ``clk`` through a cell
+and the views do not, which gives the views 4.7 ps. The port reaches its
+pin 3.4 ps later through the model's lumped pin capacitance than through
+the routed net. These are the two effects that the allowance counts at 4
+and 3 ps. Every other figure agrees within 5.1 ps at SS and 2.1 ps at
+FF. The clock report is in ``runs/s14_clock_report.txt``.
 
 2 Timing
 ========
