@@ -235,10 +235,9 @@ byte for byte (run r11, ``make views`` in a clean clone of ``37809f5``,
 ECO DEF checksum ``cf58f37d``).
 
 Release 1.2 is built from commit ``34bea6d`` by ``make signoff`` from a
-clean clone that holds the repository's history (run s16), and the
-release commit is the one that records runs s16 and s17. The commits
-after ``34bea6d`` change only documents, run records and the reason given
-in ``signoff/pending``.
+clean clone that holds the repository's history (run s16). The release
+commit is the last of the commits that follow it, which change only
+documents, run records and the reason given in ``signoff/pending``.
 
 3.1 Changes
 -----------
