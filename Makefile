@@ -76,7 +76,7 @@ CTS_HOOKS   = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_HOOKS = flow/global_route_post.tcl flow/decap.tcl tools/route_repair.tcl flow/fill_post.tcl
 FINAL_HOOKS = flow/final_pre.tcl flow/final_post.tcl
 VIEW_FILES  = flow/views.tcl flow/extract.tcl constraints/menkib_rpf.views.sdc
-LATE_HOOKS  = $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/views.tcl flow/extract.tcl
+LATE_HOOKS  = $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) $(VIEW_FILES) flow/view_margins.tcl
 
 FLOW_INPUTS = flow/config.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl)) tools/tools.mk
 
@@ -210,6 +210,7 @@ include flow/eco/eco.mk
 # because with both corners loaded the fast view takes the slow corner's
 # clock to output.
 VIEWS        = $(CURDIR)/build/views
+VIEW_MODELS  = $(CURDIR)/build/view_models
 VIEW_CORNERS = slow fast
 
 $(STAMPS)/views.key: $(STAMPS)/gds.key FORCE
@@ -223,8 +224,9 @@ $(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
 	DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(VIEWS)/menkib_rpf.spef \
 	  openroad -no_init -no_splash -exit flow/extract.tcl > $(LOGS)/7_extract.log 2>&1 \
 	  || { tail -20 $(LOGS)/7_extract.log; exit 1; }
+	@mkdir -p $(VIEW_MODELS)
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) RESULTS_DIR=$(RESULTS) \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) VIEW_MODEL_DIR=$(VIEW_MODELS) RESULTS_DIR=$(RESULTS) \
 	  PIN_ORDER=$(REPORTS)/pin_order.rpt \
 	  $(LAYOUT_EXE) -threads 8 -exit -no_splash flow/views.tcl \
 	    > $(LOGS)/7_views_$$corner.log 2>&1 \
@@ -247,6 +249,38 @@ $(VIEWS)/menkib_rpf_clock_%.rpt: $(VIEWS)/menkib_rpf.lef scripts/clock_report.tc
 	  > $(LOGS)/7_clock_$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$' $(LOGS)/7_clock_$*.log > $@.new; \
 	  mv $@.new $@; cat $@; exit $$status
+
+# Timing views with input margins. The raw model of each corner is timed in
+# the chip harness port by port and set beside flat timing of the routed
+# block, and each input's setup and hold arcs are raised by the amount that
+# the model reads above flat timing (flow/view_margins.tcl).
+TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/menkib_rpf_$(corner).lib)
+LEVEL_WORK   = $(CURDIR)/build/level_above
+LEVEL_FILES  = scripts/level_above.tcl scripts/check_inputs.tcl
+
+$(VIEWS)/menkib_rpf_%.lib: $(LEVEL_WORK)/flat_%.tsv $(LEVEL_WORK)/model_%_ports.tsv flow/view_margins.tcl
+	tclsh flow/view_margins.tcl $(VIEW_MODELS)/menkib_rpf_$*.lib $(LEVEL_WORK)/flat_$*_ports.tsv \
+	  $(LEVEL_WORK)/model_$*_ports.tsv $@ $(VIEWS)/menkib_rpf_$*_margins.tsv
+
+# The port tables are kept for the run records
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(LEVEL_WORK)/model_$(corner)_ports.tsv)
+
+# Flat timing of the routed block, by port group and by port
+$(LEVEL_WORK)/flat_%.tsv: $(VIEWS)/menkib_rpf.lef $(LEVEL_FILES) constraints/menkib_rpf.func.sdc \
+  constraints/menkib_rpf.common.sdc
+	@mkdir -p $(LEVEL_WORK)
+	LEVEL_SIDE=flat LEVEL_CORNER=$* LEVEL_PORTS=1 LEVEL_RESULTS=$(RESULTS) \
+	  $(LAYOUT_EXE) -threads 4 -exit -no_splash scripts/level_above.tcl \
+	  > $(LEVEL_WORK)/flat_$*.log 2>&1 || { tail -20 $(LEVEL_WORK)/flat_$*.log; exit 1; }
+
+# The raw model in the chip harness, by port
+$(LEVEL_WORK)/model_%_ports.tsv: $(VIEWS)/menkib_rpf_clock_%.rpt $(LEVEL_FILES) \
+  constraints/menkib_rpf.harness.sdc
+	@mkdir -p $(LEVEL_WORK)
+	LEVEL_SIDE=harness LEVEL_CORNER=$* LEVEL_PORTS=1 LEVEL_NAME=model_$* \
+	  LEVEL_MODEL=$(VIEW_MODELS)/menkib_rpf_$*.lib \
+	  $(LAYOUT_EXE) -threads 4 -exit -no_splash scripts/level_above.tcl \
+	  > $(LEVEL_WORK)/model_$*.log 2>&1 || { tail -20 $(LEVEL_WORK)/model_$*.log; exit 1; }
 
 # Spare-cell list for metal-only ECOs, and the picture of the spare
 # clusters and decap over the layout
@@ -271,24 +305,24 @@ $(VIEWS)/menkib_rpf_spare_slack_%.tsv: $(VIEWS)/menkib_rpf.lef scripts/spare_sla
 	  openroad -no_init -no_splash -exit scripts/spare_slack.tcl > $(LOGS)/7_spare_slack_$*.log 2>&1 \
 	  || { tail -5 $(LOGS)/7_spare_slack_$*.log; exit 1; }
 
-views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(SPARE_LIST) $(SPARE_SLACK) \
+views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(TIMING_VIEWS) $(SPARE_LIST) $(SPARE_SLACK) \
   $(ROUTED_PICTURE) $(UNIT_PICTURE) $(SPARE_PICTURE)
 
 # ---------------------------------------------------------------------------
 # Views at the level above
 # ---------------------------------------------------------------------------
 
-# Slack of each port group, once through the views in a chip harness and
-# once on the flat routed block, one session a corner and side.
-LEVEL_WORK   = $(CURDIR)/build/level_above
+# Slack of each port group through the final views in the chip harness,
+# compared with flat timing of the routed block, one session a corner and
+# side.
 LEVEL_TABLES = $(foreach side,flat harness,$(foreach corner,$(VIEW_CORNERS),$(LEVEL_WORK)/$(side)_$(corner).tsv))
 
-$(LEVEL_WORK)/%.tsv: $(CLOCK_VIEWS) scripts/level_above.tcl constraints/menkib_rpf.harness.sdc
+$(LEVEL_WORK)/harness_%.tsv: $(VIEWS)/menkib_rpf_%.lib $(VIEWS)/menkib_rpf_clock_%.rpt $(LEVEL_FILES) \
+  constraints/menkib_rpf.harness.sdc
 	@mkdir -p $(LEVEL_WORK)
-	LEVEL_SIDE=$(word 1,$(subst _, ,$*)) LEVEL_CORNER=$(word 2,$(subst _, ,$*)) \
-	  LEVEL_RESULTS=$(RESULTS) \
+	LEVEL_SIDE=harness LEVEL_CORNER=$* \
 	  $(LAYOUT_EXE) -threads 4 -exit -no_splash scripts/level_above.tcl \
-	  > $(LEVEL_WORK)/$*.log 2>&1 || { tail -20 $(LEVEL_WORK)/$*.log; exit 1; }
+	  > $(LEVEL_WORK)/harness_$*.log 2>&1 || { tail -20 $(LEVEL_WORK)/harness_$*.log; exit 1; }
 
 .PHONY: level-above
 level-above: $(LEVEL_TABLES)

@@ -42,7 +42,7 @@ report_worst_slack -min >> $views/menkib_rpf_$corner.slack
 
 # The model carries the tree's latency as it stands. A zero source latency
 # here would also cut ctl_clk off the part of the tree above its gate.
-set model $views/menkib_rpf_$corner.lib
+set model $::env(VIEW_MODEL_DIR)/menkib_rpf_$corner.lib
 write_timing_model -library_name menkib_rpf_$corner $model
 
 # The writer derates the input checks but gives the clock-to-output arcs

@@ -112,7 +112,7 @@ selftest-layout-checks:
 	expect vt_share slvt_share standard_cells \
 	  CHECK_DEF=$(CHECKS_CASES)/vt_share_slvt.def \
 	  $(CHECKS_OPENROAD) $(CHECKS_FLAGS) $(CHECKS_SCRIPTS)/check_vt_share.tcl; \
-	expect level_above 'slow +lookup +setup_out' 'slow +lookup +setup_in' \
+	expect level_above 'slow +lookup +setup_out' 'slow +l2 +setup_in' \
 	  tclsh $(CHECKS_SCRIPTS)/level_above_compare.tcl $(CHECKS_CASES)/level_above; \
 	echo "selftest-layout-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -10,6 +10,8 @@ set view    [setting LEVEL_CORNER slow]
 set views   [setting LEVEL_VIEWS [file join $root build views]]
 set results [setting LEVEL_RESULTS [file join $root build flow results asap7 menkib_rpf base]]
 set work    [setting LEVEL_WORK [file join $root build level_above]]
+set model   [setting LEVEL_MODEL [file join $views menkib_rpf_$view.lib]]
+set name    [setting LEVEL_NAME ${side}_$view]
 set process [dict get {slow SS fast FF} $view]
 file mkdir $work
 
@@ -38,7 +40,11 @@ set kit_libs [concat \
 # ---------------------------------------------------------------------------
 
 # The routed block with the hand-off parasitics and the functional
-# constraints as signed off, driving cells included
+# constraints as signed off, with the data inputs' driving cells. The clk
+# port is left without its driving cell, because at the level above the
+# chip's tree drives it and the harness gives it no cell either. With the
+# cell, its early and late derates moved the clock arrivals apart by about
+# 4 ps, which the views never see.
 proc load_flat {} {
   global kit_libs results views view root
   foreach lib $kit_libs {
@@ -47,7 +53,16 @@ proc load_flat {} {
   read_db [file join $results 6_final.odb]
   read_spef [file join $views menkib_rpf.spef]
   set ::clock_tree_built 1
+
+  rename set_driving_cell flat_set_driving_cell
+  proc set_driving_cell { args } {
+    set ports [lsearch -all -inline -not -exact [lindex $args end] [get_ports clk]]
+    flat_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
   read_sdc [file join $root constraints menkib_rpf.func.sdc]
+  rename set_driving_cell {}
+  rename flat_set_driving_cell set_driving_cell
+
   set_propagated_clock [all_clocks]
 }
 
@@ -136,9 +151,9 @@ proc clock_latencies { report } {
 }
 
 proc load_harness {} {
-  global platform views view work process root
+  global platform views view work process root model
   set lef [file join $views menkib_rpf.lef]
-  set lib [file join $views menkib_rpf_$view.lib]
+  set lib $model
   foreach file [list $lef $lib [file join $views menkib_rpf_clock_$view.rpt]] {
     if { ![file readable $file] } {
       error "cannot read $file"
@@ -226,7 +241,34 @@ proc write_table { name } {
   close $table
 }
 
-write_table ${side}_$view
+# Slack of every port, setup and hold, for the views' margins
+proc write_ports { name } {
+  set table [open [file join $::work $name.tsv] w]
+  puts $table "port\tdirection\tsetup\thold"
+  set count 0
+  set ports {}
+  foreach port [get_ports *] {
+    lappend ports [list [get_full_name $port] $port]
+  }
+  foreach entry [lsort -dictionary -index 0 $ports] {
+    lassign $entry port object
+    set direction [get_property $object direction]
+    if { $port eq "clk" } {
+      continue
+    }
+    set option [expr { $direction eq "input" ? "-from" : "-to" }]
+    set row [list $port $direction]
+    foreach delay { max min } {
+      lappend row [worst [find_timing_paths $option $object -path_delay $delay -group_path_count 1]]
+    }
+    puts $table [join $row \t]
+    incr count
+  }
+  close $table
+  puts "$name: $count ports"
+}
+
+write_table $name
 
 # Flat timing credits the common part of the block's tree between a port
 # register and the register that the budget counts from. No chip register
@@ -237,12 +279,16 @@ if { $side eq "flat" } {
   write_table flat_no_crpr_$view
 }
 
+if { [setting LEVEL_PORTS 0] } {
+  write_ports ${name}_ports
+}
+
 # Worst path of each group at the level above, for the run record
 if { $side eq "harness" } {
   foreach { group pattern } $port_groups {
     foreach delay { max min } {
       report_checks -through [get_ports -quiet $pattern] -path_delay $delay -format full_clock_expanded \
-        -digits 1 > [file join $work ${side}_${view}_${group}_$delay.rpt]
+        -digits 1 > [file join $work ${name}_${group}_$delay.rpt]
     }
   }
 }

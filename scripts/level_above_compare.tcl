@@ -2,13 +2,16 @@
 # level_above_compare.tcl : port-group slack, views against flat
 # ===========================================================================
 
-# The views may differ from flat timing by this much before it counts as a
-# fault of the views. Two effects outside the views take up to about 4 and
-# 3 ps at SS. The flat constraints drive the clk port with a derated buffer,
-# which moves the late arrivals 33 ps and the early ones 29 ps, and the
-# model gives each input a lumped pin capacitance, which slows the harness's
-# input driver against the flat RC net.
-set tolerance 7.0
+# The views may read slack above flat timing by at most this much. The model
+# gives each input a lumped pin capacitance, which slows the chip's input
+# driver against the flat RC net by up to about 3 ps at SS. The views carry
+# that as input margins, and the allowance is kept for what the margins'
+# rounding and the harness's reference latency leave.
+set optimism 3.0
+
+# The views may read slack below flat timing by at most this much, as
+# before the margins were added.
+set pessimism 7.0
 
 set work    [lindex $argv 0]
 set corners {slow fast}
@@ -86,7 +89,7 @@ foreach corner $corners {
       }
       set credit     [format %.1f [expr { $flat_slack - $bare_slack }]]
       set difference [expr { $harness_slack - $bare_slack }]
-      set passed [expr { abs($difference) <= $tolerance && $harness_slack >= 0 }]
+      set passed [expr { $difference <= $optimism && -$difference <= $pessimism && $harness_slack >= 0 }]
       report $passed $corner $group $figure $flat_slack $credit $harness_slack [format "%+.1f ps" $difference]
     }
   }
