@@ -141,8 +141,9 @@ Group                  Clock       Budget    Setup arc,     Hold arc,      Clock
 Every group closes with positive slack at the level above when the chip
 keeps the budget. Every figure lies within 6.5 ps of flat timing of the
 routed block on the same paths, and within 4 ps at FF, with the harness
-on the optimistic side, so the chip should keep 4 ps of hold margin at the
-block's inputs. Flat timing gives the outputs 5 to 36 ps more, because it
+on the optimistic side. From release 1.2.1 the views carry that
+difference as input margins (section 11), and the chip needs no margin of
+its own. Flat timing gives the outputs 5 to 36 ps more, because it
 credits the clock path that a port register shares with the block's
 reference register, which no chip register shares, and the sign-off
 command's own output figures read 5 to 33 ps more than flat timing, and
@@ -244,6 +245,8 @@ Clock report   ``menkib_rpf_clock_fast.rpt``           FF            ``make view
 Spare list     ``menkib_rpf_spares.tsv``               --            ``make views``
 Spare map      ``menkib_rpf_spare_slack_SS.tsv``       SS            ``make views``
 Spare map      ``menkib_rpf_spare_slack_FF.tsv``       FF            ``make views``
+Input margins  ``menkib_rpf_slow_margins.tsv``         SS            ``make views``
+Input margins  ``menkib_rpf_fast_margins.tsv``         FF            ``make views``
 =============  ======================================  ============  =================
 
 The LEF holds the pins in the port order of the interface definition,
@@ -387,7 +390,8 @@ the following table for releases 1.1 and 1.2, setup at SS and hold at FF
 (``make level-above``, run s14 for 1.2). Every figure of release 1.2 agrees
 with flat timing within the check's 7.0 ps but one: the hold into the
 ``miss_*`` inputs at SS, which the views read 8.5 ps above flat (52.7
-against 44.2 ps). That figure stands open (release notes, section 3.3).
+against 44.2 ps). Release 1.2.1 closes it with margins in the views
+(section 11).
 
 =============  ===================  ===================  ===================  ===================
 Group          Setup in, ps         Setup out, ps        Hold in, ps          Hold out, ps
@@ -405,3 +409,64 @@ Group          Setup in, ps         Setup out, ps        Hold in, ps          Ho
 The chip needs no change for any of these. The ``l2_*`` inputs regain the
 margin that the release 1.1 ECO took, because the counter clear is now
 synthesized into the counters' logic.
+
+11 Release 1.2.1
+================
+
+Release 1.2.1 is the release 1.2 layout with new timing views. The GDS,
+LEF, netlist, SPEF, SDC and clock reports are those of release 1.2 (routed
+DEF checksum ``99dca53f``, LEF equal to the byte). Only the Liberty views
+change.
+
+The model gives each input its routed net as one lumped capacitance. A
+chip driver into that capacitance is slower than into the real RC net, and
+the model's hold arc follows from the slower slew, so the views read hold
+at the inputs up to 6.0 ps above flat timing of the routed block at SS and
+3.9 ps at FF. Each input's setup and hold arcs are now raised by the
+difference that the harness of section 4.1 measures against flat timing,
+port by port and corner by corner, with the BUFx4_ASAP7_75t_L driver that
+the port budgets assume. No arc is lowered. The margins are listed for
+every input in ``menkib_rpf_slow_margins.tsv`` and
+``menkib_rpf_fast_margins.tsv``, and are largest on the inputs whose
+routed net to the first cell is longest. The following table gives the
+largest margin of each group (run l2).
+
+=============  ========  ==============  ==============  ==============  ==============
+Group          Inputs    Hold, SS, ps    Setup, SS, ps   Hold, FF, ps    Setup, FF, ps
+=============  ========  ==============  ==============  ==============  ==============
+``lkp_*``      49        3.3             0.5             2.2             0.0
+``miss_*``     49        6.0             0.4             3.5             0.0
+``l2_*``       519       1.6             0.5             0.6             0.0
+``axi_*``      66        1.1             0.0             0.7             0.1
+``rst_n``      1         1.5             0.0             0.3             0.0
+``scan_*``     17        5.5             0.1             3.9             0.0
+=============  ========  ==============  ==============  ==============  ==============
+
+A chip driver weaker than BUFx4 sees less resistive shielding, so the
+views are then more pessimistic than flat timing. A stronger driver can
+read up to a part of the margin above it, which the chip can check with
+the margin tables.
+
+The port-group slack through the release 1.2.1 views in the chip harness
+is given in the following table, setup at SS and hold at FF, beside flat
+timing of the routed block without the common-path credit (``make
+level-above``, run l2). The views lie at most 0.4 ps above and 1.7 ps
+below flat timing at either corner.
+
+=============  ===================  ===================  ===================  ===================
+Group          Setup in, ps         Setup out, ps        Hold in, ps          Hold out, ps
+               views / flat         views / flat         views / flat         views / flat
+=============  ===================  ===================  ===================  ===================
+``lkp_*``      450.5 / 450.7        182.0 / 182.2        29.6 / 29.8          29.7 / 30.2
+``miss_*``     239.5 / 239.6        387.7 / 387.6        22.8 / 22.8          51.4 / 52.0
+``l2_*``       67.2 / 67.2          202.3 / 202.5        21.9 / 22.0          47.9 / 48.4
+``axi_*``      800.7 / 800.8        818.1 / 818.5        15.2 / 16.7          36.4 / 36.4
+``ctl_phase``  --                   257.2 / 257.1        --                   60.0 / 60.5
+``rst_n``      249.2 / 249.2        --                   45.1 / 45.1          --
+``scan_*``     266.1 / 266.5        243.1 / 242.9        26.7 / 26.7          33.9 / 34.5
+=============  ===================  ===================  ===================  ===================
+
+Flat timing here leaves the ``clk`` port without the driving cell of the
+block's own constraints, as the harness does, because the chip's tree
+drives that pin. With the cell, its derates moved the block's early and
+late clock arrivals about 3 ps apart, which no view can show.

@@ -348,3 +348,83 @@ fillers only, so release 1.1 holds none. The sign-off of release 1.0 passed
 with them in place (DRC on 80 of 400 windows). From release 1.2 the filler
 setting is an override, and decap is placed only by the flow's own step,
 before routing.
+
+4 Release 1.2.1
+===============
+
+Release 1.2.1 is the layout of release 1.2 with timing views that are
+never optimistic against it. The Liberty views give every input setup and
+hold margins measured against flat timing of the routed block (integration
+notes, section 11), and the level-above comparison times the ``clk`` port
+alike on both sides. The routed DEF of the build is that of release 1.2
+(checksum ``99dca53f``, equal to run s16's), and the LEF equals release
+1.2's byte for byte. Release 1.2 is commit ``f994b64`` (build inputs of
+``34bea6d``), release 1.1 commit ``37809f5`` (layout built from
+``33ce500``) and release 1.0 commit ``730483b`` (build inputs of
+``e088aa8``), each still built by its own Makefile from its commit.
+
+Release 1.2.1 is built from commit ``d6b58c3`` by ``make signoff`` from a
+clean clone that holds the repository's history (run s18). The release
+commit is the last of the commits that follow it, which change only
+documents and run records.
+
+4.1 Changes
+-----------
+
+The release changes the items of the following table. Everything else is
+that of release 1.2.
+
+=====================  =======================================================
+Item                   Change
+=====================  =======================================================
+Liberty views          each input's setup and hold arcs raised by the amount
+                       that the raw model reads above flat timing, up to
+                       6.0 ps of hold at SS and 3.9 ps at FF, made by
+                       ``flow/view_margins.tcl``
+Margin tables          new views ``menkib_rpf_slow_margins.tsv`` and
+                       ``menkib_rpf_fast_margins.tsv``, one row an input
+Level-above check      flat timing without a driving cell on ``clk``, as the
+                       harness; 3.0 ps allowed above flat timing (7.0 ps
+                       before, 4 ps of it for the ``clk`` cell), 7.0 ps below
+Lock                   the limits of the ECO configuration copied in, equal
+                       to the block's
+Documents              integration notes, section 11, run l2 and this section
+=====================  =======================================================
+
+4.2 Sign-off
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+``d6b58c3`` rebuilt the layout, the views and release 1.0, passed every
+own check, and the whole sign-off gave (run s18)::
+
+   SIGNOFF PASS menkib_rpf: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The same build passed the release bars (run s19)::
+
+   SIGNOFF PASS menkib_rpf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make signoff`` ended without a failed own check, in 35 minutes on 15
+cores, and ``signoff/pending`` holds no row. The routed DEF has the
+checksum of run s16, and the GDS, streamed from it by the same merge,
+compares equal with ``strmcmp`` to the working tree's build, differing in
+bytes only in the library's time stamps. The level-above comparison passed every one of its 48
+figures, at most 0.4 ps above flat timing and 1.7 ps below it. Its
+figures before and after are given in run l2
+(``runs/l2_view_margins.rst``). Every figure of the sign-off equals run
+s16's (section 3.2).
+
+4.3 Open items
+--------------
+
+The items of section 3.3 stand, except the level-above figure, which is
+closed. The margins are measured with the BUFx4_ASAP7_75t_L driver that
+the port budgets assume, so a chip that drives an input harder reads a
+part of its margin above flat timing (integration notes, section 11).
+
+The reset test of the release 1.3 testbench saw ``l2_fill_ready`` first
+high in cycle *b*\ +3 after a core reset, where the interface definition,
+sections 2.2 and 9.1, gives *b*\ +2, on the RTL of release 1.2 and of
+release 1.3 alike. The release 1.2 testbench does not check that edge
+exactly. The difference stands open until the definition or the RTL is
+corrected.

@@ -99,11 +99,22 @@ s16    f10     PASS, 29 passed              none; release 1.2, ``make signoff`` 
                                             own check level-above failed on the same figure
 s17    f10     PASS, 30 passed              none; ``signoff run --release`` on the build of
                                             s16, release bars, record check included
+s18    f10     PASS, 29 passed              none; release 1.2.1, ``make signoff`` from a clean
+                                            clone of commit ``d6b58c3`` beside the locked
+                                            limits, with ``--record``, figures equal to s16's;
+                                            every own check passed
+s19    f10     PASS, 30 passed              none; ``signoff run --release`` on the build of
+                                            s18, release bars, record check included
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1
 (``l1_level_above.rst``), which found the clock-to-output arcs of the
 Liberty views 5% fast and led to their derate.
+
+Run l2 (``l2_view_margins.rst``) traced the one failing level-above
+figure of release 1.2 to the ``clk`` port's driving cell in flat timing
+and the model's lumped pin capacitance, and led to flat timing without
+that cell and to input margins in the views.
 
 Release 1.1 was rebuilt from its release commit ``37809f5`` in run r11
 (``make views`` in a clean clone, 6 minutes), which gave its ECO layout
