@@ -5,15 +5,17 @@
 SIMULATOR   ?= poppy
 XCHECK_SEED ?= 1
 
-# Four-state run from the repository root, where the file lists point
-XCHECK_RUN = cd $(CHECKS_ROOT) && $(SIMULATOR) sim --threads 4 --seed $(XCHECK_SEED) --top reset_xcheck \
+# Four-state run from the root of the tree whose RTL it checks, where the
+# file lists point. A patched copy of the tree can stand in for the root.
+XCHECK_TREE ?= $(CHECKS_ROOT)
+XCHECK_RUN = cd $(XCHECK_TREE) && $(SIMULATOR) sim --threads 4 --seed $(XCHECK_SEED) --top reset_xcheck \
   -f rtl/models.f
 
 .PHONY: check-reset-x selftest-reset-x
 
 check-reset-x:
 	@mkdir -p $(CHECKS_OUT)
-	@$(XCHECK_RUN) -f rtl/rtl.f scripts/reset_xcheck.sv > $(CHECKS_OUT)/reset_xcheck.log 2>&1; \
+	@$(XCHECK_RUN) -f rtl/rtl.f $(CHECKS_SCRIPTS)/reset_xcheck.sv > $(CHECKS_OUT)/reset_xcheck.log 2>&1; \
 	  status=$$?; $(CHECKS_SHOW) $(CHECKS_OUT)/reset_xcheck.log; exit $$status
 
 # The divider without its reset replaces the real one in the file list
