@@ -234,7 +234,8 @@ either of these cases:
 Otherwise the miss takes the lowest free slot of the eight. The slot stays
 in use until all four of its lines have been accepted and predecoded and
 every kept record of the region has entered a bank install queue or has
-been discarded because ``CTRL.INSTALL_EN`` is 0. A later miss to the region
+been discarded by ``CTRL.INSTALL_EN`` or ``CTRL.RETURN_OFF`` (section
+8.6). A later miss to the region
 is then accepted as new. ``STATUS`` bits [15:8] show the slots in use, bit
 8 + *s* for slot *s*.
 
@@ -319,7 +320,7 @@ Offset   Name          Access  Reset       Content
 0x11C    RECORDS       RO      0           Records written into the region buffers
 0x120    REC_CAP       RO      0           Records dropped by the region cap
 0x124    REC_RANGE     RO      0           Records dropped, target[47:42] out of range
-0x128    REC_OFF       RO      0           Records discarded, ``INSTALL_EN`` 0
+0x128    REC_OFF       RO      0           Records discarded by ``INSTALL_EN`` or ``RETURN_OFF``
 0x12C    INSTALLS      RO      0           Writes into the tier, sweep excluded
 0x130    INST_STALL    RO      0           Cycles in which the installer waited for a bank queue
 0x134    LOOKUPS       RO      0           Lookups answered
@@ -341,7 +342,9 @@ CTRL      2       LOOKUP_EN       1      0: every lookup is answered with no hit
 CTRL      3       COUNT_EN        1      0: the counters hold their values
 CTRL      4       COUNT_CLR       0      1: every counter is cleared (section 7.4). Not stored,
                                          read as 0
-CTRL      31:5    --              0      Read as 0
+CTRL      5       RETURN_OFF      0      1: records of type 6 (return) are discarded instead of
+                                         entering a bank queue (section 8.6). From release 1.3
+CTRL      31:6    --              0      Read as 0
 STATUS    0       sweep           1      1 from core reset until the sweep ends
 STATUS    15:8    slots in use    0      Bit 8 + *s* is 1 while slot *s* is in use
 ========  ======  ==============  =====  ==========================================================
@@ -349,7 +352,9 @@ STATUS    15:8    slots in use    0      Bit 8 + *s* is 1 while slot *s* is in u
 A write of ``CTRL`` commits at the ``ctl_clk`` edge at which
 ``axi_bvalid`` rises, and the core domain uses the new value from the core
 edge that coincides with that edge at the latest, so before the write
-response handshake.
+response handshake. Bits 3 to 0 and bit 5 are written with
+``axi_wstrb[0]``. Release 1.2 has no ``RETURN_OFF``: its bit 5 reads 0 and
+a write of it has no effect.
 
 7.4 Counters
 ------------
@@ -530,6 +535,48 @@ Access at offsets 0x005 to 0x007               Refused with SLVERR, reads 0 and 
 Write address and data in different cycles     Both are accepted, and the response follows the later one
 =============================================  ============================================================
 
+8.6 Install enables and record types
+------------------------------------
+
+The installer judges the records of a group in the cycle in which it takes
+the group from the region buffers, which ends at the core edge at which
+the group is accepted. A record is discarded, and counted in ``REC_OFF``,
+if ``INSTALL_EN`` is 0 in that cycle, or if ``RETURN_OFF`` is 1 and the
+record's type is 6 (return). Every other record of the group enters its
+bank queue at that edge, and a discarded record needs no room in a queue.
+A group whose kept records do not fit waits, with its returns, and is
+judged again in the cycle in which it is taken. A write of ``CTRL`` that
+commits at ``ctl_clk`` edge *E* therefore applies to every group accepted
+at core edge *E*\ +1 or later, and a group accepted at edge *E* or earlier
+was judged under the old value.
+
+Each reset alone clears ``RETURN_OFF`` with the rest of ``CTRL``. A core
+reset discards every record in flight (section 9.1), so the first groups
+after it are judged with ``RETURN_OFF`` 0. A control reset alone clears the
+bit at ``ctl_clk`` edge *A*\ +2 while the engine runs (section 9.2), so a
+group accepted at core edge *A*\ +3 or later keeps its returns, and one
+accepted at *A*\ +2 or earlier was judged under the value from before the
+reset.
+
+The following table gives the outcome where a change of these bits meets
+records.
+
+=============================================  ============================================================
+Case                                           Outcome
+=============================================  ============================================================
+``RETURN_OFF`` 1, group with returns and       The returns are discarded into ``REC_OFF``, the others
+other records                                  enter their queues in the same cycle, in their order
+``RETURN_OFF`` 1 and ``INSTALL_EN`` 0          Every record is discarded and counted once in ``REC_OFF``
+Write of ``RETURN_OFF`` committing at edge     Groups accepted at edge *E* or earlier are judged under the
+*E* while a region's records drain             old value, later groups under the new one
+Return already in a bank queue when            Installed and counted in ``INSTALLS``
+``RETURN_OFF`` is set
+Return entry already in the tier               Hits until a write replaces it or a core reset sweeps
+                                               the tier
+Records of a region whose returns are          The slot is released when its last record has entered a
+discarded                                      queue or been discarded, as for kept records
+=============================================  ============================================================
+
 9 Resets in mid-traffic
 =======================
 
@@ -591,7 +638,7 @@ Control port    A transfer at edge *A*\ +2 is discarded. Ready and  A request pr
                 response not yet given is not given. ``CTRL``
                 returns to 0x0000000F at edge *A*\ +2.
 Fetch lookup,   Unchanged, except that ``CTRL`` is back to all
-BTB miss, L2    enabled.
+BTB miss, L2    enabled with ``RETURN_OFF`` 0 (section 8.6).
 Counters        Keep counting and are not cleared by the reset.
                 A ``COUNT_CLR`` write that committed at edge
                 *A* or earlier has cleared them. One that would

@@ -177,8 +177,8 @@ accepts.
 
 A slot stays in use until all four of its lines have been accepted and
 predecoded and every kept record of the region has entered a bank install
-queue, or has been discarded because ``CTRL.INSTALL_EN`` is 0. The region
-is then no longer tracked, and a later miss to it is accepted as new.
+queue, or has been discarded by ``CTRL.INSTALL_EN`` or
+``CTRL.RETURN_OFF``. The region is then no longer tracked, and a later miss to it is accepted as new.
 
 4.2 Line requests
 -----------------
@@ -277,6 +277,14 @@ and at most four writes are made in all in one cycle. Queues of eight
 records held the dense case (four branches a line, a lookup every cycle)
 to 3.56 installs a cycle, and 16 records hold it at four. The installer stops reading the ring
 while a bank queue lacks room.
+
+A record is discarded instead of entering its queue while ``INSTALL_EN``
+is 0, and from release 1.3 also when ``RETURN_OFF`` is 1 and its type is 6
+(return), because the core predicts returns from its own return-address
+stack. Both are judged in the cycle in which the group is accepted, per
+record, so a group's returns leave it while its other records enter their
+queues. A discarded record needs no room in a queue, is counted in
+``REC_OFF`` and counts for the release of its slot as an installed one.
 
 The tier has four banks of four ways of 256 sets. For a PC, the bank is
 PC[3:2] xor PC[5:4] and the set is PC[11:4]. Bank *b* way *w* is one
@@ -382,7 +390,8 @@ Offset   Name          Access  Reset        Content
 =======  ============  ======  ===========  =================================================
 0x000    IDENT         RO      0x52504601   Block identifier
 0x004    CTRL          RW      0x0000000F   [0] MISS_EN, [1] INSTALL_EN, [2] LOOKUP_EN,
-                                            [3] COUNT_EN, [4] COUNT_CLR (not stored);
+                                            [3] COUNT_EN, [4] COUNT_CLR (not stored),
+                                            [5] RETURN_OFF from release 1.3;
                                             other bits read 0
 0x008    STATUS        RO      --           [0] sweep in progress, [15:8] slots in use
 0x00C    SCRATCH       RW      0x00000000   32 bits for the control software's own use,
@@ -397,7 +406,7 @@ Offset   Name          Access  Reset        Content
 0x11C    RECORDS       RO      0            Records written into the region buffers
 0x120    REC_CAP       RO      0            Records dropped by the region cap
 0x124    REC_RANGE     RO      0            Records dropped, target[47:42] out of range
-0x128    REC_OFF       RO      0            Records discarded, INSTALL_EN 0
+0x128    REC_OFF       RO      0            Records discarded by INSTALL_EN or RETURN_OFF
 0x12C    INSTALLS      RO      0            Writes into the tier, sweep excluded
 0x130    INST_STALL    RO      0            Cycles in which the installer waited for a bank queue
 0x134    LOOKUPS       RO      0            Lookups answered
