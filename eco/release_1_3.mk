@@ -1,0 +1,90 @@
+# ===========================================================================
+# release_1_3.mk : release 1.3 RTL tree, synthesis and gate comparison
+# ===========================================================================
+
+# The tree's own RTL stays that of release 1.2. Release 1.3 is built in a
+# copy of the tree with its patches applied, RTL first, then the bench.
+ECO13_WORK    = $(CURDIR)/build/eco13
+ECO13_TREE    = $(ECO13_WORK)/tree
+ECO13_SYNTH   = $(ECO13_WORK)/synth
+ECO13_STAMPS  = $(ECO13_WORK)/stamps
+ECO13_PATCHES = eco/release_1_3_rtl.patch $(wildcard eco/release_1_3_bench.patch)
+
+.PHONY: eco13-tree eco13-synth eco13-compare
+
+# ---------------------------------------------------------------------------
+# Patched tree
+# ---------------------------------------------------------------------------
+
+ECO13_COPIED = $(shell find rtl tb constraints -type f | sort) design.json tools/synth.tcl
+
+$(ECO13_STAMPS)/tree.key: FORCE
+	@mkdir -p $(ECO13_STAMPS)
+	$(call content_key,$(ECO13_COPIED) $(ECO13_PATCHES))
+
+# The tree is made afresh on every change, so that no patch is applied twice
+$(ECO13_TREE)/patches.sha256: $(ECO13_STAMPS)/tree.key
+	rm -rf $(ECO13_TREE)
+	mkdir -p $(ECO13_TREE)
+	cp --parents $(ECO13_COPIED) $(ECO13_TREE)
+	for patch in $(ECO13_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO13_TREE) < $$patch || exit 1; \
+	done
+	sha256sum $(ECO13_PATCHES) > $@
+
+# The sign-off reads its design description from the project's root, so
+# the patched tree's own is copied with every path led into the tree
+ECO13_DESIGN = $(ECO13_WORK)/design.json
+
+$(ECO13_DESIGN): $(ECO13_TREE)/patches.sha256
+	python3 -c 'import json, sys; \
+	  tree = sys.argv[2]; design = json.load(open(sys.argv[1])); \
+	  lead = lambda path: tree + "/" + path; \
+	  design["files"] = [lead(path) for path in design["files"]]; \
+	  design["inc"] = [lead(path) for path in design["inc"]]; \
+	  design["bench"]["files"] = [lead(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["inc"] = [lead(path) for path in design["bench"]["inc"]]; \
+	  design["model"] = lead(design["model"]); \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO13_TREE)/design.json build/eco13/tree $@
+
+eco13-tree: $(ECO13_TREE)/patches.sha256 $(ECO13_DESIGN)
+
+# ---------------------------------------------------------------------------
+# Synthesis of the patched tree
+# ---------------------------------------------------------------------------
+
+# Keyed on the tree's synthesis inputs alone, so that a change of the bench
+# patch does not start synthesis again
+ECO13_NETLIST = $(ECO13_SYNTH)/menkib_rpf.v
+
+$(ECO13_STAMPS)/synth.key: $(ECO13_TREE)/patches.sha256 FORCE
+	@cd $(ECO13_TREE) && sha256sum rtl/rtl.f $$(cat rtl/rtl.f) \
+	  $(filter-out constraints/menkib_rpf.views.sdc constraints/menkib_rpf.harness.sdc,\
+	    $(wildcard constraints/*.sdc)) > $@.new
+	@sha256sum $(CURDIR)/tools/synth.tcl $(CURDIR)/tools/tools.mk >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO13_NETLIST): $(ECO13_STAMPS)/synth.key
+	@mkdir -p $(ECO13_SYNTH)
+	$(SYNTH_RUN) $(ECO13_TREE) $(ECO13_SYNTH) > $(ECO13_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(ECO13_SYNTH)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO13_SYNTH)/synth.log || true
+	@cat $(ECO13_SYNTH)/units.rpt
+
+eco13-synth: $(ECO13_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Gates changed against release 1.2
+# ---------------------------------------------------------------------------
+
+# Cells are matched from the registers and ports inward on the slow-corner
+# libraries that synthesis reads
+ECO13_LIBS    = $(call eco_libs,SS)
+ECO13_COMPARE = $(ECO13_WORK)/compare.rpt
+
+$(ECO13_COMPARE): $(NETLIST) $(ECO13_NETLIST) eco/gate_compare.py
+	python3 eco/gate_compare.py --old $(NETLIST) --new $(ECO13_NETLIST) \
+	  --report $@ $(ECO13_LIBS)
+
+eco13-compare: $(ECO13_COMPARE)
