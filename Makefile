@@ -201,7 +201,6 @@ gds: $(RESULTS)/6_final.gds
 # ---------------------------------------------------------------------------
 
 include flow/eco/eco.mk
-include eco/release_1_3.mk
 
 # ---------------------------------------------------------------------------
 # Views
@@ -340,6 +339,7 @@ clean-flow:
 # Checks, equivalence, models and sign-off
 # ---------------------------------------------------------------------------
 
+include eco/release_1_3.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include model/model.mk

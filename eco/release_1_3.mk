@@ -88,3 +88,38 @@ $(ECO13_COMPARE): $(NETLIST) $(ECO13_NETLIST) eco/gate_compare.py
 	  --report $@ $(ECO13_LIBS)
 
 eco13-compare: $(ECO13_COMPARE)
+
+# ---------------------------------------------------------------------------
+# Netlist patch on the routed release 1.2 layout
+# ---------------------------------------------------------------------------
+
+# The points of the release 1.2 netlist are found by function, the spares
+# by name in the spare list, and the patch is proved by simulation against
+# the synthesized release 1.3 netlist
+ECO13_POINTS      = $(ECO13_WORK)/points
+ECO13_CONNECTIONS = $(ECO13_POINTS)/connections.tsv
+ECO13_POINT_FILES = eco/eco_points.py eco/eco_points_sim.py eco/gate_compare.py
+
+$(ECO13_CONNECTIONS): $(RESULTS)/6_final.def $(SPARE_LIST) $(SPARE_SLACK) $(ECO13_POINT_FILES)
+	@mkdir -p $(ECO13_POINTS)
+	python3 eco/eco_points.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
+	  --spares $(SPARE_LIST) --slack-setup $(VIEWS)/menkib_rpf_spare_slack_SS.tsv \
+	  --slack-hold $(VIEWS)/menkib_rpf_spare_slack_FF.tsv --out $(ECO13_POINTS) $(ECO13_LIBS) \
+	  > $(ECO13_POINTS)/eco_points.log 2>&1 || { tail -20 $(ECO13_POINTS)/eco_points.log; exit 1; }
+
+$(ECO13_POINTS)/check.rpt: $(ECO13_CONNECTIONS) $(ECO13_NETLIST) eco/eco_points_check.py
+	python3 eco/eco_points_check.py --patched $(ECO13_POINTS)/menkib_rpf.v \
+	  --reference $(ECO13_NETLIST) --original $(RESULTS)/6_final.v --report $@ $(ECO13_LIBS)
+	@tail -1 $@
+
+.PHONY: eco13-points eco13-edit
+eco13-points: $(ECO13_POINTS)/check.rpt
+
+# The edit and global route of the ECO stages, which judge the patch before
+# any detailed routing
+ECO13_SETTINGS = ECO_EDIT=flow/eco/return_off.tcl ECO_EDIT_INPUTS=$(ECO13_CONNECTIONS) \
+  ECO_CONNECTIONS=$(ECO13_CONNECTIONS) ECO_METAL_ONLY=1
+
+eco13-edit: $(ECO13_POINTS)/check.rpt
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/eco_1_edit.odb $(ECO13_SETTINGS) \
+	  ECO_CELLS="$$(awk -F'\t' '$$1 ~ /^spare_/ {print $$1}' $(ECO13_CONNECTIONS) | sort -u | tr '\n' ' ')"
