@@ -44,10 +44,12 @@ frozen-start-sums:
 # An ECO starts from the routed layout of the flow above. ECO_EDIT names
 # the script that edits the netlist (new cells, or spares joined by metal
 # alone), and ECO_CELLS the patterns of the cells that it touched, which
-# the repair and the reports follow. ECO_METAL_ONLY = 1 forbids resizing.
+# the repair and the reports follow. ECO_EDIT_INPUTS names files that the
+# edit reads, which join its key. ECO_METAL_ONLY = 1 forbids resizing.
 # The release 1.1 edit on release 1.0, counter_clear.tcl, is built from its
 # own release commit.
 ECO_EDIT       ?=
+ECO_EDIT_INPUTS ?=
 ECO_CELLS      ?=
 ECO_METAL_ONLY ?= 1
 export ECO_CELLS ECO_METAL_ONLY
@@ -102,7 +104,7 @@ ECO_SETUP = flow/eco/eco_setup.tcl
 $(ECO_STAMPS)/edit.key: $(STAMPS)/final.key FORCE
 	@test -n "$(ECO_EDIT)" -a -n "$(ECO_CELLS)" || \
 	  { echo "ECO: give ECO_EDIT=SCRIPT and ECO_CELLS=PATTERNS"; exit 1; }
-	$(call eco_key,$(STAMPS)/final.key $(ECO_EDIT) $(ECO_SETUP))
+	$(call eco_key,$(STAMPS)/final.key $(ECO_EDIT) $(ECO_EDIT_INPUTS) $(ECO_SETUP))
 
 $(ECO_RESULTS)/eco_1_edit.odb: $(ECO_STAMPS)/edit.key $(RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
