@@ -535,3 +535,95 @@ random run's clears do not reach.
   run's detection depends on its seed.
 - The bench still drops any commit within three cycles of ``rst_n``
   falling.
+
+9 Release 1.3
+=============
+
+Release 1.3 adds ``CTRL.RETURN_OFF`` (interface definition, sections 7.3
+and 8.6). Its testbench and reference model changes stand as
+``eco/release_1_3_bench.patch``, applied after the RTL patch to a copy of
+the tree (``make eco13-tree``), so the tree's own bench stays that of
+release 1.2. The tests were written from the interface definition and the
+block specification before the RTL patch was read.
+
+9.1 Model
+---------
+
+The model judges every record in the cycle in which its group is accepted.
+``INSTALL_EN`` 0 discards the whole group, and ``RETURN_OFF`` 1 discards
+its returns, which then need no queue room. Both count in ``REC_OFF``, and
+``INSTALLS`` + ``REC_OFF`` = ``RECORDS`` is checked at every quiet point
+where the counts are exact. ``RETURN_OFF`` takes its new value at the
+commit edge of its write, is cleared by a control reset at edge *A*\ +2 and
+by a core reset, and reads back in bit 5.
+
+Where a change of the bit can meet a return in flight, the model marks the
+return unknown, and settles it later at a quiet point by a lookup of the
+drained tier, by the rule that returns are judged in ring order, or by the
+``REC_OFF`` count.
+
+9.2 Tests
+---------
+
+The tests that the patch adds are given in the following table.
+
+==========================  ================================================================
+Run                         Content
+==========================  ================================================================
+``test=return_off``         read-back of bits 5 to 0 and 0 in bits 31:6 with each strobe;
+                            returns in the tier keep hitting after the bit is set; five
+                            conditional branches of one set beside discarded returns; a
+                            region of returns alone frees its slot; the bit with
+                            ``INSTALL_EN`` 0; the judging edge for a write of each
+                            direction with the group at edge *E* and *E*\ +1, and for a
+                            control reset at *A*\ +2 and *A*\ +3; the bit written while a
+                            region of 16 records drains and while a group waits for room;
+                            four sets and clears under traffic; each reset alone in
+                            mid-traffic with the bit set, with an access on every port in
+                            the first cycle after it
+``test=random``             bit 5 drawn with the other ``CTRL`` bits, in quiet writes and in
+                            a step that flips it under traffic
+others                      unchanged, with the workload's figures equal to release 1.2's
+==========================  ================================================================
+
+9.3 Results
+-----------
+
+Ten runs of the patched bench passed on the patched RTL in 4.4 s of
+simulation, and random seeds 3 to 100 passed as well. On the release 1.2
+RTL the ``return_off``, ``axi`` and random runs fail, as they must. Twelve
+faults planted in the new logic were each caught by ``test=return_off``:
+the bit not stored, not reset, not read back, not cleared, or written
+without strobe 0; returns discarded while the bit is 0; ``REC_OFF`` not
+counting them, or counting them while their group waits; returns in a
+queue dropped; the judging edge one cycle late; discarded returns keeping
+their slot or taking a queue place.
+
+The sign-off's bench, coverage and mutant checks on the patched RTL and
+bench (``make ci-eco13``) passed: 99.6% of lines and 99.5% of branches,
+and 30 of 30 and 20 of 20 mutants caught. None of the drawn mutants lies
+in the new logic, so the planted faults above stand in for that part.
+
+9.4 Weaknesses
+--------------
+
+- While a return is unknown, lookups of its bank are checked loosely (a
+  hit must match a record that may be present), and misses and
+  multi-hits are checked only once it is settled. With several changes
+  close together, 5 of 31 returns in the traffic part of
+  ``test=return_off`` stayed unknown until the next core reset.
+- The ring-order rule and what it settles are used only when one change
+  is in flight.
+- A settled return leaves a counter's upper bound one higher until the
+  next clear.
+- The judging-edge cases rely on a calibrated lead of five edges from a
+  line to the installer in an idle engine, which only the kept cases
+  check again. The model's judging window of *c*\ +1 to *c*\ +12 for a
+  record of a line taken at edge *c* is assumed; the specification bounds
+  only *c*\ +12.
+- Seeds 1 and 2 of the random run draw other stimulus than in release
+  1.2, because bit 5 is drawn, and a clearing write never changes bit 5.
+- The reset test saw ``l2_fill_ready`` first high in cycle *b*\ +3 after a
+  core reset, one cycle after the interface definition's *b*\ +2, on the
+  release 1.2 and 1.3 RTL alike. It accepts either edge, and the
+  difference stands open.

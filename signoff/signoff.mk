@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG = signoff/menkib_rpf.toml
 PLACED_DEF     = build/flow/results/asap7/menkib_rpf/base/3_place.def
 
-.PHONY: ci-signoff ci-early check-targets check-targets-selftest signoff-run signoff-record
+.PHONY: ci-signoff ci-eco13 ci-early check-targets check-targets-selftest signoff-run signoff-record
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -14,6 +14,14 @@ PLACED_DEF     = build/flow/results/asap7/menkib_rpf/base/3_place.def
 # Lock, design and bench on every landing
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4
+
+# The release 1.3 ECO's RTL and bench: the patched copy of the tree, with
+# its own configuration and folder
+SIGNOFF_ECO_CONFIG = signoff/menkib_rpf_eco.toml
+
+ci-eco13: eco13-tree
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff_eco13_rtl
 
 # Constraints and taps on the placed layout
 ci-early: place
@@ -40,7 +48,7 @@ check-targets-selftest:
 SIGNOFF_RESULTS = build/flow/results/asap7/menkib_rpf/base
 SIGNOFF_FLAGS   =
 
-.PHONY: signoff scan-shift bumps-current
+.PHONY: signoff signoff-eco13 scan-shift bumps-current
 # A failing own check does not stop the run: the sign-off command still
 # gives its verdict, and the target then fails, naming the own checks that
 # failed, each of which must stand in signoff/pending.
@@ -55,7 +63,19 @@ signoff: views synth
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory level-above || failed="$$failed level-above"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-eco13 || failed="$$failed eco13"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# The release 1.3 ECO on the routed layout above: the patched RTL and
+# bench, the netlist patch and its proof, and the edit with its global
+# routes. Detailed routing, the views and the layout's sign-off follow
+# only once the edit meets timing at global route.
+signoff-eco13: eco13-tree eco13-synth
+	$(MAKE) --no-print-directory eco13-points
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff_eco13_rtl
+	$(MAKE) --no-print-directory eco13-edit
+	tclsh scripts/check_eco_slack.tcl $(ECO_REPORTS)/eco_1_edit.rpt
 
 bumps-current:
 	python3 scripts/bump_sources.py $(SIGNOFF_RESULTS)/6_final.def build/bumps.toml
