@@ -123,3 +123,26 @@ ECO13_SETTINGS = ECO_EDIT=flow/eco/return_off.tcl ECO_EDIT_INPUTS=$(ECO13_CONNEC
 eco13-edit: $(ECO13_POINTS)/check.rpt
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/eco_1_edit.odb $(ECO13_SETTINGS) \
 	  ECO_CELLS="$$(awk -F'\t' '$$1 ~ /^spare_/ {print $$1}' $(ECO13_CONNECTIONS) | sort -u | tr '\n' ' ')"
+
+# Scan shift through all 16 chains of the patched netlist. The spare
+# flip-flop goes into the chain ahead of the register whose scan input the
+# patch moves to it.
+ECO13_CHAINS = $(ECO13_WORK)/scan/scan_chains.tsv
+
+$(ECO13_CHAINS): $(ECO13_CONNECTIONS) $(RESULTS)/scan_chains.tsv
+	@mkdir -p $(dir $@)
+	flop=$$(awk -F'\t' '$$2 == "SI" && $$1 ~ /^spare_/ {print $$1}' $(ECO13_CONNECTIONS)); \
+	next=$$(awk -F'\t' '$$2 == "SI" && $$1 !~ /^spare_/ {print $$1}' $(ECO13_CONNECTIONS)); \
+	test -n "$$flop" -a -n "$$next" || { echo "eco13: no scan link in the patch"; exit 1; }; \
+	awk -F'\t' -v OFS='\t' -v flop="$$flop" -v next_flop="$$next" \
+	  'NR == 1 {print; next} \
+	   {name = $$4; gsub(/\\/, "", name)} \
+	   name == next_flop {print $$1, $$2, "flop", flop, $$5; shift[$$1] = 1; found = 1} \
+	   {if ($$1 in shift) $$2 = $$2 + 1; print} \
+	   END {if (!found) exit 1}' $(RESULTS)/scan_chains.tsv > $@.new
+	mv $@.new $@
+
+.PHONY: eco13-scan
+eco13-scan: $(ECO13_CHAINS) $(ECO13_POINTS)/check.rpt
+	tclsh scripts/scan_shift_sim.tcl -netlist $(ECO13_POINTS)/menkib_rpf.v -chains $(ECO13_CHAINS) \
+	  -work $(ECO13_WORK)/scan/sim

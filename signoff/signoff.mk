@@ -72,6 +72,8 @@ signoff: views synth
 # only once the edit meets timing at global route.
 signoff-eco13: eco13-tree eco13-synth
 	$(MAKE) --no-print-directory eco13-points
+	$(MAKE) --no-print-directory eco13-scan
+	$(MAKE) --no-print-directory check-reset-x XCHECK_TREE=$(ECO13_TREE) CHECKS_OUT=$(ECO13_WORK)/checks
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
 	  --out build/signoff_eco13_rtl
 	$(MAKE) --no-print-directory eco13-edit
