@@ -11,8 +11,14 @@ design  = "build/eco13/design.json"
 # RTL synthesized.
 [files]
 synth = "build/eco13/synth/menkib_rpf.v"
-def   = "build/eco/results/asap7/menkib_rpf/base/6_final.def"
+def   = "build/eco/results/asap7/menkib_rpf/base/$eco_stage.def"
 gds   = "build/eco/results/asap7/menkib_rpf/base/6_final.gds"
+
+# The final ECO layout by default. The edit stage's database, before any
+# detailed route, can be judged with -D eco_stage=eco_1_edit, for the
+# frozen check and its goals alone.
+[vars]
+eco_stage = "6_final"
 
 # The start is the routed release 1.2 layout that make builds from the
 # tree. Its base layers, abstract and outline stay.

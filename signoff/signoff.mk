@@ -77,6 +77,8 @@ signoff-eco13: eco13-tree eco13-synth
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
 	  --out build/signoff_eco13_rtl
 	$(MAKE) --no-print-directory eco13-edit
+	signoff run $(SIGNOFF_ECO_CONFIG) --only frozen -D eco_stage=eco_1_edit -j 4 \
+	  --out build/signoff_eco13_frozen
 	tclsh scripts/check_eco_slack.tcl $(ECO_REPORTS)/eco_1_edit.rpt
 
 bumps-current:

@@ -163,4 +163,7 @@ foreach corner {slow fast} {
     -digits 1 > $::env(ECO_REPORT).$corner
 }
 
+# The DEF lets the sign-off's frozen check judge the edit before any
+# detailed route
 write_db $::env(ECO_OUT_ODB)
+write_def [file rootname $::env(ECO_OUT_ODB)].def
