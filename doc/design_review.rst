@@ -297,3 +297,76 @@ The review also recomputed and found sound the wire cost, the grid-pitch
 argument, the counts and areas of the first map, the one tie cell for each
 spare, the spare flip-flops' polarity in a chain and their freedom from
 dont_touch for the clock tree.
+
+
+6 Release 1.3 review
+====================
+
+The ECO plan of release 1.3 (``doc/eco_1_3.rst``) was reviewed apart from
+its design, from the interface definition, the block specification and
+the plan alone, before any detailed routing. The review confirmed the two
+timing misses that the plan gives and found the points of the following
+table. It found sound the edge at which a new value is first used, hold on
+the crossing from ``ctl_clk`` to ``clk``, the ``ctl_clk`` setup paths
+(also at the ``clk`` rate in reset), each reset alone and the sweep, the
+kill and mask logic, the popcount for 0 to 4 returns, a waiting group, the
+slot release, the spare counts by kind and cluster, and the new
+flip-flop's place in chain 4.
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+R1   The discarded-return count is gated by          high      None in metal. Three attempts (ECO plan,        runs e3 (edit at global route,
+     ``group_enqueue``, which arrives about 880 ps             section 7): remapped, -551.7 ps; the event      -581.5 ps) and the attempts'
+     after the clock, while REC_OFF's adder needs              registered a cycle later closes at +133.5 ps    estimates
+     its event by 630 ps: about -373 ps by hand,               but shifts what the counters show, against the
+     -543.6 ps in the plan.                                    interface definition, section 7.4. Open in
+                                                               signoff/pending with the base-layer change of
+                                                               the plan, section 8.
+R2   Two spare gates in series on the room check     high      None in metal. Attempt 2 kept the root gates    run e3 (-112.4 ps at global
+     cost about 88 ps against 46.4 ps of slack at              driving and read -116.8 ps. The base-layer      route)
+     c37 to c40, and an OAI21x1 takes over from x2             change gives each lane's root gate the kill as
+     to x6 drivers.                                            a third input.
+R3   The proof holds scan_en at 0 and the RTL has    medium    The chain file is written anew from the patch,  make eco13-scan: 16 passed,
+     no chains, so a chain 4 left through the old              and the scan shift simulation runs all 16       chain 4 of 639 flip-flops;
+     link into ctrl[1] would pass both.                        chains of the patched netlist (make             unpatched: chain 4 fails (135 errors)
+                                                               eco13-scan), which fails on the unpatched
+                                                               netlist.
+R4   The bit's AOI22 sits in c01 and its flip-flop   medium    Listed as a weakness of the mapping. The D      --
+     in c03, which makes two 57 um nets driven by              path holds +1,538 ps on ctl_clk, and the QN
+     x1 cells, one of them missing from the long-              net is buffered twice at the flop. Not
+     net table.                                                remapped, since the change does not close
+                                                               elsewhere.
+R5   The spare map in the block specification is     medium    The spare map of the s18 build equals the       run s18 spare map views
+     that of run s14, the plan's layout that of run            table row for row, which the specification now
+     s18.                                                      says. The frozen start is the layout make
+                                                               builds from the tree, DEF checksum 99dca53f.
+R6   The OR merge into ``ev_rec_off`` gives 6 for    medium    ``group_enqueue`` holds INSTALL_EN, so the      eco13-points targeted vectors
+     four records with two returns if the count                count is zero whenever the old event is not; a  (returns with INSTALL_EN 0,
+     were not zero with INSTALL_EN 0; four returns             group of four returns needs no room and is      four returns), equivalence run
+     must still be accepted.                                   accepted. Stated in the plan, section 2.
+R7   The wire column gives 160 to 184 um for x1      medium    The column is the span of the nets joined,      --
+     gate inputs of lanes 0 and 1, further than the            existing loads included, not new wire; the
+     80 to 100 um that made lanes 2 and 3 use                  plan now says so. The new wire of each spare
+     buffers.                                                  is its nearest pin distance.
+R8   Antennas on long new nets into x1 inputs are    medium    Not run: no detailed route was started, so no   --
+     not addressed.                                            antenna check could judge the new wires.
+                                                               Listed open.
+R9   The placement estimate is 60 ps off the sign-   medium    The edit stage timed the patch on global        run e3
+     off on the unpatched layout, without detours              routes (-581.5 and -112.4 ps against +22.4
+     in the crossbar band, and hold is one figure.             unpatched, hold 12.3 ps). Detailed routing was
+                                                               not started, since the change misses by
+                                                               hundreds of ps.
+R10  The text gave OAI21(kill, type[0], valid),      low       Corrected in the plan: kill_n = NAND3,          eco13-points simulation and
+     which drops type 2 records, and left the                  write_data[5] in true polarity, both resets     equivalence run
+     polarity of write_data[5], the core reset of              set the control reset register, the flop on a
+     the bit and the flop's clock unstated.                    ctl_clk leaf.
+R11  The plan keeps the tie cells' dont_touch,       low       The tie cells do not change, so the             --
+     where the block specification, section 9.4,               specification now clears only the spare's and
+     clears it.                                                its tie net's dont_touch.
+R12  About 170 ps of the -543.6 ps is not            low       The endpoints (count[320] to [351], the gate    --
+     explained, the failing endpoints are not                  enables and queue_count) and the four data-
+     named, and four pins take three OR2 outputs.              select pins are named. The placement estimate
+                                                               counts the adder's carry chain after the
+                                                               event, which the hand figure leaves out.
+===  ==============================================  ========  ==============================================  ==============================

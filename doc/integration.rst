@@ -470,3 +470,14 @@ Flat timing here leaves the ``clk`` port without the driving cell of the
 block's own constraints, as the harness does, because the chip's tree
 drives that pin. With the cell, its derates moved the block's early and
 late clock arrivals about 3 ps apart, which no view can show.
+
+12 Release 1.3, open
+====================
+
+Release 1.3 would change one register field for the chip, ``CTRL[5]``
+``RETURN_OFF``, read and write, reset 0 (interface definition, sections
+7.3 and 8.6). Software that never writes the bit would see release 1.2's
+behaviour, and the pins, the abstract and its obstructions would not
+change. The change does not close timing in the metal layers (release
+notes, section 5), so no release 1.3 views exist, and the chip integrates
+release 1.2.1.

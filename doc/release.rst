@@ -428,3 +428,20 @@ sections 2.2 and 9.1, gives *b*\ +2, on the RTL of release 1.2 and of
 release 1.3 alike. The release 1.2 testbench does not check that edge
 exactly. The difference stands open until the definition or the RTL is
 corrected.
+
+5 Release 1.3, open
+===================
+
+Release 1.3 is to add ``CTRL[5]`` ``RETURN_OFF`` (interface definition,
+sections 7.3 and 8.6) as a metal-only ECO on the spare cells of the
+release 1.2 layout, with every base layer unchanged. It is not released.
+Its specification, testbench and RTL patches, its ECO plan with the
+review and the scripted edit stage are in the tree, and the tree still
+builds and signs off release 1.2.1 as before. The change, proved equal to
+the patched RTL, misses setup at SS at global route by 581.5 ps into
+``REC_OFF`` and by 112.4 ps at the installer's clock gates (run e3), and
+three attempts did not close it (ECO plan, section 7). It stands in
+``signoff/pending``, and the base-layer change that it needs is given in
+the ECO plan, section 8. Releases 1.2.1 (``b0655d2``, built from
+``d6b58c3``), 1.2 (``f994b64``), 1.1 (``37809f5``) and 1.0 (``730483b``)
+are unchanged, and no layer of any release was changed.

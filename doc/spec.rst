@@ -1029,10 +1029,10 @@ register lies within 20 um of a grid point. The script
 chains are stitched, and the detailed placer legalizes the clusters with
 the rest.
 
-The spare map of the release 1.2 layout (run s14) is given in the
-following table, with the worst slack of the registers that lie within
-20 um of each cluster, at SS for setup and at FF for hold, on the
-extracted parasitics of the views. The spare list view holds every spare.
+The spare map of the release 1.2 layout (runs s14 and s18, equal row for
+row) is given in the following table, with the worst slack of the
+registers that lie within 20 um of each cluster, at SS for setup and at
+FF for hold, on the extracted parasitics of the views. The spare list view holds every spare.
 
 =======  =========  ======  ======  =========  ==========  =========
 Cluster  Group      x (um)  y (um)  Registers  Setup (ps)  Hold (ps)
@@ -1143,10 +1143,10 @@ A metal-only ECO finds its spares by name. Each spare is
 suffix ``_tie`` and its tie net ``_tie_lo``, and the spare list view
 (integration notes, section 8) gives each spare's cell, cluster, group,
 place and tie net. The ECO script takes the nearest spare of each kind
-that it needs, clears the dont_touch of the spare, of its tie cell and of
-its tie net, moves the spare's inputs from the tie net to the new nets and
+that it needs, clears the dont_touch of the spare and of its tie net,
+moves the spare's inputs from the tie net to the new nets and
 its output to the new loads, and leaves the tie cell in place without a
-load, where a later ECO can take it as a logic 0. The tie net is routed
+load, with its dont_touch, where a later ECO can take it as a logic 0. The tie net is routed
 again as a changed net, which removes its stubs on the spare's pins. The
 ECO stages of the flow (``flow/eco``, ``make eco ECO_EDIT=script
 ECO_CELLS=patterns``) route the changed nets incrementally and, with

@@ -47,6 +47,7 @@ f7     base cluster needs 8 regs   routed      +27.3    0         +12.9      -- 
 f8     routed setup aim 35 ps      routed      +46.3    0         +13.1      --        0      8,628     ``f1_to_f10_release_1_2.rst``
 f9     49 clusters of 26 cells     routed      +46.3    0         +11.5      --        0      8,782     ``f1_to_f10_release_1_2.rst``
 f10    routed hold aim 14 ps       routed      +46.3    0         +14.6      314       0      8,797     ``f1_to_f10_release_1_2.rst``
+e3     RETURN_OFF from spares      global rt   -581.5   --        +12.3      --        --     8,797     ``e3_return_off.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of

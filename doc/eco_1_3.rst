@@ -1,0 +1,337 @@
+.. ===========================================================================
+.. eco_1_3.rst : release 1.3 ECO plan, RETURN_OFF from spare cells
+.. ===========================================================================
+
+========================================
+Release 1.3 ECO plan: CTRL.RETURN_OFF
+========================================
+
+Release 1.3 adds ``CTRL[5]`` ``RETURN_OFF`` (interface definition,
+sections 7.3 and 8.6) to the routed release 1.2 layout from its spare
+cells, in the metal layers alone. The RTL change is
+``eco/release_1_3_rtl.patch``. Its function on the routed netlist is a new
+control bit with its read-back, a per-lane mask of the installer's valid
+terms where they enter the rank, room and queue load, and a count of the
+discarded returns into ``REC_OFF``. This document gives the points of the
+release 1.2 netlist that the change joins, the spares that build it, and
+the timing that it can reach. The figures are those of the netlist patch
+built by ``eco/eco_points.py`` on the release 1.2 layout as ``make``
+builds it from the tree (routed DEF checksum ``99dca53f``, that of runs
+s16 and s18), whose spare map equals that of block specification,
+section 9.4, row for row.
+
+1 Points of the release 1.2 netlist
+===================================
+
+A second synthesis of the patched RTL maps the whole installer anew
+(``make eco13-compare`` lists 4,879 gates that differ), so the points are
+found by function instead. ``eco/eco_points.py`` simulates the routed
+netlist on random words from the named registers and the region buffers'
+read pins, and matches each net's signature against the functions of the
+release 1.2 RTL. The nets that the change joins are given in the following
+table.
+
+===================  ===============================  ===============================================
+Point                Net                              Function
+===================  ===============================  ===============================================
+CTRL write           ``u_ctl_regs._0556_``            write of ``ctrl[3:0]``, low in control reset
+CTRL hold            ``u_ctl_regs._0557_``            hold of ``ctrl[3:0]``, low in control reset
+Write data, bit 5    ``u_ctl_regs._0532_``            ``write_data[5]`` in true polarity
+Read load            ``u_ctl_regs._0131_``            read data load of an aligned address
+CTRL read            ``u_ctl_regs._0129_``            ``read_word`` is ``CTRL``
+Read data, bit 5     ``u_ctl_regs._0229_``            complement of ``axi_rdata[5]``'s next state
+Scan link            ``_00578_``                      QN of ``ctrl[0]``, scan input of ``ctrl[1]``
+Record type          12 nets, such as ``_08259_``     ``rb_rdata[lane][42:40]`` at the region buffers
+Lane valid           ``_08858_``, ``_08827_``,        ``lane_valid`` of lanes 0 to 3, install side,
+                     ``_08840_``, ``_08853_``         low active
+Group enters         ``u_installer._00775_``          ``group_enqueue``, which holds ``INSTALL_EN``
+REC_OFF event        ``u_counters._1398_``,           ``ev_rec_off[2:0]`` at the counter's adder
+                     ``._1402_``, ``._1408_``
+===================  ===============================  ===============================================
+
+Each lane's valid function has separate nets for the completion into the
+tracker (``rec_done_valid``) and for the install side, so the mask moves
+the install side's loads alone. Synthesis also built lanes 1 to 3's order
+terms into the queue's data select without the valid nets, so those four
+pins take the mask as well.
+
+2 Gates
+=======
+
+The new bit is the spare SDFHx1 ``spare_c03_flop_1``, whose clock pin is
+on a leaf of ``ctl_clk`` (spare list view), with D = AOI22(write,
+``write_data[5]``, hold, QN). The existing write and hold terms of
+``ctrl[3:0]`` are both low while the control domain's reset register is
+set, which a control reset and a core reset both set, so they stand in for
+the OR2 and INV of the recipe of the block specification, section 9.4,
+and the bit resets to 0 with ``CTRL`` in either reset. QN drives a BUFx2 towards the
+control port and a BUFx4f towards the installer. A CTRL read takes the bit
+through NAND3 and NAND2 into the next state of ``axi_rdata[5]``.
+
+In each lane, kill_n = NAND3(``RETURN_OFF``, type[2], type[1]), and the
+lane's install-side valid net (low active) is driven by OAI21(kill_n,
+type[0], valid), which is low only for a valid record that is not a
+return under ``RETURN_OFF``. Its former driver keeps the completion
+loads. Region buffers 2 and 3 lie 80 to 100 um east of
+the lane logic, so their type[2:1] are decoded at the buffers and driven
+across by BUFx4f spares. The count of discarded returns is a four-input
+popcount of NOR3 terms, gated by ``group_enqueue``, and joins the three
+``ev_rec_off`` nets by AND2 and NAND2 as an OR. The old event is non-zero
+only with ``INSTALL_EN`` 0, and ``group_enqueue`` holds ``INSTALL_EN``, so
+the two are never non-zero together. A group of four returns needs no
+room, so its room check passes and it is accepted, counting four.
+
+The change takes 46 spares, given in the following table with the
+distance from each to the farthest pin of the nets that it joins
+(Manhattan, from the routed DEF). For a spare that taps an existing net,
+such as a type bit that already runs 160 um to its loads, that is the
+net's span, not new wire.
+
+=======================  ======  ========  ================================  =========  ==================================================
+Spare                    Kind    Cluster   Output net                        Wire, um   Role
+=======================  ======  ========  ================================  =========  ==================================================
+``spare_c03_flop_1``     flop    c03       ``eco13_return_off``              57.0       CTRL.RETURN_OFF, QN is the bit
+``spare_c03_buf2_0``     buf2    c03       ``eco13_return_off_control``      54.5       RETURN_OFF to the control port
+``spare_c01_aoi22_1``    aoi22   c01       ``eco13_return_off_next``         57.0       write or hold, low in reset
+``spare_c05_nand3_0``    nand3   c05       ``eco13_read_return_off_n``       35.4       CTRL read of bit 5, low active
+``spare_c05_nand2_0``    nand2   c05       ``eco13_rdata5_next``             12.8       axi_rdata[5] next state
+``spare_c03_buf_0``      buf     c03       ``eco13_return_off_installer``    62.9       RETURN_OFF towards the installer
+``spare_c39_buf_0``      buf     c39       ``eco13_return_off_lanes``        62.9       RETURN_OFF among the lanes
+``spare_c37_nand3_0``    nand3   c37       ``eco13_lane0_kill_n``            183.7      lane 0 return under RETURN_OFF, without type[0]
+``spare_c37_oai21_0``    oai21   c37       ``_08858_``                       176.5      lane 0 kept, low active
+``spare_c37_nor3_0``     nor3    c37       ``eco13_lane0_discarded``         176.9      lane 0 return discarded
+``spare_c40_nand3_0``    nand3   c40       ``eco13_lane1_kill_n``            163.1      lane 1 return under RETURN_OFF, without type[0]
+``spare_c39_oai21_0``    oai21   c39       ``_08827_``                       160.6      lane 1 kept, low active
+``spare_c29_inv_2``      inv     c29       ``eco13_lane1_kept``              29.1       lane 1 kept
+``spare_c39_nor3_0``     nor3    c39       ``eco13_lane1_discarded``         160.4      lane 1 return discarded
+``spare_c43_and2_0``     and2    c43       ``eco13_lane2_type_high``         144.3      lane 2 type[2:1] both 1, at the buffer
+``spare_c43_buf_0``      buf     c43       ``eco13_lane2_type_high_far``     90.7       lane 2 type[2:1] across
+``spare_c29_nand2_0``    nand2   c29       ``eco13_lane2_kill_n``            90.7       lane 2 return under RETURN_OFF, without type[0]
+``spare_c29_oai21_0``    oai21   c29       ``_08840_``                       158.3      lane 2 kept, low active
+``spare_c29_inv_0``      inv     c29       ``_08882_``                       14.5       lane 2 kept
+``spare_c29_nor3_0``     nor3    c29       ``eco13_lane2_discarded``         155.6      lane 2 return discarded
+``spare_c43_and2_1``     and2    c43       ``eco13_lane3_type_high``         94.4       lane 3 type[2:1] both 1, at the buffer
+``spare_c42_buf_0``      buf     c42       ``eco13_lane3_type_high_far``     68.5       lane 3 type[2:1] across
+``spare_c19_nand2_0``    nand2   c19       ``eco13_lane3_kill_n``            68.5       lane 3 return under RETURN_OFF, without type[0]
+``spare_c19_oai21_0``    oai21   c19       ``_08853_``                       129.5      lane 3 kept, low active
+``spare_c31_inv_0``      inv     c31       ``eco13_lane3_kept``              23.0       lane 3 kept
+``spare_c19_nor3_0``     nor3    c19       ``eco13_lane3_discarded``         126.6      lane 3 return discarded
+``spare_c39_nor2_0``     nor2    c39       ``eco13_lane1_kill``              161.8      lane 1 return under RETURN_OFF
+``spare_c39_or2_1``      or2     c39       ``eco13_lane1_term_or_kill``      9.7        lane 1 term of the data select
+``spare_c29_nor2_0``     nor2    c29       ``eco13_lane2_kill``              156.4      lane 2 return under RETURN_OFF
+``spare_c29_or2_0``      or2     c29       ``eco13_lane2_term_or_kill``      35.7       lane 2 term of the data select
+``spare_c19_nor2_1``     nor2    c19       ``eco13_lane3_kill``              128.3      lane 3 return under RETURN_OFF
+``spare_c19_or2_1``      or2     c19       ``eco13_lane3_term_or_kill``      34.2       lane 3 term of the data select
+``spare_c39_xnor2_0``    xnor2   c39       ``eco13_pair0_sum_n``             15.6       lanes 0 and 1, sum bit low active
+``spare_c40_xnor2_0``    xnor2   c40       ``eco13_pair1_sum_n``             33.8       lanes 2 and 3, sum bit low active
+``spare_c30_and2_0``     and2    c30       ``eco13_pair0_carry``             30.6       lanes 0 and 1, carry
+``spare_c39_and2_1``     and2    c39       ``eco13_pair1_carry``             34.6       lanes 2 and 3, carry
+``spare_c30_xor2_0``     xor2    c30       ``eco13_count0``                  15.3       count bit 0
+``spare_c39_nor2_1``     nor2    c39       ``eco13_count_carry``             14.9       carry of the two sum bits
+``spare_c39_xor2_0``     xor2    c39       ``eco13_count1_part``             14.1       one pair carry
+``spare_c30_nand2_0``    nand2   c30       ``eco13_count0_gated_n``          20.6       bit 0 when the group enters
+``spare_c30_oai21_0``    oai21   c30       ``eco13_count1_gated_n``          22.4       bit 1 when the group enters
+``spare_c39_nand3_0``    nand3   c39       ``eco13_count2_gated_n``          22.6       bit 2 when the group enters
+``spare_c38_and2_0``     and2    c38       ``u_counters._1398_``             53.5       ev_rec_off[0] with returns, low active
+``spare_c38_inv_0``      inv     c38       ``eco13_ev_rec_off1_n``           3.2        ev_rec_off[1] low active
+``spare_c38_nand2_1``    nand2   c38       ``u_counters._1402_``             52.2       ev_rec_off[1] with returns
+``spare_c38_and2_1``     and2    c38       ``u_counters._1408_``             54.2       ev_rec_off[2] with returns, low active
+=======================  ======  ========  ================================  =========  ==================================================
+
+By kind they are 6 AND2, 1 AOI22, 4 BUFx4f, 1 BUFx2, 1 SDFHx1, 4 INV, 5
+NAND2, 4 NAND3, 4 NOR2, 4 NOR3, 5 OAI21, 3 OR2, 2 XNOR2 and 2 XOR2, from
+13 clusters (c01, c03, c05, c19, c29 to c31, c37 to c40, c42, c43). The
+minimum is one kill and one masking gate a lane. The rest are forced by
+the synthesized structure: three inverters for high-active copies of the
+valid terms, six gates for the data-select terms (three NOR2 and three
+OR2, whose outputs take the four pins ``u_installer._15636_``,
+``._15658_``, ``._15653_`` and ``remap11878``), four for the far lanes'
+drive and 18 for the 3-bit count.
+
+Every spare input that the change uses leaves its tie net. The tie cell
+then drives the remaining inputs, or nothing, and stays in place. The
+dont_touch of the 46 spares and of their tie nets is cleared, and no
+other, since the tie cells do not change.
+Twenty-two pins of existing cells move to new nets, and the inverter
+``u_ctl_regs._0844_`` is left without a load.
+
+3 Scan
+======
+
+The new flip-flop joins chain 4 between ``ctrl[0]`` and ``ctrl[1]``, both
+on ``ctl_clk``: its SI takes ``ctrl[0]``'s QN, ``ctrl[1]``'s SI moves to
+the bit's buffered QN, and its SE joins the scan enable of ``ctrl[3:0]``.
+Chain 4 grows from 638 flip-flops and one lockup latch to 639 flip-flops
+and the latch, and its data inverts once more, since the SDFHx1 gives only
+QN. The chain file of the layout is written anew with it (``make
+eco13-scan``), and the scan shift simulation of the patched netlist passes
+all 16 chains, where the unpatched netlist fails chain 4.
+
+4 Long nets
+===========
+
+The following nets are new, or newly driven by a spare, and longer than
+40 um (half perimeter of their pins).
+
+==============================  ==========  ============================
+Net                             Length, um  Driver
+==============================  ==========  ============================
+``eco13_lane2_type_high_far``   90.7        BUFx4f, c43
+``eco13_lane3_type_high_far``   68.5        BUFx4f, c42
+``eco13_return_off_installer``  62.9        BUFx4f, c03
+``eco13_return_off_next``       57.0        AOI22x1, c01 (``ctl_clk``)
+``eco13_return_off_control``    56.2        BUFx2, c03
+``eco13_lane2_valid_n``         55.2        existing root gate
+``u_counters._1408_``           54.2        AND2x2, c38
+``u_counters._1398_``           53.5        AND2x2, c38
+``u_counters._1402_``           52.2        NAND2x1, c38
+``eco13_return_off_lanes``      50.1        BUFx4f, c39
+==============================  ==========  ============================
+
+The lane 2 and 3 type nets and the branch of ``RETURN_OFF`` among the
+lanes cross the installer's crossbar band, which global routing puts at
+up to 112% of its capacity, so the router may take them longer than the
+table gives.
+
+5 Proof
+=======
+
+``eco/eco_points_check.py`` simulated the patched netlist against the
+synthesized release 1.3 netlist, registers matched by name and the spare
+flip-flop matched to ``u_ctl_regs.return_off`` with its state inverted,
+at 12,224 endpoints (every register's next state, clock-gate enable,
+macro input and output port), with ``scan_en`` at 0. No endpoint differed
+on 131,072 random vectors or on 262,144 vectors biased to returns,
+``INSTALL_EN`` 0, queues near full and CTRL accesses, and the unpatched
+netlist differed at 5,371 endpoints. The equivalence run of
+``tools/equiv.mk``, repeated on the patched netlist against the release
+1.3 RTL, gave equivalence.
+
+6 Timing
+========
+
+``eco/eco_points_timing.tcl`` applies the connection list to the placed
+release 1.2 DEF and times it at SS with wires estimated from the
+placement, as it times the unpatched layout, which then reads -13.9 ps
+where the sign-off reads +46.3 ps. The difference between the two is the
+cost of the patch. The estimates are given in the following table.
+
+======================================  ===============  ==================
+Check                                   Unpatched, ps    Patched, ps
+======================================  ===============  ==================
+Worst setup, ``clk``, SS                -13.9            -543.6 (``REC_OFF``)
+Installer clock-gate enable, SS         -12.6            -112.4
+``queue_count``, SS                     met              -68.5
+``axi_rdata[5]``, ``ctl_clk``, SS       met              +636.8
+New flip-flop D, ``ctl_clk``, SS        --               +1,538.5
+Hold through new nets, FF               --               +69.5 (``ctrl[1]`` SI)
+======================================  ===============  ==================
+
+The edit stage of the ECO (``flow/eco/return_off.tcl``, ``make
+eco13-edit``) joined the same 46 spares on the routed release 1.2 database
+and routed the 128 nets whose pins changed globally, and timed the result
+on the global routes, with the flow's functional constraints (propagated
+clocks, 35 ps setup and 8 ps hold uncertainty, 5% derates, 10% on the
+macros). The following table gives its figures beside the unpatched
+database timed the same way.
+
+==============================================  ===============  ==================
+Check, global routes                            Unpatched, ps    Patched, ps
+==============================================  ===============  ==================
+Worst setup, SS                                 +22.4            -581.5
+``u_counters.count[345]`` (``REC_OFF``), SS     +103.9           -581.5
+``u_installer.g_queue[0].g_entry[8]`` gate      +26.3            -112.4
+enable, SS
+Worst hold, FF                                  +12.3            +12.3
+==============================================  ===============  ==================
+
+Two paths fail, into ``REC_OFF`` (``u_counters.count[320]`` to
+``[351]``) and into the installer's clock-gate enables and
+``queue_count``. The count of discarded returns is known only once the
+group is accepted, and ``group_enqueue`` arrives about 880 ps after the
+clock, while ``REC_OFF``'s adder needs its event by about 630 ps. No
+placement of the spares closes that, and the block specification, section
+9.4, already counts a multi-bit event into an adder as a base-layer
+change. The lane mask puts a NAND3 or NAND2 and an OAI21x1 between the
+region buffers' read data (240 ps after their clock) and the room check,
+where a x2 to x6 driver fed 7 to 10 loads, against 46 to 77 ps of slack
+around the clusters that the spare map gives.
+
+The bit crosses from ``ctl_clk`` to ``clk`` in one core period. Its
+flip-flop is clocked about 70 ps after the core flops, and with its two
+buffers it is not the worst input of any kill gate. On the global routes
+the worst path from the bit's flip-flop that does not end in ``REC_OFF``
+reads -31.2 ps, into an installer clock-gate enable, against -112.4 ps
+for the worst through the mask.
+
+The timing here is an estimate from placement or global routes, with the
+region buffers' typical-only views. It is not a sign-off figure, and the
+detours that detailed routing takes through the crossbar band are not in
+it.
+
+7 Attempts
+==========
+
+Three attempts were made, each proved by the same simulation and timed by
+the same estimate at SS. The following table gives their figures
+(placement estimate, unpatched -13.9 ps on the same paths).
+
+==============================================  ============  ============  ============
+Check                                           Attempt 1     Attempt 2     Attempt 3
+==============================================  ============  ============  ============
+``REC_OFF``, ``count[345]``, SS                 -543.6 ps     -551.7 ps     +133.5 ps
+Installer clock-gate enable, worst, SS          -112.4 ps     -116.8 ps     -116.8 ps
+``queue_count[4]``, SS                          -68.5 ps      -76.6 ps      -76.6 ps
+Hold through new nets, FF                       +69.5 ps      +69.5 ps      +45.4 ps
+Spares                                          46            48            53
+Longest new net                                 90.7 um       90.7 um       104.5 um
+==============================================  ============  ============  ============
+
+Attempt 1 is the plan above, at the discard point of ``INSTALL_EN``.
+
+Attempt 2 maps the same function again so that each lane's former root
+gate keeps driving its install-side loads. The kill enters one input of
+the root gate through an OAI21, and a spare OR2 rebuilds the raw valid for
+the completion. The root gate's own delay (39 ps on lane 2) uses up the
+gain in drive, because the limit is the type decode after the region
+buffers' read data (542 ps) and the 90 um crossing of lanes 2 and 3, not
+the drive. No earlier function than ``group_enqueue`` gives the same
+count, since a waiting group must count nothing and whether it enters
+depends on the kept lanes, and the event can join ``REC_OFF`` only at the
+adder's low bits, which 656 ps of carry chain follow.
+
+Attempt 3 moves the count a register stage later: three spare flip-flops
+on ``clk`` hold the whole ``REC_OFF`` event, with the counters' own enable
+in their D, and the counter takes it one cycle later. That closes the
+count (+133.5 ps), but it changes what the counters show. A counter read
+whose data is loaded in the cycle after an event lacks that event, against
+the interface definition, section 7.4, and ``INSTALLS`` + ``REC_OFF`` =
+``RECORDS`` is off for that cycle. When ``COUNT_EN`` falls, the last
+enabled cycle's event is lost. The specification may move the discard only
+where the ports and counters show the same, so attempt 3 is not allowed,
+and its mask still misses.
+
+The edit stage changes the metal layers alone. The sign-off's frozen
+check judged its DEF against the routed release 1.2 layout with
+``base_layers``, pins, pin order and outline kept, and found no change,
+with no cell added, removed, moved or resized and 82 nets rerouted (run
+e3).
+
+The change therefore does not close in metal. It stays open in
+``signoff/pending`` with its best figures, -112.4 ps on the mask and
+-581.5 ps on ``REC_OFF`` at global route (attempt 1), and with cells not
+added, no detailed routing was started.
+
+8 Base-layer change
+===================
+
+A layout with new base layers would close the change with two local
+redesigns, estimated from the same placement. Each lane's root gate becomes
+a three-input gate of the same strength that takes the kill directly
+(AO211x2, OR3x4, OR3x2 and NOR3), with the kill decoded beside it, which
+saves about 70 ps and leaves the installer's gate enables about 30 ps short
+of their unpatched slack, for the timing repair of a full layout run to
+close. Counter 10 becomes a carry-select counter, an incrementer on bits 3
+to 31 and 29 multiplexers at its D pins (60 to 90 cells), which takes the
+discarded-return count at about +50 ps. Both rest on estimates, and
+neither was built.
