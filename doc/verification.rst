@@ -602,7 +602,11 @@ their slot or taking a queue place.
 The sign-off's bench, coverage and mutant checks on the patched RTL and
 bench (``make ci-eco13``) passed: 99.6% of lines and 99.5% of branches,
 and 30 of 30 and 20 of 20 mutants caught. None of the drawn mutants lies
-in the new logic, so the planted faults above stand in for that part.
+in the new logic, so four of the planted faults stand as the ECO
+configuration's own faults (``tests/cases/faults``), which the sign-off
+plants in a copy and which the patched bench must fail on. Its faults
+check caught all four, the bit not stored by ``test=axi`` and the others
+by ``test=return_off``.
 
 9.4 Weaknesses
 --------------

@@ -103,3 +103,21 @@ reason = "a miss names its 256-byte region PC[47:8] and its missed line PC[7:6] 
 what   = "unread_input"
 names  = ["l2_fill_data[21]", "l2_fill_data[53]", "l2_fill_data[85]", "l2_fill_data[117]", "l2_fill_data[149]", "l2_fill_data[181]", "l2_fill_data[213]", "l2_fill_data[245]", "l2_fill_data[277]", "l2_fill_data[309]", "l2_fill_data[341]", "l2_fill_data[373]", "l2_fill_data[405]", "l2_fill_data[437]", "l2_fill_data[469]", "l2_fill_data[501]"]
 reason = "instruction bit 21 of each slot is immediate bit 1 of a JAL, which moves only target bit 1; records keep target[41:2] of a 4-byte aligned PC, so the bit can never reach them (block specification, section 4.4)"
+
+# Faults planted in the new logic of the patched RTL, which the patched
+# bench must catch. The sign-off's random mutants drew none there.
+[[fault]]
+patch = "tests/cases/faults/return_off_not_stored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/rec_off_without_returns.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/slot_kept_by_returns.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/returns_ranked.patch"
+fails = "bench"

@@ -74,7 +74,7 @@ signoff-eco13: eco13-tree eco13-synth
 	$(MAKE) --no-print-directory eco13-points
 	$(MAKE) --no-print-directory eco13-scan
 	$(MAKE) --no-print-directory check-reset-x XCHECK_TREE=$(ECO13_TREE) CHECKS_OUT=$(ECO13_WORK)/checks
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults -j 4 \
 	  --out build/signoff_eco13_rtl
 	$(MAKE) --no-print-directory eco13-edit
 	signoff run $(SIGNOFF_ECO_CONFIG) --only frozen -D eco_stage=eco_1_edit -j 4 \
