@@ -12,9 +12,7 @@ cells, in the metal layers alone. The RTL change is
 ``eco/release_1_3_rtl.patch``. Its function on the routed netlist is a new
 control bit with its read-back, a per-lane mask of the installer's valid
 terms where they enter the rank, room and queue load, and a count of the
-discarded returns into ``REC_OFF``. This document gives the points of the
-release 1.2 netlist that the change joins, the spares that build it, and
-the timing that it can reach. The figures are those of the netlist patch
+discarded returns into ``REC_OFF``. The figures are those of the netlist patch
 built by ``eco/eco_points.py`` on the release 1.2 layout as ``make``
 builds it from the tree (routed DEF checksum ``99dca53f``, that of runs
 s16 and s18), whose spare map equals that of block specification,
