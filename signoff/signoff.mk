@@ -68,8 +68,11 @@ signoff: views synth
 
 # The release 1.3 ECO on the routed layout above: the patched RTL and
 # bench, the netlist patch and its proof, and the edit with its global
-# routes. Detailed routing, the views and the layout's sign-off follow
-# only once the edit meets timing at global route.
+# routes. The edit stage's DEF is judged by the sign-off's frozen check
+# and by its netlist checks: equivalence with the synthesized patched RTL,
+# the RTL compare, structure, crossings and the patched bench on the
+# edited netlist. Detailed routing, the views and the layout's sign-off
+# follow only once the edit meets timing at global route.
 signoff-eco13: eco13-tree eco13-synth
 	$(MAKE) --no-print-directory eco13-points
 	$(MAKE) --no-print-directory eco13-scan
@@ -77,8 +80,8 @@ signoff-eco13: eco13-tree eco13-synth
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults -j 4 \
 	  --out build/signoff_eco13_rtl
 	$(MAKE) --no-print-directory eco13-edit
-	signoff run $(SIGNOFF_ECO_CONFIG) --only frozen -D eco_stage=eco_1_edit -j 4 \
-	  --out build/signoff_eco13_frozen
+	signoff run $(SIGNOFF_ECO_CONFIG) --only frozen,equiv,rtl,structure,crossings,gatesim \
+	  -D eco_stage=eco_1_edit -j 4 --out build/signoff_eco13_edit
 	tclsh scripts/check_eco_slack.tcl $(ECO_REPORTS)/eco_1_edit.rpt
 
 bumps-current:
