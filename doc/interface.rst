@@ -106,27 +106,34 @@ domain loads its reset values at every ``ctl_clk`` edge in that range, the
 first being *a*\ +1 or *a*\ +2. ``rst_n`` must therefore be sampled low at
 two successive edges at least.
 
-Every ready and valid output is the AND of its register with the inverted
-reset register of its domain, so no transfer completes at an edge at which
-the logic behind the port is in reset. The core outputs fall in cycle
-*a*\ +1. The control domain takes the core reset into a ``ctl_clk``
-register, so its outputs fall one ``ctl_clk`` edge later, and a control
-transfer that completes before then is cancelled with the rest of the
-control state. The
-data outputs are driven by registers alone and still carry the values
-loaded at edge *a* in cycle *a*\ +1. From cycle *a*\ +1 on the outputs are
-as the following table gives.
+The lookup response outputs and the AXI ready and valid outputs are the
+AND of their registers with the inverted reset register of their domain.
+The lookup outputs fall in cycle *a*\ +1. The control domain takes the
+core reset into a ``ctl_clk`` register, so its outputs fall one
+``ctl_clk`` edge later, and a control transfer that completes before then
+is cancelled with the rest of the control state. ``miss_ready``,
+``l2_req_valid`` and ``l2_fill_ready`` are registers that the reset
+clears, not gated with the reset register: they still carry the values
+loaded at edge *a* in cycle *a*\ +1 and fall in cycle *a*\ +2, and a miss,
+request or line that completes at edge *a*\ +1 is discarded with the rest
+of the engine's state (section 9.1). The data outputs are driven by
+registers alone and still carry the values loaded at edge *a* in cycle
+*a*\ +1. From cycle *a*\ +1 on the outputs are as the following table
+gives.
 
 ============================  ============================================================
 Output                        Over a core reset
 ============================  ============================================================
-Core ready and valid outputs  Low from cycle *a*\ +1 to cycle *b*\ +1
 ``lkp_*`` outputs             0 from cycle *a*\ +1 to cycle *b*\ +5 (gated with the
-                              reset register like the valid outputs)
-``miss_ready``                Low from cycle *a*\ +1 until the sweep ends, high no later
+                              reset register)
+``miss_ready``                Low from cycle *a*\ +2 until the sweep ends, high no later
                               than cycle *b*\ +260
-``l2_fill_ready``             Low from cycle *a*\ +1 to cycle *b*\ +1, high from cycle
-                              *b*\ +2 (the record queue is empty)
+``l2_req_valid``              Low from cycle *a*\ +2 until a miss is accepted after the
+                              sweep
+``l2_fill_ready``             Low from cycle *a*\ +2 to cycle *b*\ +2, high from cycle
+                              *b*\ +3 (the record queue is empty; the queue's room flag
+                              is itself a register that the reset clears, so the first
+                              edge after the reset, *b*\ +1, still loads it low)
 AXI ready and valid outputs   Low from the cycle after the first ``ctl_clk`` edge that
                               samples the core reset (cycle *a*\ +2 or *a*\ +3) to
                               cycle *b*\ +3
@@ -602,9 +609,9 @@ L2 request      ``l2_req_valid`` is low from cycle *a*\ +2, also    No request u
                 when a request was waiting for ``l2_req_ready``.    sweep.
                 Requests taken at edge *a*\ +1 or earlier are
                 forgotten.
-L2 fill         ``l2_fill_ready`` is low in cycles *a*\ +2 to       A fill presented in cycle *b*\ +2 is taken, and
-                *b*\ +1. Lines accepted at edge *a*\ +1 or earlier  during the sweep it is dropped into
-                are discarded.                                      ``FILLS_DROP``.
+L2 fill         ``l2_fill_ready`` is low in cycles *a*\ +2 to       A fill presented in cycle *b*\ +2 is taken at
+                *b*\ +2. Lines accepted at edge *a*\ +1 or earlier  edge *b*\ +3, and during the sweep it is
+                are discarded.                                      dropped into ``FILLS_DROP``.
 Control port    Ready and valid outputs are low from cycle *a*\ +2  The first full ``ctl_clk`` period ends at edge
                 or *a*\ +3 to cycle *b*\ +3. Every outstanding      *b*\ +3. A request presented in it is accepted
                                                                     at edge *b*\ +5. A ``COUNT_CLR`` write taken

@@ -606,7 +606,11 @@ in the new logic, so four of the planted faults stand as the ECO
 configuration's own faults (``tests/cases/faults``), which the sign-off
 plants in a copy and which the patched bench must fail on. Its faults
 check caught all four, the bit not stored by ``test=axi`` and the others
-by ``test=return_off``.
+by ``test=return_off``. A fifth fault, the record ring read as having room
+in a core reset, raises ``l2_fill_ready`` one cycle early after the reset;
+the reset case of ``test=return_off`` caught it ("fill presented in cycle
+b+2 not taken at edge b+3"), which shows that the exact check of that edge
+fails on a wrong design.
 
 9.4 Weaknesses
 --------------
@@ -628,6 +632,10 @@ by ``test=return_off``.
 - Seeds 1 and 2 of the random run draw other stimulus than in release
   1.2, because bit 5 is drawn, and a clearing write never changes bit 5.
 - The reset test saw ``l2_fill_ready`` first high in cycle *b*\ +3 after a
-  core reset, one cycle after the interface definition's *b*\ +2, on the
-  release 1.2 and 1.3 RTL alike. It accepts either edge, and the
-  difference stands open.
+  core reset, one cycle after the *b*\ +2 that the interface definition
+  then gave, on the release 1.2 and 1.3 RTL alike. The record ring's room
+  flag is a register that the reset clears, so the first edge after the
+  reset still loads the ready low. The base layers of release 1.2 fix that
+  behaviour, so the interface definition, sections 2.2 and 9.1, now gives
+  *b*\ +3, and the test pins the fill presented in cycle *b*\ +2 to edge
+  *b*\ +3 exactly. The release 1.2 testbench does not check that edge.

@@ -105,7 +105,10 @@ names  = ["l2_fill_data[21]", "l2_fill_data[53]", "l2_fill_data[85]", "l2_fill_d
 reason = "instruction bit 21 of each slot is immediate bit 1 of a JAL, which moves only target bit 1; records keep target[41:2] of a 4-byte aligned PC, so the bit can never reach them (block specification, section 4.4)"
 
 # Faults planted in the new logic of the patched RTL, which the patched
-# bench must catch. The sign-off's random mutants drew none there.
+# bench must catch. The sign-off's random mutants drew none there. The
+# last one raises l2_fill_ready one cycle early after a core reset, which
+# the reset case of test=return_off pins to edge b+3 (interface
+# definition, sections 2.2 and 9.1).
 [[fault]]
 patch = "tests/cases/faults/return_off_not_stored.patch"
 fails = "bench"
@@ -120,4 +123,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/returns_ranked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/fill_ready_early.patch"
 fails = "bench"
