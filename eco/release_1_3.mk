@@ -146,3 +146,15 @@ $(ECO13_CHAINS): $(ECO13_CONNECTIONS) $(RESULTS)/scan_chains.tsv
 eco13-scan: $(ECO13_CHAINS) $(ECO13_POINTS)/check.rpt
 	tclsh scripts/scan_shift_sim.tcl -netlist $(ECO13_POINTS)/menkib_rpf.v -chains $(ECO13_CHAINS) \
 	  -work $(ECO13_WORK)/scan/sim
+
+# Picture of the spares that the edit uses, with each changed net drawn as
+# a spanning tree over its cells (the README's release 1.3 picture)
+ECO13_PICTURE = $(ECO13_WORK)/menkib_rpf_eco13.png
+
+$(ECO13_PICTURE): $(ECO_RESULTS)/eco_1_edit.def $(ECO13_CONNECTIONS) eco/eco_picture.py
+	DEF_FILE=$(ECO_RESULTS)/eco_1_edit.def CONNECTIONS=$(ECO13_CONNECTIONS) IMAGE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r eco/eco_picture.py
+
+.PHONY: eco13-picture
+eco13-picture: eco13-edit
+	$(MAKE) --no-print-directory $(ECO13_PICTURE)
