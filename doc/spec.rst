@@ -174,8 +174,8 @@ of an earlier accepted miss that is still being allocated (counted in
 ``MISS_TRACKED``). Otherwise it takes the lowest free slot, and the slot's
 missed line is PC[7:6].
 
-``miss_ready`` is a register output gated with the reset register. It is high only outside reset and the
-sweep, and only when a slot is certain to be free for any miss that it
+``miss_ready`` is a register output that the reset register clears. It
+is high only outside reset and the sweep, and only when a slot is certain to be free for any miss that it
 accepts.
 
 A slot stays in use until all four of its lines have been accepted and
