@@ -153,6 +153,12 @@ other, since the tie cells do not change.
 Twenty-two pins of existing cells move to new nets, and the inverter
 ``u_ctl_regs._0844_`` is left without a load.
 
+``doc/images/menkib_rpf_eco13_spares.png`` draws the used spares in red
+over the edit stage's DEF, with the other spares in black and each of the
+81 nets whose pins change as a rectilinear spanning tree over its cells in
+blue, 3,969 um in all (``make eco13-picture``, ``eco/eco_picture.py``,
+run s20).
+
 3 Scan
 ======
 
@@ -314,6 +320,17 @@ check judged its DEF against the routed release 1.2 layout with
 ``base_layers``, pins, pin order and outline kept, and found no change,
 with no cell added, removed, moved or resized and 82 nets rerouted (run
 e3).
+
+The sign-off also judged the netlist of the edit stage's DEF, the release
+1.2 layout with the 46 spares joined, against the patched RTL and its
+synthesized netlist (``signoff run signoff/menkib_rpf_eco.toml --only
+frozen,equiv,rtl,structure,crossings,gatesim -D eco_stage=eco_1_edit``, a
+step of ``make signoff``). Equivalence with the synthesized patched RTL,
+the RTL compare, structure and crossings passed, and the gate-level
+simulation ran the ten runs of the patched testbench on the synthesized
+and the edited netlists from three random starts and from all ones, 20 of
+20 passing (run s20). This judges the function of the edit, not its
+timing, and the netlist carries no detailed route.
 
 The change therefore does not close in metal. It stays open in
 ``signoff/pending`` with its best figures, -112.4 ps on the mask and

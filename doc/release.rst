@@ -424,10 +424,8 @@ part of its margin above flat timing (integration notes, section 11).
 
 The reset test of the release 1.3 testbench saw ``l2_fill_ready`` first
 high in cycle *b*\ +3 after a core reset, where the interface definition,
-sections 2.2 and 9.1, gives *b*\ +2, on the RTL of release 1.2 and of
-release 1.3 alike. The release 1.2 testbench does not check that edge
-exactly. The difference stands open until the definition or the RTL is
-corrected.
+sections 2.2 and 9.1, then gave *b*\ +2, on the RTL of release 1.2 and of
+release 1.3 alike. The definition has since been corrected (section 6).
 
 5 Release 1.3, open
 ===================
@@ -442,6 +440,30 @@ the patched RTL, misses setup at SS at global route by 581.5 ps into
 ``REC_OFF`` and by 112.4 ps at the installer's clock gates (run e3), and
 three attempts did not close it (ECO plan, section 7). It stands in
 ``signoff/pending``, and the base-layer change that it needs is given in
-the ECO plan, section 8. Releases 1.2.1 (``b0655d2``, built from
+the ECO plan, section 8. ``make signoff`` from a clean clone of commit
+``8cf7383`` (run s20) gave the block SIGNOFF PASS with every own check
+passing and the figures of run s18, passed the sign-off's checks of the
+patched RTL and bench and its frozen, equivalence, RTL compare,
+structure, crossings and gate-level checks of the edit's netlist, and
+ended on the edit's own slack check, as the pending row gives. Releases 1.2.1 (``b0655d2``, built from
 ``d6b58c3``), 1.2 (``f994b64``), 1.1 (``37809f5``) and 1.0 (``730483b``)
 are unchanged, and no layer of any release was changed.
+
+6 Corrections to the documents
+==============================
+
+The interface definition, section 2.2, said that every ready and valid
+output is the AND of its register with the inverted reset register, and
+gave ``l2_fill_ready`` high again from cycle *b*\ +2 after a core reset.
+In the RTL of every release, ``miss_ready``, ``l2_req_valid`` and
+``l2_fill_ready`` are registers that the reset clears, not gated with
+it: they carry the value loaded at edge *a* in cycle *a*\ +1 and fall in
+cycle *a*\ +2, as section 9.1 of the definition already gave, and a miss,
+request or line that completes at edge *a*\ +1 is discarded.
+``l2_fill_ready`` rises in cycle *b*\ +3, because the record ring's room
+flag is itself a register that the reset clears. The definition (sections
+2.2 and 9.1) and the block specification (sections 3.2, 4.1 and 4.3) now
+give these edges. No layer and no view changes: the behaviour is that of the
+released layouts. The release 1.3 testbench pins the first fill after a
+core reset to edge *b*\ +3, and a planted fault that raises the ready one
+cycle early fails it (verification plan, section 9.3).

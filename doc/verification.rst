@@ -612,6 +612,12 @@ the reset case of ``test=return_off`` caught it ("fill presented in cycle
 b+2 not taken at edge b+3"), which shows that the exact check of that edge
 fails on a wrong design.
 
+The sign-off's gate-level check ran the ten runs of the patched bench on
+the synthesized patched netlist and on the netlist of the ECO edit stage's
+DEF, the release 1.2 layout with its 46 spares joined, each from three
+random starts and from all ones, and all 20 passed (run s20). The edited
+netlist has no detailed route, so these runs judge its function alone.
+
 9.4 Weaknesses
 --------------
 

@@ -105,7 +105,9 @@ not allow.
 
 Detailed routing, the views of the ECO layout, DRC, antennas, LVS and the
 ECO configuration's other layout checks were not run, since the edit misses
-setup by hundreds of picoseconds at global route. The equivalence checker
+setup by hundreds of picoseconds at global route. The sign-off's logic and
+gate-level checks of the edit's netlist were added to ``make signoff``
+afterwards and passed in run s20 (``s20_eco13.rst``). The equivalence checker
 was not run on the netlists of attempts 2 and 3. The spare list with the
 used spares marked and a renewed spare map were not written, since no ECO
 layout was kept.

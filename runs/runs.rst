@@ -106,6 +106,11 @@ s18    f10     PASS, 29 passed              none; release 1.2.1, ``make signoff`
                                             every own check passed
 s19    f10     PASS, 30 passed              none; ``signoff run --release`` on the build of
                                             s18, release bars, record check included
+s20    f10,    PASS, 29 passed (block);     release 1.3 ECO's own slack check, in
+       e3      ECO RTL 6 and edit 6         ``signoff/pending``; ``make signoff`` from a clean
+               checks passed                clone of commit ``8cf7383`` beside the locked
+                                            limits, with ``--record``, figures equal to s18's
+                                            (``s20_eco13.rst``)
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1
