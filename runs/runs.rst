@@ -111,6 +111,8 @@ s20    f10,    PASS, 29 passed (block);     release 1.3 ECO's own slack check, i
                checks passed                clone of commit ``8cf7383`` beside the locked
                                             limits, with ``--record``, figures equal to s18's
                                             (``s20_eco13.rst``)
+s21    f10     PASS, 30 passed              none; ``signoff run --release`` on the block
+                                            build of s20, release bars, record check included
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1

@@ -96,6 +96,11 @@ most 256). The three goals of the lock (fill rate, macro power and die
 area) need the figures of a routed ECO layout, which does not exist, and
 were not judged for the ECO.
 
+``signoff run signoff/menkib_rpf.toml --release`` on the block's build of
+this run (run s21) passed the release bars, the record check included::
+
+   SIGNOFF PASS menkib_rpf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 3 Not run
 =========
 
