@@ -101,6 +101,13 @@ this run (run s21) passed the release bars, the record check included::
 
    SIGNOFF PASS menkib_rpf: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+After run s21, the DRC check ran six times more on the same build, each
+with another draw of 80 of the die's 400 windows (``signoff run
+signoff/menkib_rpf.toml --only drc --seed N``, N from 2 to 7). Every draw
+passed with no violation, the unjudged markers of the rules that stock
+blocks break numbering 74,061 to 78,330 a draw. The draws are independent
+and overlap, and the windows that they cover together were not counted.
+
 3 Not run
 =========
 
