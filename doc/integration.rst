@@ -61,8 +61,14 @@ at two successive ``clk`` edges at least, so that the control domain sees a
 After ``rst_n`` is released the block sweeps its tier for 256 cycles. In
 that time lookups are answered on schedule with no hit and ``miss_ready``
 is low, and ``miss_ready`` is high no later than 260 cycles after release.
-The cycle-level timing of both resets is given in the interface
-definition, sections 2 and 9.
+``miss_ready``, ``l2_req_valid`` and ``l2_fill_ready`` are registers that
+the reset clears, not gated with it, so they still hold their values in
+the cycle after ``rst_n`` is first sampled low, and a miss, request or
+line that completes at the next edge is discarded with the rest of the
+engine's state. ``l2_fill_ready`` is first high in the third cycle after
+release. The cycle-level timing of both resets is given in the interface
+definition, sections 2 and 9 (corrected as the release notes, section 6,
+give).
 
 3.1 L2 across a core reset
 --------------------------
