@@ -3,7 +3,9 @@
 # ===========================================================================
 
 # The tree's own RTL stays that of release 1.2. Release 1.3 is built in a
-# copy of the tree with its patches applied, RTL first, then the bench.
+# copy of the tree with its patches applied: the function, then the
+# structure for new base layers, then the bench. The metal-only attempt
+# takes the function and bench patches alone.
 ECO13_WORK    = $(CURDIR)/build/eco13
 ECO13_TREE    = $(ECO13_WORK)/tree
 ECO13_SYNTH   = $(ECO13_WORK)/synth
@@ -37,18 +39,57 @@ $(ECO13_TREE)/patches.sha256: $(ECO13_STAMPS)/tree.key
 ECO13_DESIGN = $(ECO13_WORK)/design.json
 
 $(ECO13_DESIGN): $(ECO13_TREE)/patches.sha256
-	python3 -c 'import json, sys; \
-	  tree = sys.argv[2]; design = json.load(open(sys.argv[1])); \
-	  lead = lambda path: tree + "/" + path; \
-	  design["files"] = [lead(path) for path in design["files"]]; \
-	  design["inc"] = [lead(path) for path in design["inc"]]; \
-	  design["bench"]["files"] = [lead(path) for path in design["bench"]["files"]]; \
-	  design["bench"]["inc"] = [lead(path) for path in design["bench"]["inc"]]; \
-	  design["model"] = lead(design["model"]); \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO13_TREE)/design.json build/eco13/tree $@
+	python3 eco/lead_design.py $(ECO13_TREE)/design.json build/eco13/tree $@
 
 eco13-tree: $(ECO13_TREE)/patches.sha256 $(ECO13_DESIGN)
+
+# ---------------------------------------------------------------------------
+# Release 1.3 tree for new base layers
+# ---------------------------------------------------------------------------
+
+R13_WORK    = $(CURDIR)/build/release_1_3
+R13_TREE    = $(R13_WORK)/tree
+R13_SYNTH   = $(R13_WORK)/synth
+R13_STAMPS  = $(R13_WORK)/stamps
+R13_PATCHES = eco/release_1_3_rtl.patch eco/release_1_3_structure.patch eco/release_1_3_bench.patch
+R13_DESIGN  = $(R13_WORK)/design.json
+
+$(R13_STAMPS)/tree.key: FORCE
+	@mkdir -p $(R13_STAMPS)
+	$(call content_key,$(ECO13_COPIED) $(R13_PATCHES))
+
+$(R13_TREE)/patches.sha256: $(R13_STAMPS)/tree.key
+	rm -rf $(R13_TREE)
+	mkdir -p $(R13_TREE)
+	cp --parents $(ECO13_COPIED) $(R13_TREE)
+	for patch in $(R13_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(R13_TREE) < $$patch || exit 1; \
+	done
+	sha256sum $(R13_PATCHES) > $@
+
+$(R13_DESIGN): $(R13_TREE)/patches.sha256
+	python3 eco/lead_design.py $(R13_TREE)/design.json build/release_1_3/tree $@
+
+.PHONY: r13-tree r13-synth
+r13-tree: $(R13_TREE)/patches.sha256 $(R13_DESIGN)
+
+R13_NETLIST = $(R13_SYNTH)/menkib_rpf.v
+
+$(R13_STAMPS)/synth.key: $(R13_TREE)/patches.sha256 FORCE
+	@cd $(R13_TREE) && sha256sum rtl/rtl.f $$(cat rtl/rtl.f) \
+	  $(filter-out constraints/menkib_rpf.views.sdc constraints/menkib_rpf.harness.sdc,\
+	    $(wildcard constraints/*.sdc)) > $@.new
+	@sha256sum $(CURDIR)/tools/synth.tcl $(CURDIR)/tools/tools.mk >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R13_NETLIST): $(R13_STAMPS)/synth.key
+	@mkdir -p $(R13_SYNTH)
+	$(SYNTH_RUN) $(R13_TREE) $(R13_SYNTH) > $(R13_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(R13_SYNTH)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(R13_SYNTH)/synth.log || true
+	@cat $(R13_SYNTH)/units.rpt
+
+r13-synth: $(R13_NETLIST)
 
 # ---------------------------------------------------------------------------
 # Synthesis of the patched tree
