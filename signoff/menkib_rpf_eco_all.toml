@@ -82,3 +82,55 @@ what   = "unread_input"
 names  = ["l2_fill_data[21]", "l2_fill_data[53]", "l2_fill_data[85]", "l2_fill_data[117]", "l2_fill_data[149]", "l2_fill_data[181]", "l2_fill_data[213]", "l2_fill_data[245]", "l2_fill_data[277]", "l2_fill_data[309]", "l2_fill_data[341]", "l2_fill_data[373]", "l2_fill_data[405]", "l2_fill_data[437]", "l2_fill_data[469]", "l2_fill_data[501]"]
 reason = "instruction bit 21 of each slot is immediate bit 1 of a JAL, which moves only target bit 1; records keep target[41:2] of a 4-byte aligned PC, so the bit can never reach them (block specification, section 4.4)"
 
+
+# Faults planted in the release 1.3 RTL, which its bench must catch: the
+# five of the metal-only attempt, then faults of the lane kill and of the
+# carry-select REC_OFF. The increment fault at bit 31 needs 2^31 discards
+# and is not caught, a listed miss (verification plan, section 9.4).
+[[fault]]
+patch = "tests/cases/faults/r13_return_off_not_stored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_rec_off_without_returns.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_slot_kept_by_returns.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_returns_ranked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_fill_ready_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_carry_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_increment_top_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_enter_on_accept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_enter_on_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_kill_load_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_returns_need_room.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_return_count_lane.patch"
+fails = "bench"
