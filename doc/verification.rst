@@ -540,27 +540,70 @@ random run's clears do not reach.
 =============
 
 Release 1.3 adds ``CTRL.RETURN_OFF`` (interface definition, sections 7.3
-and 8.6). Its testbench and reference model changes stand as
-``eco/release_1_3_bench.patch``, applied after the RTL patch to a copy of
-the tree (``make eco13-tree``), so the tree's own bench stays that of
-release 1.2. The tests were written from the interface definition and the
-block specification before the RTL patch was read.
+and 8.6). It is built for new base layers, with each lane's return kill at
+the root of its install-side valid term and a carry-select ``REC_OFF``
+whose returns sum is selected last by the group's entry into its queues
+(ECO plan, section 9). The testbench and reference model changes stand as
+``eco/release_1_3_bench.patch``, which applies after the RTL patches to a
+copy of the tree, so the tree's own bench stays that of release 1.2. The
+same patch applies to the metal-only attempt, which takes the function
+patch alone. The tests were written from the interface definition and the
+block specification.
 
 9.1 Model
 ---------
 
-The model judges every record in the cycle in which its group is accepted.
-``INSTALL_EN`` 0 discards the whole group, and ``RETURN_OFF`` 1 discards
-its returns, which then need no queue room. Both count in ``REC_OFF``, and
-``INSTALLS`` + ``REC_OFF`` = ``RECORDS`` is checked at every quiet point
-where the counts are exact. ``RETURN_OFF`` takes its new value at the
-commit edge of its write, is cleared by a control reset at edge *A*\ +2 and
-by a core reset, and reads back in bit 5.
+The model judges every record at the edge at which the installer accepts
+its group. It takes that edge from the ring schedule of the block
+specification, section 7.2, as the following table gives for a line
+accepted at edge *c*.
 
-Where a change of the bit can meet a return in flight, the model marks the
-return unknown, and settles it later at a quiet point by a lookup of the
-drained tier, by the rule that returns are judged in ring order, or by the
-``REC_OFF`` count.
+=================================================  ==========================
+Step                                               Edge
+=================================================  ==========================
+Kept records of the line in the record queue       *c*\ +2
+Ring write, four records a cycle from the queue's  *c*\ +3 or later, in order
+head
+Group read from the ring                           one edge after its write
+Group accepted, each record judged                 two edges after its write
+=================================================  ==========================
+
+Outside a hold stretch (section 2) the model takes it, as its visibility
+margin does, that no bank queue lacks room, so the judging edge of every
+record is known when its line is accepted. A write
+of ``RETURN_OFF`` that commits at edge *E* judges again under the new
+value every return whose edge is *E*\ +1 or later, and a control reset
+does the same at *A*\ +2. ``INSTALL_EN`` 0 discards the whole group,
+``RETURN_OFF`` 1 its returns, which then need no queue room, and both
+count in ``REC_OFF``. ``INSTALLS`` + ``REC_OFF`` = ``RECORDS`` is checked
+at every quiet point where the counts are exact.
+
+In a hold stretch the order of tier writes across banks decides when a
+group finds room, and the specification leaves that order free (section
+6.1). A return that a change meets there stays unknown until it is
+settled at a quiet point by a lookup of the drained tier, by the rule that
+returns are judged in ring order, or by the ``REC_OFF`` count. Lookups of
+its bank are checked loosely meanwhile. The schedule is taken up again
+once the engine has drained after the stretch.
+
+The testbench reads no signal inside the block. The sign-off's rules for a
+testbench forbid it, and the synthesized and routed netlists keep only
+register names, which differ from the RTL's, so a probe of the group's
+acceptance would not build on them. The schedule was compared once with
+the installer's ring read pointer in a probe copy of the testbench, which
+is not kept: on the RTL of release 1.3, in the ten runs and random seeds 3
+to 5, each of 52,536 records outside hold stretches was accepted at its
+scheduled edge.
+
+The same schedule gives the edges at which ``RECORDS`` (the ring write)
+and ``REC_OFF`` (the judging edge) count. A read of either after a clear
+under traffic is therefore checked exactly, while every event since the
+clear has a known edge and ``COUNT_EN`` has stayed 1. Of the twelve
+counters of section 8.3 that were checked against bounds, these two are
+now exact outside hold stretches. The other ten keep their bounds,
+because their counting stages (the fill port, the predecoder, the miss
+path, the tier writes and the way compare) are not fixed by the
+specification.
 
 9.2 Tests
 ---------
@@ -580,61 +623,126 @@ Run                         Content
                             region of 16 records drains and while a group waits for room;
                             four sets and clears under traffic; each reset alone in
                             mid-traffic with the bit set, with an access on every port in
-                            the first cycle after it
+                            the first cycle after it; 31 groups of one to four returns,
+                            whose sums carry ``REC_OFF`` out of bits 2:0 twelve times,
+                            from 7 with each group size; ``INSTALL_EN`` 0 regions to 127
+                            and 255, each followed by a group that carries into bit 7 or
+                            bit 8, with ``REC_OFF`` read after every region; a clearing
+                            write at edge *K* with a group of three returns accepted at
+                            *K*\ -1, *K* and *K*\ +1 and ``REC_OFF`` at 7, which must
+                            then read 0, 0 and 3; a branch beside a discarded return of
+                            its bank, with one place left in the held queue, returned
+                            from its group's edge
 ``test=random``             bit 5 drawn with the other ``CTRL`` bits, in quiet writes and in
                             a step that flips it under traffic
 others                      unchanged, with the workload's figures equal to release 1.2's
 ==========================  ================================================================
 
+``REC_OFF`` near its wrap (0xFFFF_FFF8 and above) is not reached. The
+counter is only cleared by the core reset and ``COUNT_CLR``, and the
+testbench may not load it from inside the block, so it would take about
+2^32 discards.
+
 9.3 Results
 -----------
 
-Ten runs of the patched bench passed on the patched RTL in 4.4 s of
-simulation, and random seeds 3 to 100 passed as well. On the release 1.2
-RTL the ``return_off``, ``axi`` and random runs fail, as they must. Twelve
-faults planted in the new logic were each caught by ``test=return_off``:
-the bit not stored, not reset, not read back, not cleared, or written
-without strobe 0; returns discarded while the bit is 0; ``REC_OFF`` not
-counting them, or counting them while their group waits; returns in a
-queue dropped; the judging edge one cycle late; discarded returns keeping
-their slot or taking a queue place.
+The figures below are of the run of 2026-12-22 on the release 1.3 tree
+(``make r13-tree``) and on the metal-only tree (``make eco13-tree``),
+both with this patch. The following table gives the sign-off commands.
 
-The sign-off's bench, coverage and mutant checks on the patched RTL and
-bench (``make ci-eco13``) passed: 99.6% of lines and 99.5% of branches,
-and 30 of 30 and 20 of 20 mutants caught. None of the drawn mutants lies
-in the new logic, so four of the planted faults stand as the ECO
-configuration's own faults (``tests/cases/faults``), which the sign-off
-plants in a copy and which the patched bench must fail on. Its faults
-check caught all four, the bit not stored by ``test=axi`` and the others
-by ``test=return_off``. A fifth fault, the record ring read as having room
-in a core reset, raises ``l2_fill_ready`` one cycle early after the reset;
-the reset case of ``test=return_off`` caught it ("fill presented in cycle
-b+2 not taken at edge b+3"), which shows that the exact check of that edge
-fails on a wrong design.
+=============================================================================  ===========================================
+Command                                                                        Result
+=============================================================================  ===========================================
+``signoff run signoff/menkib_rpf_eco_all.toml --only design,bench``            Design PASS, 10 of 10 runs PASS in
+                                                                               1.8 s of simulation
+``signoff run signoff/menkib_rpf_eco.toml --only design,bench``                Design PASS, 10 of 10 runs PASS
+``signoff run signoff/menkib_rpf_eco_all.toml --only faults``                  11 of 12 faults caught, FAIL
+``signoff run signoff/menkib_rpf_eco_all.toml --only coverage,mutants``        Lines 99.6% (566 of 568), branches
+                                                                               99.5% (187 of 188), 30 of 30 and 20 of
+                                                                               20 mutants caught, PASS
+``signoff run signoff/menkib_rpf_eco_all.toml --only mutants --seed 2``        29 of 30 and 19 of 20 mutants caught,
+                                                                               PASS
+=============================================================================  ===========================================
 
-The sign-off's gate-level check ran the ten runs of the patched bench on
-the synthesized patched netlist and on the netlist of the ECO edit stage's
-DEF, the release 1.2 layout with its 46 spares joined, each from three
-random starts and from all ones, and all 20 passed (run s20). The edited
-netlist has no detailed route, so these runs judge its function alone.
+The unknown returns of the runs are given in the following table. The
+first release 1.3 bench left 5 of 31 returns unknown in the traffic case
+of ``test=return_off`` until the next core reset.
+
+==============================================  ==========================  ================================
+Run or case                                     Returns judged again at a   Unknown, and left open after
+                                                change                      probes and ``REC_OFF``
+==============================================  ==========================  ================================
+``test=return_off``, traffic case               14                          0
+``test=return_off``, whole run                  29                          6, none left open
+``test=random +seed=1`` and ``+seed=2``         9 and 3                     0
+``test=random``, seeds 1 to 20                  85                          31 to 572 in 11 seeds, some left
+                                                                            open in seeds 7, 12, 14 and 16
+==============================================  ==========================  ================================
+
+The six unknown returns of ``test=return_off`` are those of the two cases
+in which a group waits for a held queue, which the probes settle. In the
+random run the unknown returns come from dense stretches, which the run
+treats as hold stretches, with the bit flipped.
+
+The sign-off plants each fault of the following table in a copy of the
+release 1.3 tree and requires a run of the testbench to fail.
+
+======================================================  ================================================
+Fault                                                   Caught by
+======================================================  ================================================
+``RETURN_OFF`` never written                            ``test=axi``, ``CTRL`` read-back
+Discarded returns not counted in ``REC_OFF``            ``test=return_off``, ``REC_OFF`` 0 against 8
+Discarded returns take a queue rank                     ``test=return_off``, branch of five in one set
+Discarded returns do not complete for the slot          ``test=return_off``, slot kept
+``l2_fill_ready`` one cycle early after a core reset    ``test=return_off``, fill at *b*\ +3
+Carry out of bits 2:0 ignored                           ``test=return_off``, ``REC_OFF`` 0 against 8
+No carry into bit 31 of the increment                   not caught, a listed miss (section 9.4)
+Returns sum selected by ``group_accept``                ``test=axi``, ``REC_OFF`` after ``INSTALL_EN`` 0
+Returns sum selected by ``group_valid``                 ``test=axi``, ``REC_OFF`` after ``INSTALL_EN`` 0
+Kill left out of the rank and room                      ``test=return_off``, ``INSTALLS`` 24 against 16
+Kill left out of the room                               ``test=return_off``, ``INSTALLS`` 24 against 16
+Discarded-return count without lane 3                   ``test=return_off``, ``REC_OFF`` 6 against 8
+======================================================  ================================================
+
+The branch that coverage does not reach is the compactor's limit on ring
+room of section 5. The first mutant draw holds one mutant in the new
+logic, bit 21 of the ``REC_OFF`` increment inverted, which the random run
+caught. The second holds one there, bit 8 of the counter's next value on
+the branch that the group's entry selects, which ``test=resets`` caught.
+Its survivors are 23 (bit 5 of a queue head's age key, section 6.1) and
+90 (bit 2 of slot 2's line count, section 6.2), which the new tests do
+not touch.
+
+Gate-level runs were not made with this patch, because the final layout
+of release 1.3 was not yet built. The testbench still reads only ports,
+as it did in run s20, where the first release 1.3 bench passed on the
+synthesized and the edited netlists.
 
 9.4 Weaknesses
 --------------
 
-- While a return is unknown, lookups of its bank are checked loosely (a
-  hit must match a record that may be present), and misses and
-  multi-hits are checked only once it is settled. With several changes
-  close together, 5 of 31 returns in the traffic part of
-  ``test=return_off`` stayed unknown until the next core reset.
+- Returns that a ``RETURN_OFF`` change meets in a hold stretch are unknown
+  until a quiet point, and their banks' lookups are checked loosely
+  meanwhile, because the specification leaves the order of tier writes
+  across banks free. The random run flips the bit in dense stretches, and
+  in seeds 7, 12, 14 and 16 of 20 some returns stay open until the next
+  core reset. Seeds 1 and 2 of ``design.json`` leave none unknown.
+- The ring schedule rests on the chain of the block specification,
+  section 7.2, read as exact outside hold stretches. It was compared with
+  the RTL once, in a probe copy that is not kept.
+- ``REC_OFF`` at 0xFFFF_FFF8 and above, and the carry of the increment into
+  its top bits, are not reached. The fault without a carry into bit 31
+  stays planted and is not caught.
 - The ring-order rule and what it settles are used only when one change
-  is in flight.
-- A settled return leaves a counter's upper bound one higher until the
-  next clear.
-- The judging-edge cases rely on a calibrated lead of five edges from a
-  line to the installer in an idle engine, which only the kept cases
-  check again. The model's judging window of *c*\ +1 to *c*\ +12 for a
-  record of a line taken at edge *c* is assumed; the specification bounds
-  only *c*\ +12.
+  is in flight. A settled return leaves a counter's upper bound one higher
+  until the next clear.
+- The clear and queue-room cases time their lines by the same schedule,
+  so an error in it would move the stimulus and the expectation together.
+  Their exact ``REC_OFF`` and first-hit checks still fail on a wrong
+  design.
+- A core reset or a control reset at the edge of a group of returns is
+  not pinned. The reset cases run under traffic and are checked at the
+  next quiet point.
 - Seeds 1 and 2 of the random run draw other stimulus than in release
   1.2, because bit 5 is drawn, and a clearing write never changes bit 5.
 - The reset test saw ``l2_fill_ready`` first high in cycle *b*\ +3 after a
