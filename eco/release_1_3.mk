@@ -170,10 +170,12 @@ eco13-edit: $(ECO13_POINTS)/check.rpt
 # patch moves to it.
 ECO13_CHAINS = $(ECO13_WORK)/scan/scan_chains.tsv
 
-$(ECO13_CHAINS): $(ECO13_CONNECTIONS) $(RESULTS)/scan_chains.tsv
-	@mkdir -p $(dir $@)
-	flop=$$(awk -F'\t' '$$2 == "SI" && $$1 ~ /^spare_/ {print $$1}' $(ECO13_CONNECTIONS)); \
-	next=$$(awk -F'\t' '$$2 == "SI" && $$1 !~ /^spare_/ {print $$1}' $(ECO13_CONNECTIONS)); \
+# chain_with_flop CONNECTIONS writes the block's chains with the spare
+# flip-flop of the connection list put ahead of the register whose scan
+# input the patch moves to it
+define chain_with_flop
+	flop=$$(awk -F'\t' '$$2 == "SI" && $$1 ~ /^spare_/ {print $$1}' $(1)); \
+	next=$$(awk -F'\t' '$$2 == "SI" && $$1 !~ /^spare_/ {print $$1}' $(1)); \
 	test -n "$$flop" -a -n "$$next" || { echo "eco13: no scan link in the patch"; exit 1; }; \
 	awk -F'\t' -v OFS='\t' -v flop="$$flop" -v next_flop="$$next" \
 	  'NR == 1 {print; next} \
@@ -182,6 +184,11 @@ $(ECO13_CHAINS): $(ECO13_CONNECTIONS) $(RESULTS)/scan_chains.tsv
 	   {if ($$1 in shift) $$2 = $$2 + 1; print} \
 	   END {if (!found) exit 1}' $(RESULTS)/scan_chains.tsv > $@.new
 	mv $@.new $@
+endef
+
+$(ECO13_CHAINS): $(ECO13_CONNECTIONS) $(RESULTS)/scan_chains.tsv
+	@mkdir -p $(dir $@)
+	$(call chain_with_flop,$(ECO13_CONNECTIONS))
 
 .PHONY: eco13-scan
 eco13-scan: $(ECO13_CHAINS) $(ECO13_POINTS)/check.rpt
@@ -199,3 +206,55 @@ $(ECO13_PICTURE): $(ECO_RESULTS)/eco_1_edit.def $(ECO13_CONNECTIONS) eco/eco_pic
 .PHONY: eco13-picture
 eco13-picture: eco13-edit
 	$(MAKE) --no-print-directory $(ECO13_PICTURE)
+
+# ---------------------------------------------------------------------------
+# Release 1.3 in new cells on the routed release 1.2 layout
+# ---------------------------------------------------------------------------
+
+# The same points as the metal-only patch, found by function, with new
+# cells in place of the spares but for the control bit's flip-flop, which
+# the ECO plan takes from cluster c03 because it already hangs on ctl_clk
+R13_POINTS     = $(R13_WORK)/points
+R13_CELLS      = $(R13_POINTS)/cells.tsv
+R13_FLOP       = spare_c03_flop_1
+R13_ECO_WORK   = $(CURDIR)/build/eco_all
+R13_ECO_RESULTS = $(R13_ECO_WORK)/results/asap7/menkib_rpf/base
+R13_ECO_REPORTS = $(R13_ECO_WORK)/reports/asap7/menkib_rpf/base
+
+$(R13_CELLS): $(RESULTS)/6_final.def eco/eco_all_points.py $(ECO13_POINT_FILES)
+	@mkdir -p $(R13_POINTS)
+	python3 eco/eco_all_points.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
+	  --flop $(R13_FLOP) --out $(R13_POINTS) $(ECO13_LIBS) \
+	  > $(R13_POINTS)/eco_all_points.log 2>&1 || { tail -20 $(R13_POINTS)/eco_all_points.log; exit 1; }
+	@tail -1 $(R13_POINTS)/eco_all_points.log
+
+R13_SETTINGS = ECO_WORK=$(R13_ECO_WORK) ECO_EDIT=flow/eco/return_off_all.tcl \
+  ECO_EDIT_INPUTS="$(R13_CELLS) $(R13_POINTS)/connections.tsv" \
+  ECO_CELL_LIST=$(R13_CELLS) ECO_CONNECTIONS=$(R13_POINTS)/connections.tsv ECO_METAL_ONLY=0 \
+  ECO_CELLS="eco13_*"
+
+.PHONY: r13-points r13-edit r13-eco r13-views
+r13-points: $(R13_CELLS)
+
+r13-edit: $(R13_CELLS)
+	$(MAKE) --no-print-directory $(R13_ECO_RESULTS)/eco_1_edit.odb $(R13_SETTINGS)
+
+# Scan chains of the new layout, with the bit's flip-flop in chain 4
+R13_CHAINS = $(R13_ECO_RESULTS)/scan_chains.tsv
+
+$(R13_CHAINS): $(R13_POINTS)/connections.tsv $(RESULTS)/scan_chains.tsv
+	@mkdir -p $(dir $@)
+	$(call chain_with_flop,$(R13_POINTS)/connections.tsv)
+
+# Detailed route, repair of the new cells, refill, final files and GDS
+r13-eco: $(R13_CELLS) $(R13_CHAINS)
+	$(MAKE) --no-print-directory $(R13_ECO_RESULTS)/6_final.gds $(R13_SETTINGS)
+
+# Views of the new layout, in folders of their own
+R13_VIEW_SETTINGS = $(R13_SETTINGS) VIEW_RESULTS=$(R13_ECO_RESULTS) VIEW_REPORTS=$(R13_ECO_REPORTS) \
+  VIEW_LOGS=$(R13_ECO_WORK)/logs/asap7/menkib_rpf/base VIEW_STAMPS=$(R13_STAMPS) \
+  VIEW_KEY_INPUT=$(R13_ECO_WORK)/stamps/final.key VIEWS=$(R13_WORK)/views \
+  VIEW_MODELS=$(R13_WORK)/view_models LEVEL_WORK=$(R13_WORK)/level_above
+
+r13-views: r13-eco
+	$(MAKE) --no-print-directory view-files $(R13_VIEW_SETTINGS)

@@ -140,6 +140,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/final.key $(ECO_RESULTS)/eco_3_repair.
 	  ECO_TIMING_REPORT=$(ECO_REPORTS)/6_final_timing.rpt,eco_4_final)
 	test -f $(ECO_RESULTS)/scan_chains.tsv || cp $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
 	cp $(REPORTS)/pin_order.rpt $(ECO_REPORTS)/pin_order.rpt
+	cp $(REPORTS)/3_spare_clusters.rpt $(ECO_REPORTS)/3_spare_clusters.rpt
 	@grep -E "^(worst slack|tns)" $(ECO_REPORTS)/6_final_timing.rpt
 
 # GDS by the flow's merge, then the pin shapes on the drawing datatype

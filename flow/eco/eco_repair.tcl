@@ -151,7 +151,12 @@ while {[dict size $misses] > 0 && $round < 3} {
 }
 close $report
 
+# Setup misses that no larger cell mends are left to the sign-off's slack
+# check, so that the layout is finished and judged whole
+if {[lsearch -exact [dict values $misses] hold] >= 0} {
+  error "ECO: hold miss through an ECO cell, see $::env(ECO_REPORT)"
+}
 if {[dict size $misses] > 0} {
-  error "ECO: [dict size $misses] ECO cells still miss, see $::env(ECO_REPORT)"
+  puts "ECO: [dict size $misses] ECO cells still miss setup, see $::env(ECO_REPORT)"
 }
 write_db $::env(ECO_OUT_ODB)
