@@ -213,28 +213,37 @@ VIEWS        = $(CURDIR)/build/views
 VIEW_MODELS  = $(CURDIR)/build/view_models
 VIEW_CORNERS = slow fast
 
-$(STAMPS)/views.key: $(STAMPS)/gds.key FORCE
-	$(call content_key,$(STAMPS)/gds.key $(VIEW_FILES))
+# The views are written from the block's own layout by default. An ECO's
+# layout gives its own folders and its final key instead.
+VIEW_RESULTS   = $(RESULTS)
+VIEW_REPORTS   = $(REPORTS)
+VIEW_LOGS      = $(LOGS)
+VIEW_STAMPS    = $(STAMPS)
+VIEW_KEY_INPUT = $(STAMPS)/gds.key
+
+$(VIEW_STAMPS)/views.key: $(VIEW_KEY_INPUT) FORCE
+	@mkdir -p $(VIEW_STAMPS)
+	$(call content_key,$(VIEW_KEY_INPUT) $(VIEW_FILES))
 
 # The parasitics of the views come from the open extractor, with the kit's
 # via resistance. The layout tool's own extraction read up to 17 ps slower
 # on port paths and up to 7 ps faster on hold paths than the sign-off's.
-$(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
+$(VIEWS)/menkib_rpf.lef: $(VIEW_STAMPS)/views.key $(VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
-	DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(VIEWS)/menkib_rpf.spef \
-	  openroad -no_init -no_splash -exit flow/extract.tcl > $(LOGS)/7_extract.log 2>&1 \
-	  || { tail -20 $(LOGS)/7_extract.log; exit 1; }
+	DEF_FILE=$(VIEW_RESULTS)/6_final.def SPEF_FILE=$(VIEWS)/menkib_rpf.spef \
+	  openroad -no_init -no_splash -exit flow/extract.tcl > $(VIEW_LOGS)/7_extract.log 2>&1 \
+	  || { tail -20 $(VIEW_LOGS)/7_extract.log; exit 1; }
 	@mkdir -p $(VIEW_MODELS)
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) VIEW_MODEL_DIR=$(VIEW_MODELS) RESULTS_DIR=$(RESULTS) \
-	  PIN_ORDER=$(REPORTS)/pin_order.rpt \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) VIEW_MODEL_DIR=$(VIEW_MODELS) RESULTS_DIR=$(VIEW_RESULTS) \
+	  PIN_ORDER=$(VIEW_REPORTS)/pin_order.rpt \
 	  $(LAYOUT_EXE) -threads 8 -exit -no_splash flow/views.tcl \
-	    > $(LOGS)/7_views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/7_views_$$corner.log; exit 1; }; \
+	    > $(VIEW_LOGS)/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/menkib_rpf.v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/menkib_rpf.sdc
-	cp $(RESULTS)/6_final.gds $(VIEWS)/menkib_rpf.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/menkib_rpf.v
+	cp $(VIEW_RESULTS)/6_final.sdc $(VIEWS)/menkib_rpf.sdc
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/menkib_rpf.gds
 	@ls $(VIEWS)
 
 # The clock report of each corner is timed like the timing views, from the
@@ -242,12 +251,12 @@ $(VIEWS)/menkib_rpf.lef: $(STAMPS)/views.key $(RESULTS)/6_final.gds
 CLOCK_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/menkib_rpf_clock_$(corner).rpt)
 
 $(VIEWS)/menkib_rpf_clock_%.rpt: $(VIEWS)/menkib_rpf.lef scripts/clock_report.tcl scripts/check_inputs.tcl
-	CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
+	CHECK_DEF=$(VIEW_RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
 	  CHECK_SDC=$(CURDIR)/constraints/menkib_rpf.views.sdc \
 	  CHECK_CORNER=$(if $(filter slow,$*),SS,FF) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl \
-	  > $(LOGS)/7_clock_$*.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$' $(LOGS)/7_clock_$*.log > $@.new; \
+	  > $(VIEW_LOGS)/7_clock_$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)  |: [0-9]+ failed$$' $(VIEW_LOGS)/7_clock_$*.log > $@.new; \
 	  mv $@.new $@; cat $@; exit $$status
 
 # Timing views with input margins. The raw model of each corner is timed in
@@ -269,7 +278,7 @@ $(VIEWS)/menkib_rpf_%.lib: $(LEVEL_WORK)/flat_%.tsv $(LEVEL_WORK)/model_%_ports.
 $(LEVEL_WORK)/flat_%.tsv: $(VIEWS)/menkib_rpf.lef $(LEVEL_FILES) constraints/menkib_rpf.func.sdc \
   constraints/menkib_rpf.common.sdc
 	@mkdir -p $(LEVEL_WORK)
-	LEVEL_SIDE=flat LEVEL_CORNER=$* LEVEL_PORTS=1 LEVEL_RESULTS=$(RESULTS) \
+	LEVEL_SIDE=flat LEVEL_CORNER=$* LEVEL_PORTS=1 LEVEL_RESULTS=$(VIEW_RESULTS) \
 	  $(LAYOUT_EXE) -threads 4 -exit -no_splash scripts/level_above.tcl \
 	  > $(LEVEL_WORK)/flat_$*.log 2>&1 || { tail -20 $(LEVEL_WORK)/flat_$*.log; exit 1; }
 
@@ -288,7 +297,7 @@ SPARE_LIST    = $(VIEWS)/menkib_rpf_spares.tsv
 SPARE_PICTURE = $(BUILD)/menkib_rpf.spares.png
 
 $(SPARE_LIST): $(VIEWS)/menkib_rpf.lef flow/spare_list.py
-	python3 flow/spare_list.py $(RESULTS)/6_final.def $(REPORTS)/3_spare_clusters.rpt $@
+	python3 flow/spare_list.py $(VIEW_RESULTS)/6_final.def $(VIEW_REPORTS)/3_spare_clusters.rpt $@
 
 $(SPARE_PICTURE): $(RESULTS)/6_final.odb flow/spare_picture.py
 	DEF_FILE=$(RESULTS)/6_final.def CLUSTER_REPORT=$(REPORTS)/3_spare_clusters.rpt IMAGE_FILE=$@ \
@@ -300,13 +309,15 @@ $(SPARE_PICTURE): $(RESULTS)/6_final.odb flow/spare_picture.py
 SPARE_SLACK = $(foreach corner,SS FF,$(VIEWS)/menkib_rpf_spare_slack_$(corner).tsv)
 
 $(VIEWS)/menkib_rpf_spare_slack_%.tsv: $(VIEWS)/menkib_rpf.lef scripts/spare_slack.tcl
-	CHECK_CORNER=$* CHECK_DEF=$(RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
-	  SPARE_CLUSTERS=$(REPORTS)/3_spare_clusters.rpt SPARE_SLACK=$@ \
-	  openroad -no_init -no_splash -exit scripts/spare_slack.tcl > $(LOGS)/7_spare_slack_$*.log 2>&1 \
-	  || { tail -5 $(LOGS)/7_spare_slack_$*.log; exit 1; }
+	CHECK_CORNER=$* CHECK_DEF=$(VIEW_RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
+	  SPARE_CLUSTERS=$(VIEW_REPORTS)/3_spare_clusters.rpt SPARE_SLACK=$@ \
+	  openroad -no_init -no_splash -exit scripts/spare_slack.tcl > $(VIEW_LOGS)/7_spare_slack_$*.log 2>&1 \
+	  || { tail -5 $(VIEW_LOGS)/7_spare_slack_$*.log; exit 1; }
 
-views: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(TIMING_VIEWS) $(SPARE_LIST) $(SPARE_SLACK) \
-  $(ROUTED_PICTURE) $(UNIT_PICTURE) $(SPARE_PICTURE)
+.PHONY: view-files
+view-files: $(VIEWS)/menkib_rpf.lef $(CLOCK_VIEWS) $(TIMING_VIEWS) $(SPARE_LIST) $(SPARE_SLACK)
+
+views: view-files $(ROUTED_PICTURE) $(UNIT_PICTURE) $(SPARE_PICTURE)
 
 # ---------------------------------------------------------------------------
 # Views at the level above

@@ -15,13 +15,13 @@ PLACED_DEF     = build/flow/results/asap7/menkib_rpf/base/3_place.def
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4
 
-# The release 1.3 ECO's RTL and bench: the patched copy of the tree, with
-# its own configuration and folder
+# The release 1.3 RTL and bench: the patched copy of the tree, with its
+# own configuration and folder
 SIGNOFF_ECO_CONFIG = signoff/menkib_rpf_eco.toml
 
-ci-eco13: eco13-tree
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
-	  --out build/signoff_eco13_rtl
+ci-eco13: r13-tree
+	signoff run signoff/menkib_rpf_eco_all.toml --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff_r13_rtl
 
 # Constraints and taps on the placed layout
 ci-early: place
@@ -48,31 +48,56 @@ check-targets-selftest:
 SIGNOFF_RESULTS = build/flow/results/asap7/menkib_rpf/base
 SIGNOFF_FLAGS   =
 
-.PHONY: signoff signoff-eco13 scan-shift bumps-current
-# A failing own check does not stop the run: the sign-off command still
-# gives its verdict, and the target then fails, naming the own checks that
-# failed, each of which must stand in signoff/pending.
+.PHONY: signoff signoff-eco13 signoff-eco13-slack scan-shift bumps-current signoff-verdict-selftest
+# A failing step does not stop the run: every step is judged, and the last
+# line gives one verdict over them all (scripts/signoff_verdict.py). A
+# failed step is named by the key of its pending row, where it has one.
+SIGNOFF_R13_CONFIG = signoff/menkib_rpf_eco_all.toml
+
+# signoff_step KEY COMMAND and signoff_run KEY CONFIG FLAGS record a failed
+# step, and a sign-off run that ends SIGNOFF OPEN, for the verdict
+signoff_step = $(2) || failed="$$failed $(1)"
+signoff_run  = signoff run $(2) $(3) > build/signoff_$(1).out 2>&1; status=$$?; tail -45 build/signoff_$(1).out; \
+  if [ $$status -ne 0 ]; then failed="$$failed $(1)"; \
+  elif tail -1 build/signoff_$(1).out | grep -q '^SIGNOFF OPEN'; then opened="$$opened --open $(1)"; fi
+
 signoff: views synth
 	$(MAKE) --no-print-directory frozen-start
 	$(MAKE) --no-print-directory bumps-current
-	@failed=""; \
-	$(MAKE) --no-print-directory checks \
+	@mkdir -p build; failed=""; opened=""; \
+	$(call signoff_step,checks,$(MAKE) --no-print-directory checks \
 	  CHECK_FINAL_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
 	  CHECK_CLOCK_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
-	  CHECK_CLOCK_SPEF=$(CURDIR)/build/views/menkib_rpf.spef || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory level-above || failed="$$failed level-above"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory signoff-eco13 || failed="$$failed eco13"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	  CHECK_CLOCK_SPEF=$(CURDIR)/build/views/menkib_rpf.spef); \
+	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift); \
+	$(call signoff_step,level-above,$(MAKE) --no-print-directory level-above); \
+	$(call signoff_run,block,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS)); \
+	$(call signoff_step,eco13,$(MAKE) --no-print-directory signoff-eco13); \
+	$(call signoff_step,eco13_return_off_setup_slow,$(MAKE) --no-print-directory signoff-eco13-slack); \
+	$(call signoff_step,r13,$(MAKE) --no-print-directory r13-tree r13-synth r13-views); \
+	$(call signoff_step,r13-checks,$(MAKE) --no-print-directory r13-checks); \
+	$(call signoff_step,r13-scan-shift,$(MAKE) --no-print-directory r13-scan-shift); \
+	$(call signoff_step,r13-level-above,$(MAKE) --no-print-directory r13-level-above); \
+	$(call signoff_run,r13,$(SIGNOFF_R13_CONFIG),$(SIGNOFF_FLAGS)); \
+	python3 scripts/signoff_verdict.py --pending signoff/pending $$opened $$failed
 
-# The release 1.3 ECO on the routed layout above: the patched RTL and
-# bench, the netlist patch and its proof, and the edit with its global
-# routes. The edit stage's DEF is judged by the sign-off's frozen check
-# and by its netlist checks: equivalence with the synthesized patched RTL,
-# the RTL compare, structure, crossings and the patched bench on the
-# edited netlist. Detailed routing, the views and the layout's sign-off
-# follow only once the edit meets timing at global route.
+# The verdict must fail on a step that no pending row lists, stay open on
+# one that a row lists, and pass on none
+signoff-verdict-selftest:
+	@python3 scripts/signoff_verdict.py --pending signoff/pending no_such_row > build/verdict_selftest.out; \
+	  status=$$?; cat build/verdict_selftest.out; \
+	  test $$status -eq 1 && grep -q '^make signoff: FAIL' build/verdict_selftest.out
+	@python3 scripts/signoff_verdict.py --pending signoff/pending eco13_return_off_setup_slow \
+	  | grep '^make signoff: OPEN, pending: eco13_return_off_setup_slow$$'
+	@python3 scripts/signoff_verdict.py --pending signoff/pending | grep '^make signoff: PASS$$'
+
+# The release 1.3 metal-only attempt on the routed layout above: the
+# patched RTL and bench, the netlist patch and its proof, and the edit with
+# its global routes. The edit stage's DEF is judged by the sign-off's
+# frozen check and by its netlist checks: equivalence with the synthesized
+# patched RTL, the RTL compare, structure, crossings and the patched bench
+# on the edited netlist. Its slack on the global routes is judged alone,
+# and misses, as its pending row says.
 signoff-eco13: eco13-tree eco13-synth
 	$(MAKE) --no-print-directory eco13-points
 	$(MAKE) --no-print-directory eco13-scan
@@ -82,7 +107,25 @@ signoff-eco13: eco13-tree eco13-synth
 	$(MAKE) --no-print-directory eco13-edit
 	signoff run $(SIGNOFF_ECO_CONFIG) --only frozen,equiv,rtl,structure,crossings,gatesim \
 	  -D eco_stage=eco_1_edit -j 4 --out build/signoff_eco13_edit
+
+signoff-eco13-slack:
 	tclsh scripts/check_eco_slack.tcl $(ECO_REPORTS)/eco_1_edit.rpt
+
+# Release 1.3 in new base layers: the own checks on its layout and views
+.PHONY: r13-checks r13-scan-shift r13-level-above
+R13_MAKE = $(MAKE) --no-print-directory $(R13_VIEW_SETTINGS)
+
+r13-checks:
+	$(R13_MAKE) checks CHECKS_OUT=$(R13_WORK)/checks XCHECK_TREE=$(R13_TREE) \
+	  CHECK_FINAL_DEF=$(R13_ECO_RESULTS)/6_final.def CHECK_CLOCK_DEF=$(R13_ECO_RESULTS)/6_final.def \
+	  CHECK_CLOCK_SPEF=$(R13_WORK)/views/menkib_rpf.spef
+
+r13-scan-shift:
+	tclsh scripts/scan_shift_sim.tcl -netlist $(R13_ECO_RESULTS)/6_final.v \
+	  -chains $(R13_ECO_RESULTS)/scan_chains.tsv -work $(R13_WORK)/scan
+
+r13-level-above:
+	$(R13_MAKE) level-above
 
 bumps-current:
 	python3 scripts/bump_sources.py $(SIGNOFF_RESULTS)/6_final.def build/bumps.toml
