@@ -245,12 +245,13 @@ def main():
     ]
     build_rec_off(design, patch, found, returns)
 
-    # Names: each new gate is eco13_ and its role, the bit the spare
+    # Names: each new gate is eco13_u_ and its role, its output net eco13_
+    # and a net name, and the bit keeps the spare
     cells = []
     connections = []
     for gate in patch.gates:
         master = master_of(gate)
-        instance = options.flop if master is None else "eco13_" + gate["role"]
+        instance = options.flop if master is None else "eco13_u_" + gate["role"]
         gate["spare"] = instance
         if master is not None:
             place = "driver" if gate["role"] in DRIVER_PLACED else "loads"

@@ -1,10 +1,10 @@
 # ===========================================================================
-# eco_picture.py : spares used by the release 1.3 edit and their new nets
+# eco_picture.py : cells of a release 1.3 edit and their new nets
 # ===========================================================================
 
-# Draws the edit stage's DEF with the spares that the connection list
-# names, and each net whose pins the edit changed as a spanning tree over
-# its cells. Run by klayout -zz with DEF_FILE,
+# Draws an edit's DEF with the spares and new cells that the connection
+# list names, and each net whose pins the edit changed as a spanning tree
+# over its cells. Run by klayout -zz with DEF_FILE,
 # CONNECTIONS and IMAGE_FILE set.
 
 import os
@@ -39,11 +39,11 @@ with open(connection_path) as handle:
     next(handle)
     for line in handle:
         instance, pin, net = line.rstrip("\n").split("\t")
-        if instance.startswith("spare_"):
+        if instance.startswith(("spare_", "eco13_")):
             used.add(instance)
         changed_nets.add(net)
 if not used:
-    raise SystemExit("eco_picture: the connection list names no spare")
+    raise SystemExit("eco_picture: the connection list names no spare or new cell")
 
 
 def unescape(name):
@@ -75,7 +75,7 @@ for name, master, x, y, orient in re.findall(
         boxes["cell"].append(box)
 missing = used - set(centres)
 if missing:
-    raise SystemExit(f"eco_picture: spares not placed in the DEF: {sorted(missing)[:5]}")
+    raise SystemExit(f"eco_picture: cells not placed in the DEF: {sorted(missing)[:5]}")
 
 # Members of the changed nets
 nets_section = text[text.index("\nNETS"):text.index("\nEND NETS")]
@@ -167,5 +167,5 @@ show(outline, 0x404040, 0x404040, hollow=True)
 
 view.zoom_fit()
 view.save_image(image_path, 1200, 760)
-print(f"eco_picture: {len(used)} spares used, {len(members)} nets drawn, "
+print(f"eco_picture: {len(used)} cells drawn red, {len(members)} nets drawn, "
       f"{length:.1f} um of spanning trees (Manhattan, cell centre to centre)")

@@ -258,3 +258,29 @@ R13_VIEW_SETTINGS = $(R13_SETTINGS) VIEW_RESULTS=$(R13_ECO_RESULTS) VIEW_REPORTS
 
 r13-views: r13-eco
 	$(MAKE) --no-print-directory view-files $(R13_VIEW_SETTINGS)
+
+# The routed netlist against the function alone: simulated beside the
+# synthesized RTL of the function patch, without the structure patch, so
+# that the structure is judged against the function, not against itself
+R13_FUNCTION_CHECK = $(R13_WORK)/function_check.rpt
+
+$(R13_FUNCTION_CHECK): $(R13_ECO_RESULTS)/6_final.v $(ECO13_NETLIST) eco/eco_points_check.py
+	python3 eco/eco_points_check.py --patched $(R13_ECO_RESULTS)/6_final.v --reference $(ECO13_NETLIST) \
+	  --original $(RESULTS)/6_final.v --report $@ $(ECO13_LIBS)
+	@tail -1 $@
+
+.PHONY: r13-function-check
+r13-function-check: eco13-synth
+	$(MAKE) --no-print-directory $(R13_FUNCTION_CHECK)
+
+# Picture of the new cells over the release 1.3 layout, with each changed
+# net drawn as a spanning tree over its cells (the README's picture)
+R13_PICTURE = $(R13_WORK)/menkib_rpf_r13.png
+
+$(R13_PICTURE): $(R13_ECO_RESULTS)/6_final.def $(R13_POINTS)/connections.tsv eco/eco_picture.py
+	DEF_FILE=$(R13_ECO_RESULTS)/6_final.def CONNECTIONS=$(R13_POINTS)/connections.tsv IMAGE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r eco/eco_picture.py
+
+.PHONY: r13-picture
+r13-picture: r13-eco
+	$(MAKE) --no-print-directory $(R13_PICTURE)

@@ -34,7 +34,9 @@ for match in re.finditer(r"-\s+(spare_c(\d+)_\w+?)\s+(\S+)\s+.*?\+\s+(?:PLACED|F
         continue
     spares[name] = [cell, "c" + cluster, int(x) / units, int(y) / units, "-", "-"]
 
-# Tie net of each spare, and the clock net of the spare flops
+# Tie net of each spare, and the clock net of the spare flops. A spare
+# with a pin on any other net has been taken by an ECO and leaves the list.
+used = set()
 for match in re.finditer(r"-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))+)", nets):
     net, pins = match.groups()
     for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", pins):
@@ -43,10 +45,14 @@ for match in re.finditer(r"-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))+)", nets):
                 spares[inst][4] = net
             elif pin == "CLK":
                 spares[inst][5] = net
+            else:
+                used.add(inst)
 
-missing = [name for name, row in spares.items() if row[4] == "-"]
+missing = [name for name, row in spares.items() if row[4] == "-" and name not in used]
 if not spares or missing:
     sys.exit(f"spare_list: {len(spares)} spares, {len(missing)} without a tie net {missing[:3]}")
+for name in used:
+    del spares[name]
 
 with open(out_path, "w") as out:
     out.write("# Spare cells of menkib_rpf, written by flow/spare_list.py from the routed DEF\n")
@@ -54,4 +60,5 @@ with open(out_path, "w") as out:
     for name in sorted(spares):
         cell, cluster, x, y, tie, clock = spares[name]
         out.write(f"{name}\t{cell}\t{cluster}\t{groups.get(cluster, '-')}\t{x:.3f}\t{y:.3f}\t{tie}\t{clock}\n")
-print(f"spare_list: {len(spares)} spares in {len({row[1] for row in spares.values()})} clusters")
+print(f"spare_list: {len(spares)} spares in {len({row[1] for row in spares.values()})} clusters, "
+      f"{len(used)} taken by an ECO and left out")

@@ -23,10 +23,24 @@ start  = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.3 adds new cells to the routed release 1.2 layout and moves none"
 
-# Own targets of the ECO (ECO plan, section 9)
+# Own targets of the ECO (ECO plan, section 9.5): no start cell moved or
+# removed, the 189 new cells with room for repair, and the nets whose
+# wires the edit removes with the neighbours that the router moves
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 220
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 500
 
 # Macros with the project's own simulation models
 [[macro]]

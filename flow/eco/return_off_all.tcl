@@ -365,4 +365,3 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $::e
 
 write_db $::env(ECO_OUT_ODB)
 write_def [file rootname $::env(ECO_OUT_ODB)].def
-write_verilog [file rootname $::env(ECO_OUT_ODB)].v
