@@ -370,3 +370,60 @@ R12  About 170 ps of the -543.6 ps is not            low       The endpoints (co
                                                                counts the adder's carry chain after the
                                                                event, which the hand figure leaves out.
 ===  ==============================================  ========  ==============================================  ==============================
+
+7 Release 1.3 base-layer review
+===============================
+
+The base-layer change of release 1.3 (ECO plan, sections 8 and 9) was
+reviewed apart from its design, from the interface definition, the block
+specification and the plan alone, before the ECO was routed. The review
+modelled the carry-select of ``REC_OFF`` bit by bit, which gave count +
+returns modulo 2^32 from every start of 0xFFFF_FFF8 to 0xFFFF_FFFF, from 4
+to 7 and from 200,000 random starts, with 1 to 4 returns. It found sound
+each reset alone with ``RETURN_OFF`` set, a core reset and a discard in
+one cycle, a clear in the cycle before the clearing edge, a waiting group,
+``INSTALL_EN`` 0 with ``RETURN_OFF`` 1, the four transitions of the two
+bits in one write, the flip-flop's polarity and read-back, the type
+decode, and the popcount. Its findings are given in the following table.
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+R1   The plan's own figures leave the installer's    high      Confirmed. The routed ECO misses setup at SS    sign-off slack (run s22), the
+     gate enables about 42 ps short, and repair                by 24.1 ps on 48 enables and queue counts.      run record of e4; open in
+     may size only new cells.                                  Three attempts are recorded (ECO plan,          signoff/pending
+                                                               section 9.6).
+R2   The select's control was undefined, the named   medium    The plan now gives take = ``group_enqueue`` &   test=return_off (clear at the
+     enable is high when the counters hold, and                ~hold, keep = ~take, and the upper selects      edges K-1, K and K+1 of a
+     keep had no function. Counter 10's clock was              with the carry and its complement, one term     discard, COUNT_EN 0), fault
+     not stated.                                               of each gate 1. The counters have no clock      r13_enter_on_accept and
+                                                               gate.                                           r13_enter_on_valid
+R3   The split of each lane's loads cited a rule     medium    The plan states the rule of the metal-only      equivalence with the release
+     that section 1 does not hold; the INSTALL_EN              patch, and that the INSTALL_EN event and the    1.3 RTL; the function check of
+     event or the ring pointer on the masked side              ring pointer read ``group_count`` and           make r13-function-check; faults
+     would count or read a return twice.                       ``group_accept``, not the lane valids.          r13_kill_load_only and
+                                                                                                               r13_returns_need_room
+R4   ``group_enqueue`` was undefined for a group     medium    Stated: it needs every bank to fit, which a     test=return_off (groups of 1
+     of returns alone, and the AND4's valid had no             group with no kept record does. The AND4 takes  to 4 returns alone)
+     polarity.                                                 the raw valid in high polarity.
+R5   The proof against the RTL with the structure    medium    The routed netlist is also simulated beside     make r13-function-check (PASS,
+     patch is circular, and the wrap cannot be                 the synthesized function-only RTL of the        no endpoint differs); the wrap
+     reached at the ports.                                     metal-only attempt. The bench runs on the       is a listed miss, fault
+                                                               routed netlist. The wrap stays a listed miss.   r13_increment_top_bit uncaught
+R6   Removing the fillers also removes the decap,    medium    Confirmed: the first edit removed all 19,486    edit report (decap removed and
+     which the kit's LEF gives the class of a                  decap cells. Only filler masters are removed    its capacitance), frozen check
+     filler.                                                   now, and decap only under a new cell that
+                                                               found no site near its start, counted with its
+                                                               capacitance.
+R7   Whole changed nets are torn up in the           low       Accepted. The figure is the sign-off timing     sign-off slack and drc
+     crowded crossbar band.                                    after detailed routing.
+R8   The adder's polarity and the prefix's scope     low       Each bit's equation is given, with the prefix   equivalence; test=return_off
+     were open; a prefix over bits 0 to k-1                    over bits 3 to k-1 of QN.                       carries from 7, 127 and 255
+     gives 0xC + 4 = 0x8.
+R9   The crossing from ``ctl_clk`` had no figures    low       No multicycle path: the crossing is timed in    sign-off slack, setup at SS and
+     and the interface definition, section 7.3,                one core period. The interface definition,      hold at FF
+     read looser than 8.6.                                     section 7.3, now points to 8.6 for the edge.
+R10  No itemized cell count against the goal.        low       The plan gives the cells by part, and the       goals of the ECO configuration
+                                                               goals bound added and removed cells.
+R11  Two wordings hid a function.                    low       Reworded in the plan, section 9.3.              --
+===  ==============================================  ========  ==============================================  ==============================

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. eco_1_3.rst : release 1.3 ECO plan, RETURN_OFF from spare cells
+.. eco_1_3.rst : release 1.3 ECO plan, RETURN_OFF in metal and all layers
 .. ===========================================================================
 
 ========================================
@@ -17,6 +17,10 @@ built by ``eco/eco_points.py`` on the release 1.2 layout as ``make``
 builds it from the tree (routed DEF checksum ``99dca53f``, that of runs
 s16 and s18), whose spare map equals that of block specification,
 section 9.4, row for row.
+
+Sections 1 to 7 give the metal-only attempt, which does not close.
+Sections 8 and 9 give release 1.3 as built, an all-layer ECO that adds
+new cells on the same points.
 
 1 Points of the release 1.2 netlist
 ===================================
@@ -340,13 +344,196 @@ added, no detailed routing was started.
 8 Base-layer change
 ===================
 
-A layout with new base layers would close the change with two local
-redesigns, estimated from the same placement. Each lane's root gate becomes
-a three-input gate of the same strength that takes the kill directly
-(AO211x2, OR3x4, OR3x2 and NOR3), with the kill decoded beside it, which
-saves about 70 ps and leaves the installer's gate enables about 30 ps short
-of their unpatched slack, for the timing repair of a full layout run to
-close. Counter 10 becomes a carry-select counter, an incrementer on bits 3
-to 31 and 29 multiplexers at its D pins (60 to 90 cells), which takes the
-discarded-return count at about +50 ps. Both rest on estimates, and
-neither was built.
+A layout with new base layers closes the change with two local redesigns,
+which section 9 builds. Each lane's install-side valid term takes the kill
+at its root, from the region buffer's type bits directly, and ``REC_OFF``
+gets a carry-select next value that the group's entry selects last. The
+estimates of the metal-only attempt put the lane gates about 70 ps ahead
+of the spares' NAND3 and OAI21, and the carry-select sum at about +50 ps.
+
+9 All-layer ECO
+===============
+
+Release 1.3 is built as an all-layer ECO on the routed release 1.2 layout
+(routed DEF checksum ``99dca53f``). The new logic gets new cells, each
+placed beside its loads, and every start cell stays where it was signed
+off, so that the abstract, the clock tree and the timing of release 1.2
+carry over. The RTL change is ``eco/release_1_3_rtl.patch`` followed by
+``eco/release_1_3_structure.patch``, which puts the structure below into
+the RTL, so that synthesis and equivalence see it.
+
+9.1 Function
+------------
+
+The function is that of the interface definition, sections 7.2, 7.3 and
+8.6, and equals the metal-only patch's. A return is discarded where its
+group is accepted with ``INSTALL_EN`` 1 and ``RETURN_OFF`` 1. It needs no
+queue room and no rank, completes with its group, and is counted in
+``REC_OFF`` in the cycle in which the group enters its queues.
+
+9.2 Lane roots
+--------------
+
+A return has type 6, so the kill of lane *j* is ``RETURN_OFF`` &
+type[2] & type[1] & ~type[0]. Each gate that the kill reaches takes the
+type bits from the region buffer's own read nets, with at most one gate
+ahead of it, and is given in the following table (t2, t1 and t0 for the
+lane's type bits, RO for ``RETURN_OFF``).
+
+===========================  ====================================  =================================
+Gate                         Function                              Drives
+===========================  ====================================  =================================
+AO31x2, kept low active      t2 & t1 & (~t0 & RO) | ~valid         the lane's install-side root net
+AOI31xp67, kept              ~(t2 & t1 & (~t0 & RO) | ~valid)      install loads of high polarity
+OAI21x1, data-select term    ~(~term & (~(t2 & t1 & RO) | t0))     queue data-select pins that
+                                                                   synthesis built from the lane's
+                                                                   order terms
+AND4x1, discarded            t2 & t1 & (~t0 & RO) & valid          the count of discarded returns
+NOR2x1 (one per gate)        ~t0 & RO                              one gate above
+NAND3x1, INVx1               ~(t2 & t1 & RO), ~term                the data-select term's gate
+===========================  ====================================  =================================
+
+The loads of each lane's valid nets are split by the rule of the
+metal-only patch (``eco_points.py``): a load is on the completion side
+when all that it reaches is the tracker's slot state (``rec_done_valid``),
+and on the install side otherwise. The former root gate keeps the
+completion loads on a new net, and the install side moves to the new
+root, branch by branch, whichever moves fewer pins. The ``INSTALL_EN``
+event and the ring read pointer do not read the lane valids, since they
+take ``group_count`` and ``group_accept``. ``group_enqueue`` is
+``group_valid`` & every bank fits & ``INSTALL_EN``, so it is 1 for a group
+whose records are all discarded returns, which need no room. The valid
+inputs of the AO31 and AOI31 gates are the raw valid in low polarity, and
+that of the AND4 in high polarity, from an inverter where only one
+polarity exists.
+
+``RETURN_OFF`` leaves the flip-flop through a BUFx12f placed at it, and
+each lane takes it through an INVx6 for the NOR2 gates. The type bits are
+not buffered, because the read nets of regions 2 and 3 run on to the lane
+logic anyway, and a buffer at the region buffer's pins was tried and was
+slower (section 9.6).
+
+9.3 REC_OFF
+-----------
+
+Counter 10 keeps its adder and its enable and clear logic, whose output
+is its old next value *old* (the ``INSTALL_EN`` discards). Its registers
+have no clock gate: the counters' enable is part of their D logic. A
+selector is added at each of its 32 D pins, from the following signals.
+
+==============  ==================================================================
+Signal          Function
+==============  ==================================================================
+hold            ``~count_en | core_reset | count_clear & ctl_phase``, the net that
+                already holds every counter, found by function
+take            ``group_enqueue`` & ~hold, from ``group_enqueue`` tapped by one
+                BUFx4f at its driver
+keep            ~take
+q[k]            ~QN[k] of register *k*
+r               the count of discarded returns, 0 to 4, from a popcount of the
+                four AND4 terms
+low, c3         q[2:0] + r in XOR2 and MAJx2, with the carry c3 into bit 3
+p[k]            ~(QN[3] | ... | QN[k-1]) for *k* = 4 to 31, OR trees in groups
+                of four, so p[k] is 1 when bits 3 to *k*-1 are all set
+inc[k]          q[k] ^ p[k] for *k* = 4 to 31, and ~q[3] for *k* = 3
+==============  ==================================================================
+
+D[k] for *k* = 0 to 2 is take & low[k] | keep & old[k] (AO22x1), and for
+*k* = 3 to 31 it is take & c3 & inc[k] | take & ~c3 & q[k] | keep & old[k]
+(AO222x2). The three selects are built once for bits 0 to 15 and again
+for bits 16 to 31. Exactly one term of each gate is 1. With take 1 the
+old event is 0, because ``group_enqueue`` is 0 while ``INSTALL_EN`` is 0,
+so D is count + r. With take 0, D is the old next value, which holds the
+count while a group waits, clears it on a clear or a core reset, and
+keeps it while ``COUNT_EN`` is 0.
+
+9.4 Control bit
+---------------
+
+The bit is held in the spare flip-flop ``spare_c03_flop_1``, which hangs
+on a leaf of ``ctl_clk`` already, with the D recipe, read-back and scan
+link of sections 2 and 3, in new cells. Its QN is the bit, 0 after either
+reset. No clocked cell is added, so the clock tree is kept, and the spare
+keeps its size. The crossing into ``clk`` is timed in one core period,
+with no multicycle path, since a group accepted at edge *E*\ +1 must see
+the value written at *E*.
+
+9.5 Placement, routing and repair
+---------------------------------
+
+Only the filler masters are removed, and every start cell is fixed. Each
+new cell starts at the mean of the placed pins on its output net (the two
+tap buffers at their input's driver) and is legalized into the free
+sites. Where a cell lands over 2 um from its start point, the decap cells
+within 1 um of its start box and one row above and below are removed, and
+the cell is legalized again. The decap removed is counted with its
+capacitance, at 0.62 fF for every six fins as in the block specification,
+section 9.5. The nets whose pins changed lose their wires and are routed
+again, globally in the edit stage and in detail after it. Repair sizes
+only new cells, for setup, and a setup miss that no larger cell mends is
+left to the sign-off. The fillers are laid again.
+
+The new cells are given by kind in the following table (``make
+r13-points``, ``build/release_1_3/points/cells.tsv``).
+
+========================================  =====
+Part                                      Cells
+========================================  =====
+Control bit: D recipe, read-back, drive   5
+Lanes: roots, terms, discards, RO drive   32
+Popcount of the discarded returns         9
+REC_OFF register state (INVx1 on QN)      32
+REC_OFF low bits and carry                8
+REC_OFF increment and its prefix          61
+REC_OFF selects and D gates               42
+Total                                     189
+========================================  =====
+
+The sign-off configuration ``signoff/menkib_rpf_eco_all.toml`` keeps
+placement, pins, pin order, outline and the clock tree of the routed
+release 1.2 layout. Its goals are no start cell moved or removed, at most
+220 cells added, and at most 500 nets rerouted. The sign-off counts decap
+with the fill, so the decap cleared under new cells is given by the edit
+report, not by these figures.
+
+9.6 Attempts
+------------
+
+The change was judged at global route and, where it came close, after
+detailed routing and at sign-off. Each attempt acted on the paths of the
+one before. The figures are worst setup at SS, against +22.4 ps unpatched
+at global route and +46.3 ps at sign-off.
+
+=======  ===============================================  ==========  ==========  ==========
+Attempt  Change                                           Global rt   Routed      Sign-off
+=======  ===============================================  ==========  ==========  ==========
+1        The mapping of sections 9.2 and 9.3 with one     -201.1 ps   --          --
+         NOR2 and one RETURN_OFF inverter per lane,
+         ``group_enqueue`` loaded by the four selects
+         and one set of selects
+2        One NOR2 beside each gate, an INVx6 per lane     -37.4 ps    -36.1 ps    -24.1 ps
+         from a BUFx12f, ``group_enqueue`` tapped by a
+         BUFx4f, selects per half, decap cleared under
+         cells placed far
+3        Type decoded at the region buffers and driven    -85.0 ps    --          --
+         across (AND3x4)
+3        BUFx6f taps on the type bits at the buffers      -106.1 ps   --          --
+3        OAI21 roots and terms, type nets at twice the    -66.9 ps    -74.1 ps    --
+         width
+3        OAI21 data-select terms alone                    -44.3 ps    -38.4 ps    -32.5 ps
+=======  ===============================================  ==========  ==========  ==========
+
+The first mapping of attempt 1 also built the increment's prefix as a
+ripple of OR2 gates (-748.5 ps), which the OR trees of section 9.3
+replaced, and its first edit removed every decap cell with the fillers
+(design review, section 7, R6). Attempt 2 is the release candidate. Its
+48 misses are queue clock-gate enables and queue counts of the
+installer, all behind the
+type bits of region buffer 2, whose read nets (82 fF, 17 loads) reach the
+lane logic about 100 ps after the buffer's pins. The kill needs a NOR2
+and the inner stage of an AO31 after them, and the enables' gates are
+clocked about 135 ps ahead of the flip-flops, where the unpatched paths
+had +26 ps at global route. Every variant of attempt 3 moved the same
+wire delay into another gate, and repair could size only the new cells.
+Closing it needs the room check and the gate enables re-mapped with the
+kill in them, which is a change of the start cells that this ECO keeps.

@@ -359,7 +359,8 @@ STATUS    15:8    slots in use    0      Bit 8 + *s* is 1 while slot *s* is in u
 A write of ``CTRL`` commits at the ``ctl_clk`` edge at which
 ``axi_bvalid`` rises, and the core domain uses the new value from the core
 edge that coincides with that edge at the latest, so before the write
-response handshake. Bits 3 to 0 and bit 5 are written with
+response handshake. Section 8.6 gives the exact edge for ``INSTALL_EN``
+and ``RETURN_OFF``. Bits 3 to 0 and bit 5 are written with
 ``axi_wstrb[0]``. Release 1.2 has no ``RETURN_OFF``: its bit 5 reads 0 and
 a write of it has no effect.
 
