@@ -246,8 +246,30 @@ $(R13_CHAINS): $(R13_POINTS)/connections.tsv $(RESULTS)/scan_chains.tsv
 	@mkdir -p $(dir $@)
 	$(call chain_with_flop,$(R13_POINTS)/connections.tsv)
 
+# The start is the routed release 1.2 layout that make builds from the
+# tree, checked against the checksums of the build of runs s18, s20 and
+# s22 (routed DEF 99dca53f), written by make r13-start-sums
+R13_START_SUMS = flow/eco/release_1_2.sha256
+
+.PHONY: r13-start r13-start-sums r13-start-selftest
+r13-start: $(RESULTS)/6_final.odb
+	cd $(RESULTS) && sha256sum --check --strict $(CURDIR)/$(R13_START_SUMS)
+
+r13-start-sums:
+	cd $(RESULTS) && sha256sum 6_final.def 6_final.v 6_final.sdc scan_chains.tsv > $(CURDIR)/$(R13_START_SUMS)
+
+# The check must refuse a start whose DEF differs; the case holds the
+# checksums with one digit of the DEF's changed
+r13-start-selftest: $(RESULTS)/6_final.odb
+	@if (cd $(RESULTS) && sha256sum --check --strict --quiet \
+	      $(CURDIR)/tests/cases/r13_start_wrong.sha256) > /dev/null 2>&1; then \
+	  echo "r13-start-selftest: FAIL, a wrong DEF checksum was accepted"; exit 1; \
+	else \
+	  echo "r13-start-selftest: PASS, a wrong DEF checksum was refused"; \
+	fi
+
 # Detailed route, repair of the new cells, refill, final files and GDS
-r13-eco: $(R13_CELLS) $(R13_CHAINS)
+r13-eco: r13-start $(R13_CELLS) $(R13_CHAINS)
 	$(MAKE) --no-print-directory $(R13_ECO_RESULTS)/6_final.gds $(R13_SETTINGS)
 
 # Views of the new layout, in folders of their own
