@@ -28,13 +28,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--pending", required=True, help="the pending list")
     parser.add_argument("--open", action="append", default=[],
-                        help="a sign-off run that ended SIGNOFF OPEN, by its configuration")
+                        help="a sign-off run that ended SIGNOFF OPEN, as NAME:CHECK,CHECK")
     parser.add_argument("failed", nargs="*", help="failed steps, by the key of their pending row")
     options = parser.parse_args()
 
     rows = pending_rows(options.pending)
     unlisted = [step for step in options.failed if step not in rows]
     listed = [step for step in options.failed if step in rows]
+
+    # A run that ended SIGNOFF OPEN is named by the rows of its open checks
+    opened = []
+    for run in options.open:
+        name, _, checks = run.partition(":")
+        for check in filter(None, checks.split(",")):
+            matching = [row for row in rows if row == f"{name}:{check}" or row.startswith(f"{name}:{check}:")]
+            if not matching:
+                unlisted.append(f"{name}:{check}")
+            opened.extend(matching)
+    options.open = opened
     if unlisted:
         print("make signoff: FAIL, not in signoff/pending: " + ", ".join(unlisted)
               + ("; open: " + ", ".join(listed + options.open) if listed or options.open else ""))

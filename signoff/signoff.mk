@@ -59,7 +59,9 @@ SIGNOFF_R13_CONFIG = signoff/menkib_rpf_eco_all.toml
 signoff_step = $(2) || failed="$$failed $(1)"
 signoff_run  = signoff run $(2) $(3) > build/signoff_$(1).out 2>&1; status=$$?; tail -45 build/signoff_$(1).out; \
   if [ $$status -ne 0 ]; then failed="$$failed $(1)"; \
-  elif tail -1 build/signoff_$(1).out | grep -q '^SIGNOFF OPEN'; then opened="$$opened --open $(1)"; fi
+  elif tail -1 build/signoff_$(1).out | grep -q '^SIGNOFF OPEN'; then \
+    checks=$$(tail -1 build/signoff_$(1).out | sed -n 's/.*; open: \([^;]*\).*/\1/p' | tr -d ' '); \
+    opened="$$opened --open $(basename $(notdir $(2))):$$checks"; fi
 
 signoff: views synth
 	$(MAKE) --no-print-directory frozen-start
@@ -90,6 +92,8 @@ signoff-verdict-selftest:
 	@python3 scripts/signoff_verdict.py --pending signoff/pending eco13_return_off_setup_slow \
 	  | grep '^make signoff: OPEN, pending: eco13_return_off_setup_slow$$'
 	@python3 scripts/signoff_verdict.py --pending signoff/pending | grep '^make signoff: PASS$$'
+	@python3 scripts/signoff_verdict.py --pending signoff/pending --open menkib_rpf_eco_all:slack \
+	  | grep '^make signoff: OPEN, pending: menkib_rpf_eco_all:slack:setup/func/SS$$'
 
 # The release 1.3 metal-only attempt on the routed layout above: the
 # patched RTL and bench, the netlist patch and its proof, and the edit with
