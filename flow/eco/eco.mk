@@ -98,7 +98,7 @@ define eco_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-ECO_SETUP = flow/eco/eco_setup.tcl
+ECO_SETUP = flow/eco/eco_setup.tcl flow/eco/eco_connect.tcl
 
 # Edit, placement of new cells and global route
 $(ECO_STAMPS)/edit.key: $(STAMPS)/final.key FORCE

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] eco_setup.tcl]
+source [file join [file dirname [info script]] eco_connect.tcl]
 set report [open $::env(ECO_REPORT) w]
 
 # No cell is placed, so the fillers and decap stay, and the router follows
@@ -15,26 +16,7 @@ global_route -start_incremental
 
 # The list (instance, pin, net) comes from the release 1.3 plan, which finds
 # the release 1.2 nets by function and the spares by name in the spare list
-proc plain_name {object} {
-  string map {\\ ""} [$object getName]
-}
-
-set connections {}
-set file [open $::env(ECO_CONNECTIONS)]
-if {[gets $file] ne "instance\tpin\tnet"} {
-  error "ECO: $::env(ECO_CONNECTIONS) does not start with instance, pin and net"
-}
-while {[gets $file line] >= 0} {
-  set fields [split $line \t]
-  if {[llength $fields] != 3} {
-    error "ECO: cannot parse '$line'"
-  }
-  lappend connections $fields
-}
-close $file
-if {[llength $connections] == 0} {
-  error "ECO: no connection in $::env(ECO_CONNECTIONS)"
-}
+set connections [read_list $::env(ECO_CONNECTIONS) "instance\tpin\tnet"]
 
 set named_insts [dict create]
 foreach inst [$block getInsts] {
@@ -76,37 +58,10 @@ foreach connection $connections {
   dict set spares $name $inst
 }
 
-set touched [dict create]
-set created 0
-set moved   0
-foreach connection $connections {
-  lassign $connection name pin net_name
-  set inst [dict get $named_insts $name]
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "ECO: $name has no pin $pin"
-  }
-
-  if {[dict exists $named_nets $net_name]} {
-    set net [dict get $named_nets $net_name]
-  } else {
-    set net [odb::dbNet_create $block $net_name]
-    dict set named_nets $net_name $net
-    incr created
-  }
-
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    if {[$old getName] eq [$net getName]} {
-      continue
-    }
-    dict set touched [$old getName] $old
-    $iterm disconnect
-  }
-  $iterm connect $net
-  dict set touched [$net getName] $net
-  incr moved
-}
+set result  [apply_connections $connections named_insts named_nets]
+set touched [dict get $result touched]
+set created [dict get $result created]
+set moved   [dict get $result connected]
 
 # Tie nets left without a load keep their tie cell, which is a base layer
 set ties_left 0

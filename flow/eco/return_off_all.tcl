@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] eco_setup.tcl]
+source [file join [file dirname [info script]] eco_connect.tcl]
 set report [open $::env(ECO_REPORT) w]
 
 # The fillers leave, so that the new cells find free sites, and the router
@@ -21,31 +22,6 @@ global_route -start_incremental
 # ---------------------------------------------------------------------------
 # Cell and connection lists
 # ---------------------------------------------------------------------------
-
-proc plain_name {object} {
-  string map {\\ ""} [$object getName]
-}
-
-proc read_list {path header} {
-  set rows {}
-  set file [open $path]
-  if {[gets $file] ne $header} {
-    error "ECO: $path does not start with '$header'"
-  }
-  set width [llength [split $header \t]]
-  while {[gets $file line] >= 0} {
-    set fields [split $line \t]
-    if {[llength $fields] != $width} {
-      error "ECO: cannot parse '$line' in $path"
-    }
-    lappend rows $fields
-  }
-  close $file
-  if {[llength $rows] == 0} {
-    error "ECO: $path is empty"
-  }
-  return $rows
-}
 
 set cell_rows [read_list $::env(ECO_CELL_LIST) "instance\tmaster\tplace\tnote"]
 set connections [read_list $::env(ECO_CONNECTIONS) "instance\tpin\tnet"]
@@ -106,37 +82,11 @@ foreach connection $connections {
   }
 }
 
-set touched [dict create]
-set created 0
-set connected 0
-set moved 0
-foreach connection $connections {
-  lassign $connection name pin net_name
-  set inst [dict get $named_insts $name]
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "ECO: $name has no pin $pin"
-  }
-  if {[dict exists $named_nets $net_name]} {
-    set net [dict get $named_nets $net_name]
-  } else {
-    set net [odb::dbNet_create $block $net_name]
-    dict set named_nets $net_name $net
-    incr created
-  }
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    if {[$old getName] eq [$net getName]} {
-      continue
-    }
-    dict set touched [$old getName] $old
-    $iterm disconnect
-    incr moved
-  }
-  $iterm connect $net
-  dict set touched [$net getName] $net
-  incr connected
-}
+set result    [apply_connections $connections named_insts named_nets]
+set touched   [dict get $result touched]
+set created   [dict get $result created]
+set connected [dict get $result connected]
+set moved     [dict get $result moved]
 
 foreach inst $added {
   foreach iterm [$inst getITerms] {
