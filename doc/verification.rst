@@ -713,10 +713,13 @@ Its survivors are 23 (bit 5 of a queue head's age key, section 6.1) and
 90 (bit 2 of slot 2's line count, section 6.2), which the new tests do
 not touch.
 
-Gate-level runs were not made with this patch, because the final layout
-of release 1.3 was not yet built. The testbench still reads only ports,
-as it did in run s20, where the first release 1.3 bench passed on the
-synthesized and the edited netlists.
+The sign-off's gate-level check of run s22 ran all ten runs of this
+bench on the synthesized release 1.3 netlist and on the routed netlist of
+the all-layer ECO, each from three random starts and from all ones, and
+all 20 passed. The same run caught 11 of the 12 faults, 30 of 30 and 20
+of 20 mutants, and covered 99.6% of lines and 99.5% of branches. The fault
+in bit 31 of the increment stays uncaught, for the reason above, and
+stands in ``signoff/pending``.
 
 9.4 Weaknesses
 --------------

@@ -48,6 +48,7 @@ f8     routed setup aim 35 ps      routed      +46.3    0         +13.1      -- 
 f9     49 clusters of 26 cells     routed      +46.3    0         +11.5      --        0      8,782     ``f1_to_f10_release_1_2.rst``
 f10    routed hold aim 14 ps       routed      +46.3    0         +14.6      314       0      8,797     ``f1_to_f10_release_1_2.rst``
 e3     RETURN_OFF from spares      global rt   -581.5   --        +12.3      --        --     8,797     ``e3_return_off.rst``
+e4     RETURN_OFF in new cells     routed      -24.1    -421      +14.6      --        0      8,820     ``e4_return_off_all.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of

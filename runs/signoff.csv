@@ -23,3 +23,27 @@ menkib_rpf,setup_slack_ns,0.046297
 menkib_rpf,synth_cells,39583
 menkib_rpf,timed_endpoints,44294
 menkib_rpf,wire_length_um,648927
+menkib_rpf_eco_all,bench_dense_fill_absent_per_kcycle,0
+menkib_rpf_eco_all,bench_dense_fill_refused_per_kcycle,0
+menkib_rpf_eco_all,bench_dense_inst_stall_per_kcycle,5
+menkib_rpf_eco_all,bench_dense_lines_per_kcycle,1000
+menkib_rpf_eco_all,bench_dense_miss_refused_per_kcycle,0
+menkib_rpf_eco_all,bench_fill_lines_per_kcycle,1000
+menkib_rpf_eco_all,bench_installs_per_kcycle,3976
+menkib_rpf_eco_all,bench_mix2_lines_per_kcycle,996
+menkib_rpf_eco_all,bench_mix3_lines_per_kcycle,987
+menkib_rpf_eco_all,bench_pattern_5111_lines_per_kcycle,1000
+menkib_rpf_eco_all,bench_pattern_8000_lines_per_kcycle,1000
+menkib_rpf_eco_all,bench_records_per_kcycle,4000
+menkib_rpf_eco_all,cell_area_um2,8819.86
+menkib_rpf_eco_all,core_area_um2,35668.5
+menkib_rpf_eco_all,die_area_um2,37366.3
+menkib_rpf_eco_all,excepted_endpoints,0
+menkib_rpf_eco_all,exceptions,2
+menkib_rpf_eco_all,hold_slack_ns,0.01459
+menkib_rpf_eco_all,period_ns,1.111
+menkib_rpf_eco_all,power_mw,98.6676
+menkib_rpf_eco_all,setup_slack_ns,-0.024093
+menkib_rpf_eco_all,synth_cells,39421
+menkib_rpf_eco_all,timed_endpoints,44298
+menkib_rpf_eco_all,wire_length_um,652958
