@@ -395,9 +395,11 @@ R1   The plan's own figures leave the installer's    high      Confirmed. The ro
                                                                section 9.6).
 R2   The select's control was undefined, the named   medium    The plan now gives take = ``group_enqueue`` &   test=return_off (clear at the
      enable is high when the counters hold, and                ~hold, keep = ~take, and the upper selects      edges K-1, K and K+1 of a
-     keep had no function. Counter 10's clock was              with the carry and its complement, one term     discard, COUNT_EN 0), fault
+     keep had no function. Counter 10's clock was              with the carry and its complement, one term     discard), faults
      not stated.                                               of each gate 1. The counters have no clock      r13_enter_on_accept and
-                                                               gate.                                           r13_enter_on_valid
+                                                               gate.                                           r13_enter_on_valid; no
+                                                                                                               dedicated case of COUNT_EN 0
+                                                                                                               with a discard
 R3   The split of each lane's loads cited a rule     medium    The plan states the rule of the metal-only      equivalence with the release
      that section 1 does not hold; the INSTALL_EN              patch, and that the INSTALL_EN event and the    1.3 RTL; the function check of
      event or the ring pointer on the masked side              ring pointer read ``group_count`` and           make r13-function-check; faults

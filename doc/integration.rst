@@ -477,13 +477,72 @@ block's own constraints, as the harness does, because the chip's tree
 drives that pin. With the cell, its derates moved the block's early and
 late clock arrivals about 3 ps apart, which no view can show.
 
-12 Release 1.3, open
-====================
+12 Release 1.3
+==============
 
-Release 1.3 would change one register field for the chip, ``CTRL[5]``
+Release 1.3 changes one register field for the chip, ``CTRL[5]``
 ``RETURN_OFF``, read and write, reset 0 (interface definition, sections
-7.3 and 8.6). Software that never writes the bit would see release 1.2's
-behaviour, and the pins, the abstract and its obstructions would not
-change. The change does not close timing in the metal layers (release
-notes, section 5), so no release 1.3 views exist, and the chip integrates
-release 1.2.1.
+7.3 and 8.6). Software that never writes the bit sees the behaviour of
+release 1.2. The change is built in new base layers as an all-layer ECO
+on the routed layout of release 1.2: 189 cells are added beside their
+loads, one spare flip-flop on ``ctl_clk`` holds the bit, 132 decap cells
+(23.8 um2, about 0.42 pF) make room for new cells, and no other cell
+moves (ECO plan, section 9; run e4). It is not signed off: it misses
+setup at SS by 24.1 ps inside the block, on the installer's queue clock
+gates (release notes, section 5).
+
+``make r13-views`` writes the hand-off views of release 1.3 into
+``build/release_1_3/views``: GDS, LEF, Liberty at SS and FF with measured
+input margins, netlist, SPEF, SDC, the clock report of each corner, the
+spare list and the spare maps. The pins, the abstract and its
+obstructions do not change. The LEF of release 1.3 equals release 1.2's
+byte for byte, and the clock tree, the
+outline and the pin order are those of release 1.2 (frozen check, run
+s22). The following table gives what a chip reads from the views of
+release 1.3 beside release 1.2.1.
+
+==========================  =====================  =====================
+View                        Release 1.2.1          Release 1.3
+==========================  =====================  =====================
+LEF                         --                     equal, byte for byte
+Liberty, SS and FF          measured margins       measured anew: 663 inputs
+                                                   raised at SS (up to 5.7
+                                                   ps of hold), 93 at FF
+                                                   (up to 3.7 ps)
+Clock report of the views   --                     within 0.3 ps of release
+                                                   1.2 in every group
+Spare list                  1,274 spares           1,273 (the bit's
+                                                   flip-flop taken)
+==========================  =====================  =====================
+
+The views of release 1.3 were timed in the chip harness beside flat
+timing of the routed block, as release 1.2.1 measures them (``make
+r13-level-above``). All 48 figures pass, and the worst figure of each
+port group is given in the following table as view / flat slack in ps at
+each corner, beside release 1.2.1 (run l2). The change lies behind
+registers on both sides, so no port path moved by more than 0.1 ps.
+
+==========  =======  =======================  =======================
+Group       Check    Release 1.2.1            Release 1.3
+==========  =======  =======================  =======================
+lkp         setup    182.0 / 182.2, SS        182.0 / 182.2, SS
+lkp         hold     29.6 / 29.8, FF          29.6 / 29.8, FF
+miss        setup    239.5 / 239.6, SS        239.5 / 239.6, SS
+miss        hold     22.8 / 22.8, FF          22.8 / 22.8, FF
+l2          setup    67.2 / 67.2, SS          67.2 / 67.2, SS
+l2          hold     21.9 / 22.0, FF          21.9 / 22.0, FF
+axi         setup    800.7 / 800.8, SS        800.7 / 800.8, SS
+axi         hold     15.2 / 16.7, FF          15.2 / 16.7, FF
+ctl_phase   setup    257.2 / 257.1, SS        257.2 / 257.1, SS
+ctl_phase   hold     60.0 / 60.5, FF          60.0 / 60.5, FF
+rst_n       setup    249.2 / 249.2, SS        249.2 / 249.2, SS
+rst_n       hold     45.1 / 45.1, FF          45.1 / 45.1, FF
+scan        setup    243.1 / 242.9, SS        243.1 / 242.9, SS
+scan        hold     26.7 / 26.7, FF          26.7 / 26.7, FF
+==========  =======  =======================  =======================
+
+Inside the block, release 1.3 misses setup at SS on 48 endpoints of the
+installer, by 24.1 ps at worst, and holds +14.6 ps at FF as release 1.2
+does. A chip that takes release 1.3 takes a block that is not signed off
+at 900 MHz at the slow corner. Release 1.2.1 stays the signed-off
+hand-off.

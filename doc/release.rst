@@ -427,27 +427,119 @@ high in cycle *b*\ +3 after a core reset, where the interface definition,
 sections 2.2 and 9.1, then gave *b*\ +2, on the RTL of release 1.2 and of
 release 1.3 alike. The definition has since been corrected (section 6).
 
-5 Release 1.3, open
-===================
+5 Release 1.3, not signed off
+=============================
 
-Release 1.3 is to add ``CTRL[5]`` ``RETURN_OFF`` (interface definition,
-sections 7.3 and 8.6) as a metal-only ECO on the spare cells of the
-release 1.2 layout, with every base layer unchanged. It is not released.
-Its specification, testbench and RTL patches, its ECO plan with the
-review and the scripted edit stage are in the tree, and the tree still
-builds and signs off release 1.2.1 as before. The change, proved equal to
-the patched RTL, misses setup at SS at global route by 581.5 ps into
-``REC_OFF`` and by 112.4 ps at the installer's clock gates (run e3), and
-three attempts did not close it (ECO plan, section 7). It stands in
-``signoff/pending``, and the base-layer change that it needs is given in
-the ECO plan, section 8. ``make signoff`` from a clean clone of commit
-``8cf7383`` (run s20) gave the block SIGNOFF PASS with every own check
-passing and the figures of run s18, passed the sign-off's checks of the
-patched RTL and bench and its frozen, equivalence, RTL compare,
-structure, crossings and gate-level checks of the edit's netlist, and
-ended on the edit's own slack check, as the pending row gives. Releases 1.2.1 (``b0655d2``, built from
-``d6b58c3``), 1.2 (``f994b64``), 1.1 (``37809f5``) and 1.0 (``730483b``)
-are unchanged, and no layer of any release was changed.
+Release 1.3 adds ``CTRL[5]`` ``RETURN_OFF`` (interface definition,
+sections 7.3 and 8.6) in new base layers, as an all-layer ECO on the
+routed layout of release 1.2 (DEF checksum ``99dca53f``). Its RTL, bench
+and model are the tree of release 1.2 with the patches
+``eco/release_1_3_rtl.patch``, ``eco/release_1_3_structure.patch`` and
+``eco/release_1_3_bench.patch``, which ``make`` applies to a copy, and the
+layout is the ECO stage ``flow/eco/return_off_all.tcl`` on the layout that
+``make`` builds from the tree. It misses setup at SS by 24.1 ps inside the
+block after three attempts (ECO plan, section 9.6), and one planted fault
+of its bench is not caught, so it is released from its best routed
+database and is not signed off. Both items stand in ``signoff/pending``.
+
+The releases are the following commits. Each earlier release is still
+built by its own Makefile from its commit.
+
+=============  =========  ==========================  ===================================
+Release        Commit     Build and sign-off inputs   Content
+=============  =========  ==========================  ===================================
+1.0            730483b    e088aa8                     first layout
+1.1            37809f5    33ce500                     COUNT_CLR, ECO on 1.0
+1.2            f994b64    34bea6d                     1.1 laid out anew with spares
+1.2.1          b0655d2    d6b58c3                     views with measured margins
+1.3, metal     de4e0e8    8cf7383                     RETURN_OFF from spares, open
+1.3            see below  3c9b24a                     RETURN_OFF in new base layers
+=============  =========  ==========================  ===================================
+
+5.1 Changes
+-----------
+
+The release changes the items of the following table. Everything else is
+that of release 1.2.1.
+
+=====================  =======================================================
+Item                   Change
+=====================  =======================================================
+Function               ``CTRL[5]`` ``RETURN_OFF``: returns discarded where
+                       ``INSTALL_EN`` 0 discards, counted in ``REC_OFF``
+Layout                 189 new cells beside their loads, one spare flip-flop
+                       on ``ctl_clk`` taken for the bit, 132 decap cells
+                       (23.8 um2, about 0.42 pF) cleared under new cells, 460
+                       nets rerouted, no start cell moved or resized
+Abstract               LEF equal to release 1.2's byte for byte; pins, pin
+                       order, outline and clock tree kept (frozen check)
+Views                  Liberty margins measured anew, the spare list without
+                       the taken flip-flop, release 1.3 views written by
+                       ``make r13-views``
+Scan                   the bit joins chain 4, which grows to 639 flip-flops
+=====================  =======================================================
+
+5.2 Sign-off
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+``3c9b24a`` (run s22, 100 minutes on 15 cores) rebuilt release 1.2 from
+the tree, release 1.0 from its commit and both release 1.3 ECOs, and gave
+the block SIGNOFF PASS with 29 checks and the figures of run s18, the
+metal-only attempt its checks with its own slack check failing as its
+row gives, and release 1.3::
+
+   SIGNOFF OPEN menkib_rpf_eco_all (not signed off): 28 passed; open: slack, faults; not applicable: antenna, rebuilt, levels, record
+
+Every own check passed on release 1.3: utilization, the clock report,
+hold buffers, SLVT, the four-state reset, the scan shift through all 16
+chains and the level-above comparison. The frozen check kept placement,
+pins, pin order, outline and clock tree of release 1.2 (189 cells added,
+none moved, removed or resized, 460 nets rerouted), and the gate-level
+check ran all ten runs of the release 1.3 bench on the routed netlist.
+The worst slack of each mode and corner is given in the following table
+beside release 1.2.
+
+======  ======  ============  ============  ============  ============
+Mode    Corner  Setup, 1.2    Setup, 1.3    Hold, 1.2     Hold, 1.3
+======  ======  ============  ============  ============  ============
+func    SS      +46.3 ps      -24.1 ps      +34.9 ps      +35.3 ps
+func    TT      +206.8 ps     +206.5 ps     +23.5 ps      +23.5 ps
+func    FF      +283.7 ps     +283.9 ps     +14.6 ps      +14.6 ps
+shift   SS      +4,769 ps     +4,769 ps     +34.9 ps      +35.3 ps
+shift   TT      +4,839 ps     +4,839 ps     +23.5 ps      +23.5 ps
+shift   FF      +4,879 ps     +4,879 ps     +14.6 ps      +14.6 ps
+======  ======  ============  ============  ============  ============
+
+Power is 98.67 mW (98.63 mW in release 1.2) and the drop 1.22%. ``signoff
+run --release`` of the release 1.3 configuration on the same build gave
+(run s23)::
+
+   SIGNOFF FAIL menkib_rpf_eco_all (not signed off): 29 passed; failed: slack, faults; not applicable: antenna, rebuilt, levels
+
+since the release bars allow no open row; the record check passed
+against the figures that run s22 recorded. The commits after
+``3c9b24a`` add the check of the start's checksums, which passed on the
+build of run s22, make the verdict line name the rows of an open run, and
+otherwise change documents and run records. The release commit is the
+last of them.
+
+5.3 Open items
+--------------
+
+- Setup at SS misses by 24.1 ps (TNS -421 ps) on 48 endpoints, the
+  installer's queue clock-gate enables and queue counts, behind the type
+  bits of region buffer 2 (run e4). Closing it needs the room check and
+  the gate enables re-mapped with the kill in them.
+- The planted fault in bit 31 of ``REC_OFF``'s increment is not caught,
+  since no port can raise the counter near its wrap. Equivalence proves
+  the routed increment equal to the RTL.
+- Returns met by a change of the bit during a stretch in which the
+  installer holds stay unknown to the bench until a quiet point
+  (verification plan, section 9).
+- The bench has no dedicated case of ``COUNT_EN`` 0 with a discarded
+  return (design review, section 7, R2).
+- The items of sections 3.3 and 4.3 stand.
 
 6 Corrections to the documents
 ==============================

@@ -114,6 +114,15 @@ s20    f10,    PASS, 29 passed (block);     release 1.3 ECO's own slack check, i
                                             (``s20_eco13.rst``)
 s21    f10     PASS, 30 passed              none; ``signoff run --release`` on the block
                                             build of s20, release bars, record check included
+s22    f10,    PASS, 29 passed (block);     release 1.3's setup at SS and one planted fault, in
+       e4      OPEN, 28 passed (1.3)        ``signoff/pending``, and the metal-only slack check;
+                                            ``make signoff`` from a clean clone of commit
+                                            ``3c9b24a`` with ``--record``, ending ``make signoff:
+                                            OPEN`` (``s22_r13.rst``)
+s23    e4      FAIL, 29 passed              slack and faults, which the release bars allow no
+                                            pending row for; ``signoff run --release`` of
+                                            ``menkib_rpf_eco_all.toml`` on the build of s22,
+                                            record check included
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1
