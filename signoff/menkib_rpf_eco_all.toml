@@ -99,8 +99,9 @@ reason = "instruction bit 21 of each slot is immediate bit 1 of a JAL, which mov
 
 # Faults planted in the release 1.3 RTL, which its bench must catch: the
 # five of the metal-only attempt, then faults of the lane kill and of the
-# carry-select REC_OFF. The increment fault at bit 31 needs 2^31 discards
-# and is not caught, a listed miss (verification plan, section 9.4).
+# carry-select REC_OFF. The bench would need 2^31 discards to reach the
+# increment fault at bit 31, so the counter proof catches that one
+# (verification plan, section 9).
 [[fault]]
 patch = "tests/cases/faults/r13_return_off_not_stored.patch"
 fails = "bench"
@@ -126,8 +127,9 @@ patch = "tests/cases/faults/r13_carry_ignored.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/r13_increment_top_bit.patch"
-fails = "bench"
+patch   = "tests/cases/faults/r13_increment_top_bit.patch"
+command = "make --no-print-directory r13-counter-proof-run"
+says    = "counter proof counters: FAIL, counterexample"
 
 [[fault]]
 patch = "tests/cases/faults/r13_enter_on_accept.patch"
