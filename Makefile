@@ -351,6 +351,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 
 include eco/release_1_3.mk
+include eco/release_1_3_1.mk
 include eco/counter_proof.mk
 include scripts/checks.mk
 include tools/equiv.mk

@@ -13,7 +13,7 @@ set root     [file dirname [file dirname [file normalize [info script]]]]
 # ---------------------------------------------------------------------------
 
 set process [dict get {slow SS fast FF} $corner]
-foreach flavor {LVT RVT} {
+foreach flavor {LVT RVT SLVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${process}_nldm_2*.lib*] {
     read_liberty $lib
   }

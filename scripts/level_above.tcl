@@ -31,7 +31,7 @@ set port_groups {
 # ---------------------------------------------------------------------------
 
 set kit_libs [concat \
-  [lsort [glob [file join $platform lib NLDM *_{RVT,LVT}_${process}_nldm_*]]] \
+  [lsort [glob [file join $platform lib NLDM *_{RVT,LVT,SLVT}_${process}_nldm_*]]] \
   [file join $platform lib NLDM fakeram_256x64.lib] \
   [file join $platform lib NLDM fakeregfile_64x64.lib]]
 

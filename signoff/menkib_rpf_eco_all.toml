@@ -1,18 +1,19 @@
 # ===========================================================================
-# menkib_rpf_eco_all.toml : sign-off configuration of release 1.3
+# menkib_rpf_eco_all.toml : sign-off configuration of release 1.3.1
 # ===========================================================================
 
 include = ["signoff/menkib_rpf_eco_all.limits.toml", "signoff/bumps.toml"]
 design  = "build/release_1_3/design.json"
 
-# Release 1.3, CTRL.RETURN_OFF in new base layers: an all-layer ECO on the
-# routed release 1.2 layout. The RTL and bench are the release 1.2 tree
-# with the patches of eco/ applied, and the netlist to compare is that RTL
-# synthesized.
+# Release 1.3, CTRL.RETURN_OFF in new base layers, is an all-layer ECO on
+# the routed release 1.2 layout. Release 1.3.1 swaps cells of its setup
+# paths to faster flavors of the same footprint and changes nothing else.
+# The RTL and bench are the release 1.2 tree with the patches of eco/
+# applied, and the netlist to compare is that RTL synthesized.
 [files]
 synth = "build/release_1_3/synth/menkib_rpf.v"
-def   = "build/eco_all/results/asap7/menkib_rpf/base/6_final.def"
-gds   = "build/eco_all/results/asap7/menkib_rpf/base/6_final.gds"
+def   = "build/eco_131/results/asap7/menkib_rpf/base/6_final.def"
+gds   = "build/eco_131/results/asap7/menkib_rpf/base/6_final.gds"
 
 # The start is the routed release 1.2 layout that make builds from the
 # tree. Every start cell stays in place, and the pins, pin order and
@@ -21,11 +22,12 @@ gds   = "build/eco_all/results/asap7/menkib_rpf/base/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 adds new cells to the routed release 1.2 layout and moves none"
+reason = "releases 1.3 and 1.3.1 add new cells to the routed release 1.2 layout and swap flavors, and move none"
 
-# Own targets of the ECO (ECO plan, section 9.5): no start cell moved or
-# removed, the 189 new cells with room for repair, and the nets whose
-# wires the edit removes with the neighbours that the router moves
+# Own targets of the ECO (ECO plan, sections 9.5 and 10.3): no start cell
+# moved or removed, the 189 new cells with room for repair, the nets whose
+# wires the edit removes with the neighbours that the router moves, and
+# the start cells that the flavor swaps change, 99 at the stage's margin
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -41,6 +43,10 @@ max    = 220
 [[goal]]
 figure = "nets_rerouted"
 max    = 500
+
+[[goal]]
+figure = "cells_resized"
+max    = 120
 
 # Macros with the project's own simulation models
 [[macro]]

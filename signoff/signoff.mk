@@ -76,24 +76,29 @@ signoff: views synth
 	$(call signoff_run,block,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS)); \
 	$(call signoff_step,eco13,$(MAKE) --no-print-directory signoff-eco13); \
 	$(call signoff_step,eco13_return_off_setup_slow,$(MAKE) --no-print-directory signoff-eco13-slack); \
-	$(call signoff_step,r13,$(MAKE) --no-print-directory r13-tree r13-synth r13-views); \
-	$(call signoff_step,r13-checks,$(MAKE) --no-print-directory r13-checks); \
-	$(call signoff_step,r13-scan-shift,$(MAKE) --no-print-directory r13-scan-shift); \
-	$(call signoff_step,r13-level-above,$(MAKE) --no-print-directory r13-level-above); \
-	$(call signoff_run,r13,$(SIGNOFF_R13_CONFIG),$(SIGNOFF_FLAGS)); \
+	$(call signoff_step,r131-build,$(MAKE) --no-print-directory r13-tree r13-synth r131-views r131-picture); \
+	$(call signoff_step,r131-checks,$(MAKE) --no-print-directory r131-checks); \
+	$(call signoff_step,r131-scan-shift,$(MAKE) --no-print-directory r131-scan-shift); \
+	$(call signoff_step,r131-level-above,$(MAKE) --no-print-directory r131-level-above); \
+	$(call signoff_step,r13-counter-proof,$(MAKE) --no-print-directory r13-counter-proof); \
+	$(call signoff_run,r131,$(SIGNOFF_R13_CONFIG),$(SIGNOFF_FLAGS)); \
 	python3 scripts/signoff_verdict.py --pending signoff/pending $$opened $$failed
 
 # The verdict must fail on a step that no pending row lists, stay open on
-# one that a row lists, and pass on none
+# one that a row lists, and pass on none. Its cases have a pending list of
+# their own, so that they hold whatever the project's list holds.
+VERDICT_PENDING = tests/cases/verdict/pending
 signoff-verdict-selftest:
-	@python3 scripts/signoff_verdict.py --pending signoff/pending no_such_row > build/verdict_selftest.out; \
+	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) no_such_row > build/verdict_selftest.out; \
 	  status=$$?; cat build/verdict_selftest.out; \
 	  test $$status -eq 1 && grep -q '^make signoff: FAIL' build/verdict_selftest.out
-	@python3 scripts/signoff_verdict.py --pending signoff/pending eco13_return_off_setup_slow \
-	  | grep '^make signoff: OPEN, pending: eco13_return_off_setup_slow$$'
-	@python3 scripts/signoff_verdict.py --pending signoff/pending | grep '^make signoff: PASS$$'
-	@python3 scripts/signoff_verdict.py --pending signoff/pending --open menkib_rpf_eco_all:slack \
+	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) own_check_row \
+	  | grep '^make signoff: OPEN, pending: own_check_row$$'
+	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) | grep '^make signoff: PASS$$'
+	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) --open menkib_rpf_eco_all:slack \
 	  | grep '^make signoff: OPEN, pending: menkib_rpf_eco_all:slack:setup/func/SS$$'
+	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) --open menkib_rpf_eco_all:faults \
+	  | grep '^make signoff: FAIL, not in signoff/pending: menkib_rpf_eco_all:faults$$'
 
 # The release 1.3 metal-only attempt on the routed layout above: the
 # patched RTL and bench, the netlist patch and its proof, and the edit with
@@ -115,7 +120,8 @@ signoff-eco13: eco13-tree eco13-synth
 signoff-eco13-slack:
 	tclsh scripts/check_eco_slack.tcl $(ECO_REPORTS)/eco_1_edit.rpt
 
-# Release 1.3 in new base layers: the own checks on its layout and views
+# Release 1.3 in new base layers: the own checks on its layout and views,
+# which release 1.3.1 replaces in make signoff
 .PHONY: r13-checks r13-scan-shift r13-level-above
 R13_MAKE = $(MAKE) --no-print-directory $(R13_VIEW_SETTINGS)
 

@@ -60,9 +60,10 @@ ECO_REPORTS = $(ECO_WORK)/reports/asap7/menkib_rpf/base
 ECO_LOGS    = $(ECO_WORK)/logs/asap7/menkib_rpf/base
 ECO_STAMPS  = $(ECO_WORK)/stamps
 
-# Libraries of the flow's two corners, LVT and RVT, with the macros' views
+# Libraries of one of the flow's corners, LVT and RVT unless other flavors
+# are named, with the macros' views
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-eco_libs = $(foreach flavor,LVT RVT, \
+eco_libs = $(foreach flavor,$(or $(2),LVT RVT), \
   $(ECO_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_$(1)_nldm_211120.lib.gz \
   $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_$(1)_nldm_220122.lib.gz \
   $(ECO_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_$(1)_nldm_211120.lib.gz \
