@@ -537,3 +537,80 @@ had +26 ps at global route. Every variant of attempt 3 moved the same
 wire delay into another gate, and repair could size only the new cells.
 Closing it needs the room check and the gate enables re-mapped with the
 kill in them, which is a change of the start cells that this ECO keeps.
+
+10. Release 1.3.1: flavor swaps
+===============================
+
+Release 1.3.1 closes the setup miss of release 1.3 at SS without moving
+a cell or a wire. Cells on the late paths take the next faster
+threshold-voltage flavor of the same cell (RVT to LVT, LVT to SLVT). The
+three flavors of the kit share each cell's footprint and pin shapes, so a
+swap changes the master alone, and the routed wiring, the abstract and the
+clock tree of release 1.3 stay as they are. The function and RTL are those
+of release 1.3.
+
+10.1 Swap stage
+---------------
+
+``flow/eco/vt_swap.tcl`` reads the routed release 1.3 database, whose DEF,
+netlist, constraints and chains ``make r131-start`` checks against the
+build of run s22 (``flow/eco/release_1_3.sha256``). The SLVT abstracts are
+added to the database, and timing is read on the flow's extraction at the
+slow and fast corners. Each round finds the setup paths at SS whose slack
+is under the stage's setup margin and tries a swap of every cell on them.
+A swap is measured by the slack that it gains, summed over those
+endpoints with each capped at the margin, and undone. The swaps are then
+kept in order of that gain, each tried again before it is kept, up to 20
+in a round. The stage ends when no endpoint is under the margin or no
+swap gains.
+
+Clock-tree cells, clock gates, registers and macros keep their masters,
+since any cell on a clock net or with state is left out. A swap that
+takes hold through its cell, at either corner, under the hold margin is
+refused. Every kept swap is written to ``eco_5_swap.rpt`` with its
+instance, unit, flavors, the endpoint of its worst path and its setup
+slack before and after. The final stage writes the routed files without
+refill, and ``scripts/check_masters_only.py`` then requires the routed
+DEF to equal the start in every line but the flavors of component
+masters. ``make r131-masters-selftest`` shows it refusing a moved cell, a
+resized cell and a changed wire.
+
+10.2 Margins
+------------
+
+The late paths of release 1.3 start at region buffers, whose timing views
+are typical only, so setup at SS is aimed at the +46.3 ps that release
+1.2 had on them at sign-off (run s16). The flow's extraction read these
+paths slower than the sign-off, by 12.0 ps at release 1.3 (-36.1 ps
+against -24.1 ps), which gave a first stage margin of 36 ps. After the
+swaps the difference on the same paths was 6.1 ps (+36.2 ps against
++42.3 ps), because the swapped paths carry less wire delay in their
+total. The margin was set again from that figure, to 41 ps, for +46.3 ps
+or more at sign-off.
+
+The hold margin is 15 ps, the worst hold of release 1.3 at FF (+14.6 ps
+at sign-off, +15.2 ps in the flow). A swap may therefore lower hold only
+on paths that keep more than that.
+
+10.3 Attempts
+-------------
+
+Each attempt acted on the sign-off's paths of the one before, as the
+following table gives. The setup figures are the worst at SS.
+
+=======  ======  =====  ==================  ==========  ==========  ==========
+Attempt  Margin  Swaps  Flavors             Flow        Sign-off    Hold, FF
+=======  ======  =====  ==================  ==========  ==========  ==========
+1        36 ps   86     76 L to SL,         +36.2 ps    +42.3 ps    +14.6 ps
+                        10 R to L
+2        41 ps   108    89 L to SL,         +41.2 ps    +47.9 ps    +14.6 ps
+                        19 R to L
+=======  ======  =====  ==================  ==========  ==========  ==========
+
+Attempt 2 is release 1.3.1. Its 108 swaps fall on 107 cells, since one
+cell went from RVT through LVT to SLVT. Of the 107 cells, 8 are new cells
+of release 1.3 and 99 are start cells of release 1.2: 91 on installer
+paths (48 of the installer's own cells and 43 cells of synthesis and
+repair) and 8 on tracker paths. No swap was refused for hold. The sign-off configuration bounds the start
+cells that change at 120, the 99 of the stage with room for one more
+round. No sizing was needed.
