@@ -25,6 +25,7 @@ step() {
 
 step "sign-off lock, design, bench, mutants" make --no-print-directory ci-signoff
 step "release 1.3 RTL and bench, patched"    make --no-print-directory ci-eco13
+step "release 1.3 counter proof, selftest"   make --no-print-directory r13-counter-proof r13-counter-proof-selftest
 step "flow through placement"                make --no-print-directory place
 step "equivalence of the placed netlist"     make --no-print-directory equiv
 step "early sign-off on the placed layout"   make --no-print-directory ci-early
