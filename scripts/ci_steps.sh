@@ -31,6 +31,8 @@ step "equivalence of the placed netlist"     make --no-print-directory equiv
 step "early sign-off on the placed layout"   make --no-print-directory ci-early
 step "floorplan and scan targets"            make --no-print-directory check-targets
 step "target check fails on bad inputs"      make --no-print-directory check-targets-selftest
+step "masters-only check fails on bad DEFs"  make --no-print-directory r131-masters-selftest
+step "sign-off verdict fails on bad steps"   make --no-print-directory signoff-verdict-selftest
 
 echo
 for name in "${failures[@]+"${failures[@]}"}"; do
