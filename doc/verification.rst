@@ -632,16 +632,23 @@ Run                         Content
                             *K*\ -1, *K* and *K*\ +1 and ``REC_OFF`` at 7, which must
                             then read 0, 0 and 3; a branch beside a discarded return of
                             its bank, with one place left in the held queue, returned
-                            from its group's edge
+                            from its group's edge; a region of twelve records whose
+                            eight returns the bit discards, and one that ``INSTALL_EN``
+                            0 discards whole, both with ``COUNT_EN`` 0, after which
+                            ``RECORDS``, ``INSTALLS`` and ``REC_OFF`` must read exactly
+                            as before while the tier shows the discards, then a third
+                            region of the same lines with ``COUNT_EN`` 1, which must
+                            raise them by 12, 4 and 8
 ``test=random``             bit 5 drawn with the other ``CTRL`` bits, in quiet writes and in
                             a step that flips it under traffic
 others                      unchanged, with the workload's figures equal to release 1.2's
 ==========================  ================================================================
 
-``REC_OFF`` near its wrap (0xFFFF_FFF8 and above) is not reached. The
-counter is only cleared by the core reset and ``COUNT_CLR``, and the
-testbench may not load it from inside the block, so it would take about
-2^32 discards.
+The testbench does not reach ``REC_OFF`` near its wrap (0xFFFF_FFF8 and
+above). The counter is only cleared by the core reset and ``COUNT_CLR``,
+and the testbench may not load it from inside the block, so it would take
+about 2^32 discards. The wrap of every counter is proved instead (section
+9.4).
 
 9.3 Results
 -----------
@@ -654,9 +661,9 @@ both with this patch. The following table gives the sign-off commands.
 Command                                                                        Result
 =============================================================================  ===========================================
 ``signoff run signoff/menkib_rpf_eco_all.toml --only design,bench``            Design PASS, 10 of 10 runs PASS in
-                                                                               1.8 s of simulation
+                                                                               2.3 s of simulation
 ``signoff run signoff/menkib_rpf_eco.toml --only design,bench``                Design PASS, 10 of 10 runs PASS
-``signoff run signoff/menkib_rpf_eco_all.toml --only faults``                  11 of 12 faults caught, FAIL
+``signoff run signoff/menkib_rpf_eco_all.toml --only faults``                  12 of 12 faults caught, PASS
 ``signoff run signoff/menkib_rpf_eco_all.toml --only coverage,mutants``        Lines 99.6% (566 of 568), branches
                                                                                99.5% (187 of 188), 30 of 30 and 20 of
                                                                                20 mutants caught, PASS
@@ -685,7 +692,8 @@ random run the unknown returns come from dense stretches, which the run
 treats as hold stretches, with the bit flipped.
 
 The sign-off plants each fault of the following table in a copy of the
-release 1.3 tree and requires a run of the testbench to fail.
+release 1.3 tree and requires a run of the testbench to fail, or for the
+fault at bit 31 the counter proof of section 9.4.
 
 ======================================================  ================================================
 Fault                                                   Caught by
@@ -696,7 +704,7 @@ Discarded returns take a queue rank                     ``test=return_off``, bra
 Discarded returns do not complete for the slot          ``test=return_off``, slot kept
 ``l2_fill_ready`` one cycle early after a core reset    ``test=return_off``, fill at *b*\ +3
 Carry out of bits 2:0 ignored                           ``test=return_off``, ``REC_OFF`` 0 against 8
-No carry into bit 31 of the increment                   not caught, a listed miss (section 9.4)
+No carry into bit 31 of the increment                   counter proof, ``counts_modulo`` (section 9.4)
 Returns sum selected by ``group_accept``                ``test=axi``, ``REC_OFF`` after ``INSTALL_EN`` 0
 Returns sum selected by ``group_valid``                 ``test=axi``, ``REC_OFF`` after ``INSTALL_EN`` 0
 Kill left out of the rank and room                      ``test=return_off``, ``INSTALLS`` 24 against 16
@@ -718,10 +726,76 @@ bench on the synthesized release 1.3 netlist and on the routed netlist of
 the all-layer ECO, each from three random starts and from all ones, and
 all 20 passed. The same run caught 11 of the 12 faults, 30 of 30 and 20
 of 20 mutants, and covered 99.6% of lines and 99.5% of branches. The fault
-in bit 31 of the increment stays uncaught, for the reason above, and
-stands in ``signoff/pending``.
+in bit 31 of the increment, which that run left uncaught, is now caught by
+the counter proof, and its row is removed from ``signoff/pending``. The
+case of ``COUNT_EN`` 0 with discards was added after run s22 and has not
+run on the netlists.
 
-9.4 Weaknesses
+The new case fails on a copy of the release 1.3 RTL in which ``REC_OFF``
+takes a group's discarded returns with ``COUNT_EN`` 0, the selftest input
+of section 9.4. ``test=return_off`` then stops with the following line,
+and the nine other runs pass on that copy.
+
+::
+
+  BENCH FAIL cycle 13414: COUNT_EN 0, returns discarded by RETURN_OFF: RECORDS rose by 0,
+  INSTALLS by 0 and REC_OFF by 8, expected 0, 0 and 0
+
+9.4 Counter proof
+-----------------
+
+The testbench cannot bring a counter near its wrap, so the next value of
+the sixteen counters is proved with SymbiYosys on the RTL of the release
+1.3 tree. A property module reads one counter, any of the sixteen, through
+the read port of ``rpf_event_counters`` and compares its value after each
+core edge with its value *v* before it. The event ports and the starting
+values are free, so every value of every counter is covered, the wrap
+included, with every count *n* that the ports can carry in one cycle. The
+properties are given in the following table.
+
+==================  ==============================================  =====================
+Property            Cycle that ends at the edge                     Value after the edge
+==================  ==============================================  =====================
+``reset_clears``    Core reset                                      0
+``clear_wins``      Clear request with ``ctl_phase`` 1 (the         0
+                    clearing edge), any ``COUNT_EN`` and events
+``counts_modulo``   ``COUNT_EN`` 1                                  (*v* + *n*) mod 2^32
+``disabled_holds``  ``COUNT_EN`` 0                                  *v*
+==================  ==============================================  =====================
+
+For ``REC_OFF``, *n* is the number of records that ``INSTALL_EN`` 0
+discards, plus the discarded returns of a group in the cycle in which it
+enters its queues. The proof assumes that the two never come in one cycle.
+A second task proves that assumption on ``rpf_installer``, where a group
+enters only with ``INSTALL_EN`` 1.
+
+Both tasks are full proofs by k-induction (the smtbmc engine with Yices,
+depth 2), from any start state. ``make r13-counter-proof`` builds the tree
+and runs them, and ``make r13-counter-proof-run`` proves the tree as it
+stands, which is the target that the sign-off's fault entry runs. A
+counterexample, an undecided induction or a missing status fails the
+target. ``make r13-counter-proof-selftest`` proves a copy of the counters
+in which ``REC_OFF`` takes a group's discarded returns with ``COUNT_EN``
+0, and passes only on a counterexample to ``disabled_holds``. CI runs the
+proof and the selftest after the release 1.3 RTL step. The following
+table gives the results of 2026-12-22.
+
+==============================================  ===========================================  ======
+RTL                                             Result                                       Time
+==============================================  ===========================================  ======
+Release 1.3 tree                                Both tasks proved                            7 s
+Planted fault without a carry into bit 31       Counterexample to ``counts_modulo``:         1 s
+                                                ``REC_OFF`` at 0x7FFF_FFFD and 5 returns
+                                                gave 2 for 0x8000_0002
+Selftest copy, ``REC_OFF`` counting with        Counterexample to ``disabled_holds``         1 s
+``COUNT_EN`` 0
+==============================================  ===========================================  ======
+
+Of the other planted faults, the proof also fails on the ignored carry out
+of bits 2:0 (``counts_modulo``) and on the returns sum selected by
+``group_accept`` or ``group_valid`` (the installer task).
+
+9.5 Weaknesses
 --------------
 
 - Returns that a ``RETURN_OFF`` change meets in a hold stretch are unknown
@@ -733,9 +807,11 @@ stands in ``signoff/pending``.
 - The ring schedule rests on the chain of the block specification,
   section 7.2, read as exact outside hold stretches. It was compared with
   the RTL once, in a probe copy that is not kept.
-- ``REC_OFF`` at 0xFFFF_FFF8 and above, and the carry of the increment into
-  its top bits, are not reached. The fault without a carry into bit 31
-  stays planted and is not caught.
+- The counter proof starts at the event ports and the clear request of
+  ``rpf_event_counters``. Which events the block delivers there, at which
+  edge, and the path of a ``CTRL`` write to the request are judged by the
+  testbench alone, and no run brings a counter near its wrap in the whole
+  block.
 - The ring-order rule and what it settles are used only when one change
   is in flight. A settled return leaves a counter's upper bound one higher
   until the next clear.
