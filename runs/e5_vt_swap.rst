@@ -58,7 +58,7 @@ Attempt  Margin  Swaps  Flow, SS    Sign-off    Sign-off    Sign-off
 =======  ======  =====  ==========  ==========  ==========  ==========
 --       --      0      -36.1 ps    -24.1 ps    +206.5 ps   +14.6 ps
 1        36 ps   86     +36.2 ps    +42.3 ps    +206.6 ps   +14.6 ps
-2        41 ps   108    +41.2 ps    +47.9 ps    --          +14.6 ps
+2        41 ps   108    +41.2 ps    +47.9 ps    +206.6 ps   +14.6 ps
 =======  ======  =====  ==========  ==========  ==========  ==========
 
 The worst path of attempt 2 at sign-off is still region buffer 2's type

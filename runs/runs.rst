@@ -49,6 +49,7 @@ f9     49 clusters of 26 cells     routed      +46.3    0         +11.5      -- 
 f10    routed hold aim 14 ps       routed      +46.3    0         +14.6      314       0      8,797     ``f1_to_f10_release_1_2.rst``
 e3     RETURN_OFF from spares      global rt   -581.5   --        +12.3      --        --     8,797     ``e3_return_off.rst``
 e4     RETURN_OFF in new cells     routed      -24.1    -421      +14.6      --        0      8,820     ``e4_return_off_all.rst``
+e5     flavor swaps, 41 ps margin  routed      +47.9    0         +14.6      --        0      8,820     ``e5_vt_swap.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
@@ -123,6 +124,22 @@ s23    e4      FAIL, 29 passed              slack and faults, which the release 
                                             pending row for; ``signoff run --release`` of
                                             ``menkib_rpf_eco_all.toml`` on the build of s22,
                                             record check included
+s24    f10,    PASS, 29 passed (block);     the metal-only slack check alone, in
+       e5      PASS, 30 passed (1.3.1)      ``signoff/pending``; ``make signoff`` from a clean
+                                            clone of commit ``2d095cf`` with ``--record``,
+                                            ending ``make signoff: OPEN`` on that row
+                                            (``s24_r131.rst``)
+s25    e5      no verdict                   ``signoff run --release`` of
+                                            ``menkib_rpf_eco_all.toml`` on the build of s24;
+                                            the machine was replaced while it ran and its log
+                                            was lost, so it counts as not run (``s26_r131.rst``)
+s26    f10,    PASS, 29 passed (block);     the metal-only slack check alone; ``make signoff``
+       e5      PASS, 30 passed (1.3.1)      from a clean clone of commit ``a496761`` with
+                                            ``--record``, figures and DEF equal to s24's
+                                            (``s26_r131.rst``)
+s27    e5      PASS, 31 passed              none; ``signoff run --release`` of
+                                            ``menkib_rpf_eco_all.toml`` on the build of s26,
+                                            release bars, record check included
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1

@@ -42,8 +42,8 @@ menkib_rpf_eco_all,excepted_endpoints,0
 menkib_rpf_eco_all,exceptions,2
 menkib_rpf_eco_all,hold_slack_ns,0.01459
 menkib_rpf_eco_all,period_ns,1.111
-menkib_rpf_eco_all,power_mw,98.6676
-menkib_rpf_eco_all,setup_slack_ns,-0.024093
+menkib_rpf_eco_all,power_mw,98.6785
+menkib_rpf_eco_all,setup_slack_ns,0.047894
 menkib_rpf_eco_all,synth_cells,39421
 menkib_rpf_eco_all,timed_endpoints,44298
 menkib_rpf_eco_all,wire_length_um,652958
