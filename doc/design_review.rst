@@ -390,16 +390,17 @@ decode, and the popcount. Its findings are given in the following table.
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ==============================
 R1   The plan's own figures leave the installer's    high      Confirmed. The routed ECO misses setup at SS    sign-off slack (run s22), the
-     gate enables about 42 ps short, and repair                by 24.1 ps on 48 enables and queue counts.      run record of e4; open in
-     may size only new cells.                                  Three attempts are recorded (ECO plan,          signoff/pending
-                                                               section 9.6).
+     gate enables about 42 ps short, and repair                by 24.1 ps on 48 enables and queue counts.      run records of e4 and e5;
+     may size only new cells.                                  Three attempts are recorded (ECO plan,          release 1.3.1 meets setup at
+                                                               section 9.6). Release 1.3.1 swaps cells of      SS with +47.9 ps (run s24)
+                                                               those paths to faster flavors (section 10).
 R2   The select's control was undefined, the named   medium    The plan now gives take = ``group_enqueue`` &   test=return_off (clear at the
      enable is high when the counters hold, and                ~hold, keep = ~take, and the upper selects      edges K-1, K and K+1 of a
      keep had no function. Counter 10's clock was              with the carry and its complement, one term     discard), faults
      not stated.                                               of each gate 1. The counters have no clock      r13_enter_on_accept and
-                                                               gate.                                           r13_enter_on_valid; no
-                                                                                                               dedicated case of COUNT_EN 0
-                                                                                                               with a discard
+                                                               gate.                                           r13_enter_on_valid;
+                                                                                                               test=return_off (COUNT_EN 0
+                                                                                                               with discards)
 R3   The split of each lane's loads cited a rule     medium    The plan states the rule of the metal-only      equivalence with the release
      that section 1 does not hold; the INSTALL_EN              patch, and that the INSTALL_EN event and the    1.3 RTL; the function check of
      event or the ring pointer on the masked side              ring pointer read ``group_count`` and           make r13-function-check; faults
@@ -409,9 +410,10 @@ R4   ``group_enqueue`` was undefined for a group     medium    Stated: it needs 
      of returns alone, and the AND4's valid had no             group with no kept record does. The AND4 takes  to 4 returns alone)
      polarity.                                                 the raw valid in high polarity.
 R5   The proof against the RTL with the structure    medium    The routed netlist is also simulated beside     make r13-function-check (PASS,
-     patch is circular, and the wrap cannot be                 the synthesized function-only RTL of the        no endpoint differs); the wrap
-     reached at the ports.                                     metal-only attempt. The bench runs on the       is a listed miss, fault
-                                                               routed netlist. The wrap stays a listed miss.   r13_increment_top_bit uncaught
+     patch is circular, and the wrap cannot be                 the synthesized function-only RTL of the        no endpoint differs); make
+     reached at the ports.                                     metal-only attempt. The bench runs on the       r13-counter-proof, which
+                                                               routed netlist. The wrap is proved on the       catches fault
+                                                               counters' RTL (verification plan, section 9).   r13_increment_top_bit
 R6   Removing the fillers also removes the decap,    medium    Confirmed: the first edit removed all 19,486    edit report (decap removed and
      which the kit's LEF gives the class of a                  decap cells. Only filler masters are removed    its capacitance), frozen check
      filler.                                                   now, and decap only under a new cell that

@@ -546,3 +546,51 @@ installer, by 24.1 ps at worst, and holds +14.6 ps at FF as release 1.2
 does. A chip that takes release 1.3 takes a block that is not signed off
 at 900 MHz at the slow corner. Release 1.2.1 stays the signed-off
 hand-off.
+
+13 Release 1.3.1
+================
+
+Release 1.3.1 is release 1.3 with 107 cells of the block's late installer
+and tracker paths swapped to a faster threshold-voltage flavor of the same
+footprint (ECO plan, section 10; run e5). Nothing changes at the block's
+boundary: the pins, the pin order, the outline, the clock tree and every
+wire are those of release 1.3, and the function is that of release 1.3
+(section 12). Inside the block, setup at SS is now +47.9 ps and hold at
+FF +14.6 ps, so release 1.3.1 is the hand-off that carries ``RETURN_OFF``
+at 900 MHz.
+
+``make r131-views`` writes the views into ``build/release_1_3_1/views``.
+The following table gives what a chip reads from them beside release 1.3.
+
+==========================  =====================  ==========================
+View                        Release 1.3            Release 1.3.1
+==========================  =====================  ==========================
+LEF                         release 1.2's          release 1.2's, with
+                                                   whole-block obstructions
+                                                   added on ``SLVTN`` and
+                                                   ``SLVTP``
+Liberty, SS and FF          measured margins       margins equal to 1.3's;
+                                                   minimum period of ``clk``
+                                                   1,066.5 ps at SS (was
+                                                   1,137.3) and 764.8 ps at
+                                                   FF (was 780.8)
+Clock report of the views   --                     equal to release 1.3's
+Spare list                  1,273 spares           equal to release 1.3's
+==========================  =====================  ==========================
+
+The implant obstructions are written by the abstract writer for every
+layer that the block's cells occupy. They add nothing for the chip's
+placement or routing, since the block's area is obstructed on every
+metal and implant layer already, but a flow that compares the abstract
+byte for byte with release 1.2's will see the two layers.
+
+The swaps add 6.0 uW of leakage at the sign-off's power corner (2.865 mW
+against 2.859 mW) and 0.01 mW in all (98.68 mW against 98.67 mW). The
+drop stays 1.22%. SLVT cells are 0.15% of the block's standard cells,
+against the specification's limit of 35%.
+
+The views were timed in the chip harness beside flat timing of the routed
+block (``make r131-level-above``). All 48 figures pass and every one
+equals release 1.3's to the last digit, so the table of section 12 holds
+for release 1.3.1 as it stands. The swaps lie on paths between registers of
+the block, which no port path crosses.

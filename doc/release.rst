@@ -453,7 +453,8 @@ Release        Commit     Build and sign-off inputs   Content
 1.2            f994b64    34bea6d                     1.1 laid out anew with spares
 1.2.1          b0655d2    d6b58c3                     views with measured margins
 1.3, metal     de4e0e8    8cf7383                     RETURN_OFF from spares, open
-1.3            see below  3c9b24a                     RETURN_OFF in new base layers
+1.3            d00a5ce    3c9b24a                     RETURN_OFF in new base layers
+1.3.1          section 7  a496761                     1.3 with flavor swaps, signed off
 =============  =========  ==========================  ===================================
 
 5.1 Changes
@@ -559,3 +560,108 @@ give these edges. No layer and no view changes: the behaviour is that of the
 released layouts. The release 1.3 testbench pins the first fill after a
 core reset to edge *b*\ +3, and a planted fault that raises the ready one
 cycle early fails it (verification plan, section 9.3).
+
+7 Release 1.3.1
+===============
+
+Release 1.3.1 is release 1.3 with setup at SS closed by threshold-voltage
+swaps in place. Its function, RTL, bench, placement and wiring are those
+of release 1.3. On the routed release 1.3 database (DEF checksum
+``b40d86a0``, run s22), the stage ``flow/eco/vt_swap.tcl`` swapped 107
+cells on the late installer and tracker paths to the next faster flavor
+of the same footprint (ECO plan, section 10; run e5). No cell moved, no
+cell was added or removed by the stage, and no wire changed. The counter
+proof of the verification plan, section 9, now catches the planted fault
+at bit 31 of ``REC_OFF``'s increment, which release 1.3 had left open.
+
+7.1 Changes
+-----------
+
+The release changes the items of the following table. Everything else is
+that of release 1.3.
+
+=====================  =======================================================
+Item                   Change
+=====================  =======================================================
+Layout                 107 cells swapped: 88 LVT to SLVT, 18 RVT to LVT and
+                       one RVT to SLVT, 99 of them start cells of release 1.2
+                       and 8 new cells of release 1.3; the DEF differs from
+                       release 1.3's in those masters alone
+Abstract               pins, pin order, outline and clock tree kept (frozen
+                       check); the LEF gains whole-block obstructions on the
+                       SLVT implant layers, ``SLVTN`` and ``SLVTP``, and is
+                       otherwise release 1.2's byte for byte
+Views                  Liberty margins measured anew and equal to release
+                       1.3's; the minimum period of ``clk`` in the views
+                       falls from 1,137.3 ps to 1,066.5 ps at SS and from
+                       780.8 ps to 764.8 ps at FF; spare list and clock
+                       reports equal to release 1.3's
+Power                  leakage 2.865 mW against 2.859 mW, total 98.68 mW
+                       against 98.67 mW at the sign-off's power corner
+Verification           counter proof of all sixteen counters, run by make and
+                       CI; bench case of ``COUNT_EN`` 0 with a discard
+=====================  =======================================================
+
+7.2 Sign-off
+------------
+
+The worst slack of each mode and corner is given in the following table
+beside releases 1.2 (run s16) and 1.3 (run s22), from the sign-off's
+slack check on the release 1.3.1 build (run e5).
+
+======  ======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode    Corner  Setup 1.2   Setup 1.3   Setup       Hold 1.2    Hold 1.3    Hold
+                                        1.3.1                               1.3.1
+======  ======  ==========  ==========  ==========  ==========  ==========  ==========
+func    SS      +46.3 ps    -24.1 ps    +47.9 ps    +34.9 ps    +35.3 ps    +35.3 ps
+func    TT      +206.8 ps   +206.5 ps   +206.6 ps   +23.5 ps    +23.5 ps    +23.5 ps
+func    FF      +283.7 ps   +283.9 ps   +283.9 ps   +14.6 ps    +14.6 ps    +14.6 ps
+shift   SS      +4,769 ps   +4,769 ps   +4,769 ps   +34.9 ps    +35.3 ps    +35.3 ps
+shift   TT      +4,839 ps   +4,839 ps   +4,839 ps   +23.5 ps    +23.5 ps    +23.5 ps
+shift   FF      +4,879 ps   +4,879 ps   +4,879 ps   +14.6 ps    +14.6 ps    +14.6 ps
+======  ======  ==========  ==========  ==========  ==========  ==========  ==========
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+``2d095cf`` beside the locked limits (run s24), and again in a clean
+clone of commit ``a496761``, which differs from it in the verification
+plan alone (run s26), rebuilt release 1.2 from the tree, release 1.0
+from its commit and releases 1.3 and 1.3.1 on top. The routed DEF of
+release 1.3.1 was the same in both (SHA-256 prefix ``4748b5eb``), as
+were the recorded figures, and both ended::
+
+   SIGNOFF PASS menkib_rpf: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS menkib_rpf_eco_all: 30 passed; not applicable: antenna, rebuilt, levels, record
+   make signoff: OPEN, pending: eco13_return_off_setup_slow
+
+with every own check passing on the block and on release 1.3.1, and the
+metal-only attempt's slack check failing as its pending row gives. The
+frozen check counted 189 cells added, none moved or removed, 99 start
+cells resized and 460 nets rerouted. The gate-level check ran all ten
+runs of the release 1.3 bench on the routed netlist, and the faults
+check caught all twelve planted faults, the bit-31 fault of ``REC_OFF``'s
+increment through the counter proof.
+
+``signoff run signoff/menkib_rpf_eco_all.toml --release`` on the build
+of run s26 (run s27) ended::
+
+   SIGNOFF PASS menkib_rpf_eco_all: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the record check passing against the figures that run s26 recorded,
+and gave leakage 2.865 mW and total power 98.68 mW at the sign-off's
+power corner. The first release run, on the build of run s24 (s25), gave
+no verdict, since the machine was replaced while it ran.
+
+The build and sign-off inputs of release 1.3.1 are those of commit
+``a496761``. The commits after it change documents and run records
+only, and the release commit is the last of them.
+
+7.3 Open items
+--------------
+
+- The late paths start at region buffers, whose timing views are typical
+  only, so their setup figures are estimates.
+- The release 1.3 metal-only attempt stays open (``signoff/pending``).
+- Returns met by a change of the bit during a stretch in which the
+  installer holds stay unknown to the bench until a quiet point
+  (verification plan, section 9).
+- The items of sections 3.3 and 4.3 stand.
