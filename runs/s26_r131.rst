@@ -68,6 +68,8 @@ macros 86.72 mW, at the sign-off's power corner.
 4 Not checked
 =============
 
-CI was not run again on the commits after ``a496761``, which change
-documents and run records only; its last run, on ``a496761`` in a fresh
-clone with an empty HOME, passed 10 of 10 steps in 11.9 minutes.
+``.ci/run`` ran in a fresh clone of commit ``3c4f8aa``, whose build
+inputs are those of ``a496761``, with an empty HOME, and passed 10 of 10
+steps in 23 minutes. Nothing else was left unchecked by these runs beyond
+what the sign-off's notes and the open items of the release notes,
+section 7.3, give.
