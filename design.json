@@ -44,6 +44,7 @@
       "+test=axi",
       "+test=conflict",
       "+test=clear",
+      "+test=return_off",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

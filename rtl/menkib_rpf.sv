@@ -96,6 +96,7 @@ module menkib_rpf
   logic        lookup_en;
   logic        count_en;
   logic        count_clear;
+  logic        return_off;
   logic [3:0]  counter_index;
   logic [31:0] counter_value;
   logic        sweep_busy;
@@ -128,6 +129,7 @@ module menkib_rpf
     .lookup_en     (lookup_en),
     .count_en      (count_en),
     .count_clear   (count_clear),
+    .return_off    (return_off),
     .sweep_busy    (sweep_busy),
     .slots_in_use  (slots_in_use),
     .counter_index (counter_index),
@@ -144,6 +146,8 @@ module menkib_rpf
   logic [4:0] ev_rec_cap;
   logic [4:0] ev_rec_range;
   logic [2:0] ev_rec_off;
+  logic [2:0] ev_ret_off;
+  logic       ev_group_enter;
   logic [2:0] ev_installs;
   logic       ev_inst_stall;
   logic       ev_lookup;
@@ -167,6 +171,8 @@ module menkib_rpf
     .ev_rec_cap      (ev_rec_cap),
     .ev_rec_range    (ev_rec_range),
     .ev_rec_off      (ev_rec_off),
+    .ev_ret_off      (ev_ret_off),
+    .ev_group_enter  (ev_group_enter),
     .ev_installs     (ev_installs),
     .ev_inst_stall   (ev_inst_stall),
     .ev_lookup       (ev_lookup),
@@ -352,6 +358,7 @@ module menkib_rpf
     .core_reset     (core_reset),
     .scan_en        (scan_en),
     .install_en     (install_en),
+    .return_off     (return_off),
     .rb_ren         (rb_ren),
     .rb_raddr       (rb_raddr),
     .rb_rdata       (rb_rdata),
@@ -373,7 +380,9 @@ module menkib_rpf
     .tier_data      (tier_data),
     .ev_installs    (ev_installs),
     .ev_inst_stall  (ev_inst_stall),
-    .ev_rec_off     (ev_rec_off)
+    .ev_rec_off     (ev_rec_off),
+    .ev_ret_off     (ev_ret_off),
+    .ev_group_enter (ev_group_enter)
   );
 
   rpf_lookup u_lookup (

@@ -33,6 +33,7 @@ module rpf_ctl_regs (
   output logic        lookup_en,
   output logic        count_en,
   output logic        count_clear,
+  output logic        return_off,
 
   // Status and counters
   input  logic        sweep_busy,
@@ -152,6 +153,7 @@ module rpf_ctl_regs (
       bvalid_reg         <= 1'b0;
       axi_bresp          <= RESP_OKAY;
       ctrl               <= CTRL_RESET;
+      return_off         <= 1'b0;
       scratch            <= '0;
     end else begin
       write_address_held <= write_address_held_next;
@@ -163,7 +165,8 @@ module rpf_ctl_regs (
         axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end
       if (write_commit && write_to_ctrl && write_strobe[0]) begin
-        ctrl <= write_data[3:0];
+        ctrl       <= write_data[3:0];
+        return_off <= write_data[5];
       end
       for (int lane = 0; lane < 4; lane++) begin
         if (write_commit && write_to_scratch && write_strobe[lane]) begin
@@ -219,6 +222,7 @@ module rpf_ctl_regs (
       read_value = IDENT_VALUE;
     end else if (read_word == WORD_CTRL) begin
       read_value[3:0] = ctrl;
+      read_value[5]   = return_off;
     end else if (read_word == WORD_STATUS) begin
       read_value[0]    = sweep_busy;
       read_value[15:8] = slots_in_use;

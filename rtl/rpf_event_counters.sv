@@ -23,6 +23,8 @@ module rpf_event_counters
   input  logic [4:0]  ev_rec_cap,
   input  logic [4:0]  ev_rec_range,
   input  logic [2:0]  ev_rec_off,
+  input  logic [2:0]  ev_ret_off,
+  input  logic        ev_group_enter,
   input  logic [2:0]  ev_installs,
   input  logic        ev_inst_stall,
   input  logic        ev_lookup,
@@ -71,12 +73,33 @@ module rpf_event_counters
   // ctl_clk edge, which ends a cycle with ctl_phase high
   assign clear = count_clear & ctl_phase;
 
+  // REC_OFF counts the records that INSTALL_EN 0 discards, through the
+  // increment above, and the returns that RETURN_OFF discards from a group
+  // as it enters its queues. Whether the group enters is known late in the
+  // cycle, so it only selects between two next values. The one with the
+  // discarded returns is a carry-select sum: bits 2:0 add the return count,
+  // and their carry picks bits 31:3 or their increment, both ready from the
+  // register. The two events are never non-zero together, since a group
+  // enters only with INSTALL_EN 1.
+  logic [3:0]  rec_off_low;
+  logic [31:3] rec_off_high_next;
+  logic [31:0] rec_off_returns;
+
+  assign rec_off_low       = {1'b0, count[CNT_REC_OFF][2:0]} + {1'b0, ev_ret_off};
+  assign rec_off_high_next = count[CNT_REC_OFF][31:3] + 29'd1;
+  assign rec_off_returns   = {rec_off_low[3] ? rec_off_high_next : count[CNT_REC_OFF][31:3],
+                              rec_off_low[2:0]};
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTER_COUNT; index++) begin
       if (core_reset || clear) begin
         count[index] <= '0;
       end else if (count_en) begin
-        count[index] <= count[index] + 32'(increment[index]);
+        if (index == CNT_REC_OFF && ev_group_enter) begin
+          count[index] <= rec_off_returns;
+        end else begin
+          count[index] <= count[index] + 32'(increment[index]);
+        end
       end
     end
   end

@@ -9,6 +9,7 @@ module rpf_installer
   input  logic                                       core_reset,
   input  logic                                       scan_en,
   input  logic                                       install_en,
+  input  logic                                       return_off,
 
   // Region-buffer ring
   output logic [3:0]                                 rb_ren,
@@ -40,7 +41,9 @@ module rpf_installer
   // Events
   output logic [2:0]                                 ev_installs,
   output logic                                       ev_inst_stall,
-  output logic [2:0]                                 ev_rec_off
+  output logic [2:0]                                 ev_rec_off,
+  output logic [2:0]                                 ev_ret_off,
+  output logic                                       ev_group_enter
 );
 
   // -------------------------------------------------------------------------
@@ -132,6 +135,8 @@ module rpf_installer
   // Lane j is region buffer j, so no record is rotated into place. Its
   // place in the group follows from ring_rd_ptr.
   logic [3:0]                  lane_valid;
+  logic [3:0]                  lane_kill;
+  logic [3:0]                  lane_kept;
   logic [3:0][1:0]             lane_order;
   logic [3:0][1:0]             lane_bank;
   logic [3:0][ENTRY_WIDTH-1:0] lane_entry;
@@ -169,6 +174,15 @@ module rpf_installer
                                word[RB_TYPE_LSB +: 3],
                                region[23:4],
                                word[TARGET_WIDTH-1:0]};
+
+    // A return under RETURN_OFF is discarded here. It needs no queue room and
+    // no rank, and still completes with its group. The kill comes from the
+    // record's type, read with the bank bits, and is taken at the root of the
+    // lane's install-side valid term, beside its register terms, so that it
+    // adds no gate level ahead of the rank, room and queue load.
+    assign lane_kill[lane] = return_off & (word[RB_TYPE_LSB +: 3] == TYPE_RETURN);
+    assign lane_kept[lane] = group_valid & ~core_reset & ({1'b0, lane_order[lane]} < group_count)
+                           & ~lane_kill[lane];
   end
 
   // -------------------------------------------------------------------------
@@ -181,12 +195,13 @@ module rpf_installer
   logic [BANK_COUNT-1:0][2:0]             bank_need;
   logic [BANK_COUNT-1:0]                  bank_fits;
   logic                                   group_enqueue;
+  logic [2:0]                             returns_discarded;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_rank[lane] = '0;
       for (int other = 0; other < 4; other++) begin
-        if (lane_valid[other]
+        if (lane_kept[other]
             && (lane_order[other] < lane_order[lane])
             && (lane_bank[other] == lane_bank[lane])) begin
           lane_rank[lane] = lane_rank[lane] + 1'b1;
@@ -199,7 +214,7 @@ module rpf_installer
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
       bank_need[bank] = '0;
       for (int lane = 0; lane < 4; lane++) begin
-        if (lane_valid[lane] && (lane_bank[lane] == 2'(bank))) begin
+        if (lane_kept[lane] && (lane_bank[lane] == 2'(bank))) begin
           bank_need[bank] = bank_need[bank] + 1'b1;
         end
       end
@@ -208,13 +223,27 @@ module rpf_installer
     end
   end
 
-  // Every record of a group enters its queue in one cycle, or none does
+  // Every kept record of a group enters its queue in one cycle, or none does
   assign group_accept  = group_valid & (&bank_fits | ~install_en);
   assign group_enqueue = group_valid & &bank_fits & install_en;
+
+  // The returns of the waiting group that RETURN_OFF discards. They count
+  // into REC_OFF only in the cycle in which the group enters its queues,
+  // which the counter selects last (rpf_event_counters).
+  always_comb begin
+    returns_discarded = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_valid[lane] && lane_kill[lane]) begin
+        returns_discarded = returns_discarded + 1'b1;
+      end
+    end
+  end
 
   assign rec_done_valid = lane_valid & {4{group_accept}};
   assign ev_inst_stall  = group_valid & ~group_accept;
   assign ev_rec_off     = (group_valid & ~install_en) ? group_count : 3'd0;
+  assign ev_ret_off     = returns_discarded;
+  assign ev_group_enter = group_enqueue;
 
   // -------------------------------------------------------------------------
   // Queue storage
@@ -235,7 +264,7 @@ module rpf_installer
     entry_load  = '0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
-        if (lane_valid[lane] && (lane_bank[lane] == 2'(bank))) begin
+        if (lane_kept[lane] && (lane_bank[lane] == 2'(bank))) begin
           for (int position = 0; position < QUEUE_DEPTH; position++) begin
             if (queue_tail[bank] + POINTER_WIDTH'(lane_rank[lane]) == POINTER_WIDTH'(position)) begin
               column_data[bank][position % WAY_COUNT] = column_data[bank][position % WAY_COUNT] | lane_entry[lane];
