@@ -197,10 +197,10 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.key $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
 # ---------------------------------------------------------------------------
-# Release 1.0 start and ECO stages
+# Release 1.0 from its commit
 # ---------------------------------------------------------------------------
 
-include flow/eco/eco.mk
+include flow/release_1_0.mk
 
 # ---------------------------------------------------------------------------
 # Views
@@ -213,8 +213,6 @@ VIEWS        = $(CURDIR)/build/views
 VIEW_MODELS  = $(CURDIR)/build/view_models
 VIEW_CORNERS = slow fast
 
-# The views are written from the block's own layout by default. An ECO's
-# layout gives its own folders and its final key instead.
 VIEW_RESULTS   = $(RESULTS)
 VIEW_REPORTS   = $(REPORTS)
 VIEW_LOGS      = $(LOGS)
@@ -344,14 +342,13 @@ level-above: $(LEVEL_TABLES)
 # ---------------------------------------------------------------------------
 
 clean-flow:
-	rm -rf $(BUILD) $(VIEWS) $(ECO_WORK) $(START_WORK)
+	rm -rf $(BUILD) $(VIEWS) $(START_WORK) $(CHAIN_WORK)
 
 # ---------------------------------------------------------------------------
 # Checks, equivalence, models and sign-off
 # ---------------------------------------------------------------------------
 
-include eco/release_1_3.mk
-include eco/release_1_3_1.mk
+include eco/releases.mk
 include eco/counter_proof.mk
 include scripts/checks.mk
 include tools/equiv.mk

@@ -1,5 +1,5 @@
 # ===========================================================================
-# counter_proof.mk : formal proof of the release 1.3 event counters
+# counter_proof.mk : formal proof of the event counters
 # ===========================================================================
 
 # Every path is relative to the project's root. The sign-off plants a fault
@@ -7,10 +7,9 @@
 # an absolute path would judge the real tree instead of the copy.
 PROOF_SBY      = tests/cases/counter_proof/counter_proof.sby
 PROOF_WORK     = build/proof
-PROOF_TREE     = build/release_1_3/tree
 PROOF_SELFTEST = $(PROOF_WORK)/selftest_tree
 
-.PHONY: r13-counter-proof r13-counter-proof-run r13-counter-proof-selftest
+.PHONY: counter-proof counter-proof-selftest
 
 # ---------------------------------------------------------------------------
 # Proof
@@ -37,14 +36,9 @@ else \
 fi
 endef
 
-# The proof of the tree as it stands, with no prerequisite, so that make
-# does not rebuild the tree over a planted fault
-r13-counter-proof-run:
+counter-proof:
 	@$(call proof_task,counters)
 	@$(call proof_task,installer)
-
-r13-counter-proof: r13-tree
-	@$(MAKE) --no-print-directory r13-counter-proof-run
 
 # ---------------------------------------------------------------------------
 # Selftest
@@ -53,17 +47,17 @@ r13-counter-proof: r13-tree
 # A copy of the counters in which REC_OFF takes a group's discarded returns
 # with COUNT_EN 0. The proof must fail on that copy, and on its hold
 # property, not on an error.
-r13-counter-proof-selftest: r13-tree
+counter-proof-selftest:
 	@rm -rf $(PROOF_SELFTEST)
 	@mkdir -p $(PROOF_SELFTEST)/rtl
-	@cp $(PROOF_TREE)/rtl/rpf_pkg.sv $(PROOF_TREE)/rtl/rpf_event_counters.sv $(PROOF_SELFTEST)/rtl
+	@cp rtl/rpf_pkg.sv rtl/rpf_event_counters.sv $(PROOF_SELFTEST)/rtl
 	@patch -s -p1 -d $(PROOF_SELFTEST) < tests/cases/counter_proof/count_en_ignored.patch
 	@($(call proof_task,selftest)) > $(PROOF_WORK)/selftest.out; status=$$?; \
 	  cat $(PROOF_WORK)/selftest.out; \
 	  if [ $$status -ne 0 ] && grep -q ': FAIL, counterexample' $(PROOF_WORK)/selftest.out \
 	     && grep -q 'failed: counter_proof.disabled_holds' $(PROOF_WORK)/selftest.out; then \
-	    echo "r13-counter-proof-selftest: PASS, the proof refused counting with COUNT_EN 0"; \
+	    echo "counter-proof-selftest: PASS, the proof refused counting with COUNT_EN 0"; \
 	  else \
-	    echo "r13-counter-proof-selftest: FAIL, the proof did not refuse counting with COUNT_EN 0"; \
+	    echo "counter-proof-selftest: FAIL, the proof did not refuse counting with COUNT_EN 0"; \
 	    exit 1; \
 	  fi

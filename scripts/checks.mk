@@ -114,8 +114,6 @@ selftest-layout-checks:
 	  $(CHECKS_OPENROAD) $(CHECKS_FLAGS) $(CHECKS_SCRIPTS)/check_vt_share.tcl; \
 	expect level_above 'slow +lookup +setup_out' 'slow +l2 +setup_in' \
 	  tclsh $(CHECKS_SCRIPTS)/level_above_compare.tcl $(CHECKS_CASES)/level_above; \
-	expect eco_slack 'eco_setup' 'eco_hold' \
-	  tclsh $(CHECKS_SCRIPTS)/check_eco_slack.tcl $(CHECKS_CASES)/eco_slack_setup.rpt; \
 	echo "selftest-layout-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -24,14 +24,13 @@ step() {
 }
 
 step "sign-off lock, design, bench, mutants" make --no-print-directory ci-signoff
-step "release 1.3 RTL and bench, patched"    make --no-print-directory ci-eco13
-step "release 1.3 counter proof, selftest"   make --no-print-directory r13-counter-proof r13-counter-proof-selftest
+step "tree equals release 1.3, selftest"     make --no-print-directory tree-check tree-check-selftest
+step "counter proof, selftest"               make --no-print-directory counter-proof counter-proof-selftest
 step "flow through placement"                make --no-print-directory place
 step "equivalence of the placed netlist"     make --no-print-directory equiv
 step "early sign-off on the placed layout"   make --no-print-directory ci-early
 step "floorplan and scan targets"            make --no-print-directory check-targets
 step "target check fails on bad inputs"      make --no-print-directory check-targets-selftest
-step "masters-only check fails on bad DEFs"  make --no-print-directory r131-masters-selftest
 step "sign-off verdict fails on bad steps"   make --no-print-directory signoff-verdict-selftest
 
 echo

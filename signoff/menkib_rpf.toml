@@ -5,19 +5,18 @@
 include = ["signoff/menkib_rpf.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
-# Layout of release 1.2, laid out anew from the RTL of release 1.1 with
-# spare cells and decap
+# Layout of release 1.4, laid out anew from the RTL of release 1.3
 [files]
 synth = "build/flow/synth/menkib_rpf.v"
 def   = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
 gds   = "build/flow/results/asap7/menkib_rpf/base/6_final.gds"
 
-# The chip's abstract of release 1.0 is kept. Its start is the release 1.0
-# layout, rebuilt from the release commit.
+# The chip's abstract of release 1.2 is kept. Its start is the routed
+# release 1.2 layout, rebuilt from its build commit (eco/releases.mk).
 [frozen]
-start  = "build/release_1_0/build/flow/results/asap7/menkib_rpf/base/6_final.def"
+start  = "build/release_chain/build/flow/results/asap7/menkib_rpf/base/6_final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.2 is a new base-layer layout that the chip integrates with the abstract of release 1.0"
+reason = "release 1.4 is a new base-layer layout that the chip integrates with the abstract of release 1.2"
 
 # Macros with the project's own simulation models
 [[macro]]

@@ -3,24 +3,25 @@
 # ===========================================================================
 
 include = ["signoff/menkib_rpf_eco_all.limits.toml", "signoff/bumps.toml"]
-design  = "build/release_1_3/design.json"
+design  = "design.json"
 
 # Release 1.3, CTRL.RETURN_OFF in new base layers, is an all-layer ECO on
 # the routed release 1.2 layout. Release 1.3.1 swaps cells of its setup
 # paths to faster flavors of the same footprint and changes nothing else.
-# The RTL and bench are the release 1.2 tree with the patches of eco/
-# applied, and the netlist to compare is that RTL synthesized.
+# Both are built from their build commit (eco/releases.mk). The tree's RTL
+# is release 1.3's, so the routed netlist is compared with the tree's own
+# synthesis.
 [files]
-synth = "build/release_1_3/synth/menkib_rpf.v"
-def   = "build/eco_131/results/asap7/menkib_rpf/base/6_final.def"
-gds   = "build/eco_131/results/asap7/menkib_rpf/base/6_final.gds"
+synth = "build/flow/synth/menkib_rpf.v"
+def   = "build/release_chain/build/eco_131/results/asap7/menkib_rpf/base/6_final.def"
+gds   = "build/release_chain/build/eco_131/results/asap7/menkib_rpf/base/6_final.gds"
 
-# The start is the routed release 1.2 layout that make builds from the
-# tree. Every start cell stays in place, and the pins, pin order and
-# outline stay, so that the chip's abstract and floorplan carry over. The
-# new bit is a spare flip-flop already on the control clock's tree.
+# The start is the routed release 1.2 layout, built from the same commit.
+# Every start cell stays in place, and the pins, pin order and outline
+# stay, so that the chip's abstract and floorplan carry over. The new bit
+# is a spare flip-flop already on the control clock's tree.
 [frozen]
-start  = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
+start  = "build/release_chain/build/flow/results/asap7/menkib_rpf/base/6_final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "releases 1.3 and 1.3.1 add new cells to the routed release 1.2 layout and swap flavors, and move none"
 
@@ -103,7 +104,7 @@ names  = ["l2_fill_data[21]", "l2_fill_data[53]", "l2_fill_data[85]", "l2_fill_d
 reason = "instruction bit 21 of each slot is immediate bit 1 of a JAL, which moves only target bit 1; records keep target[41:2] of a 4-byte aligned PC, so the bit can never reach them (block specification, section 4.4)"
 
 
-# Faults planted in the release 1.3 RTL, which its bench must catch: the
+# Faults planted in the release 1.3 RTL, which the bench must catch: the
 # five of the metal-only attempt, then faults of the lane kill and of the
 # carry-select REC_OFF. The bench would need 2^31 discards to reach the
 # increment fault at bit 31, so the counter proof catches that one
@@ -134,7 +135,7 @@ fails = "bench"
 
 [[fault]]
 patch   = "tests/cases/faults/r13_increment_top_bit.patch"
-command = "make --no-print-directory r13-counter-proof-run"
+command = "make --no-print-directory counter-proof"
 says    = "counter proof counters: FAIL, counterexample"
 
 [[fault]]

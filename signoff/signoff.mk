@@ -5,23 +5,15 @@
 SIGNOFF_CONFIG = signoff/menkib_rpf.toml
 PLACED_DEF     = build/flow/results/asap7/menkib_rpf/base/3_place.def
 
-.PHONY: ci-signoff ci-eco13 ci-early check-targets check-targets-selftest signoff-run signoff-record
+.PHONY: ci-signoff ci-early check-targets check-targets-selftest signoff-run signoff-record
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# Lock, design and bench on every landing
+# Lock, design, bench, coverage and mutants on every landing
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4
-
-# The release 1.3 RTL and bench: the patched copy of the tree, with its
-# own configuration and folder
-SIGNOFF_ECO_CONFIG = signoff/menkib_rpf_eco.toml
-
-ci-eco13: r13-tree
-	signoff run signoff/menkib_rpf_eco_all.toml --only lock,design,bench,coverage,mutants -j 4 \
-	  --out build/signoff_r13_rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 
 # Constraints and taps on the placed layout
 ci-early: place
@@ -39,20 +31,19 @@ check-targets-selftest:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Rebuilds the block to its views, runs the own checks on the routed layout
-# and the views, and then the whole sign-off. The bump feed points must be
-# those that the committed signoff/bumps.toml holds, or the drop analysis
-# would read another grid. SIGNOFF_FLAGS passes --record for a release.
-# The frozen check compares the layout with release 1.0, which is rebuilt
-# from its release commit first.
+# Rebuilds the block to its views, and releases 1.0 and 1.3.1 from their
+# commits beside it, then runs the own checks on each routed layout and its
+# views, and the whole sign-off of each. The bump feed points must be those
+# that the committed signoff/bumps.toml holds, or the drop analysis would
+# read another grid. SIGNOFF_FLAGS passes --record for a release.
 SIGNOFF_RESULTS = build/flow/results/asap7/menkib_rpf/base
 SIGNOFF_FLAGS   =
 
-.PHONY: signoff signoff-eco13 signoff-eco13-slack scan-shift bumps-current signoff-verdict-selftest
+.PHONY: signoff signoff-builds scan-shift bumps-current signoff-verdict-selftest
 # A failing step does not stop the run: every step is judged, and the last
 # line gives one verdict over them all (scripts/signoff_verdict.py). A
 # failed step is named by the key of its pending row, where it has one.
-SIGNOFF_R13_CONFIG = signoff/menkib_rpf_eco_all.toml
+SIGNOFF_R131_CONFIG = signoff/menkib_rpf_eco_all.toml
 
 # signoff_step KEY COMMAND and signoff_run KEY CONFIG FLAGS record a failed
 # step, and a sign-off run that ends SIGNOFF OPEN, for the verdict
@@ -63,8 +54,20 @@ signoff_run  = signoff run $(2) $(3) > build/signoff_$(1).out 2>&1; status=$$?; 
     checks=$$(tail -1 build/signoff_$(1).out | sed -n 's/.*; open: \([^;]*\).*/\1/p' | tr -d ' '); \
     opened="$$opened --open $(basename $(notdir $(2))):$$checks"; fi
 
-signoff: views synth
-	$(MAKE) --no-print-directory frozen-start
+# The three builds are independent and run side by side, each with its own
+# log. MAKEFLAGS is cleared so that no build takes the others' job slots.
+signoff-builds:
+	@mkdir -p build
+	@( MAKEFLAGS= $(MAKE) --no-print-directory r10 > build/build_r10.out 2>&1; echo $$? > build/build_r10.status ) & \
+	( MAKEFLAGS= $(MAKE) --no-print-directory r131 > build/build_r131.out 2>&1; echo $$? > build/build_r131.status ) & \
+	( MAKEFLAGS= $(MAKE) --no-print-directory views synth > build/build_block.out 2>&1; echo $$? > build/build_block.status ) & \
+	wait; status=0; \
+	for name in block r131 r10; do \
+	  echo "build $$name: exit $$(cat build/build_$$name.status)"; \
+	  if [ "$$(cat build/build_$$name.status)" != 0 ]; then tail -20 build/build_$$name.out; status=1; fi; \
+	done; exit $$status
+
+signoff: signoff-builds
 	$(MAKE) --no-print-directory bumps-current
 	@mkdir -p build; failed=""; opened=""; \
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks \
@@ -73,15 +76,13 @@ signoff: views synth
 	  CHECK_CLOCK_SPEF=$(CURDIR)/build/views/menkib_rpf.spef); \
 	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift); \
 	$(call signoff_step,level-above,$(MAKE) --no-print-directory level-above); \
+	$(call signoff_step,tree-check,$(MAKE) --no-print-directory tree-check); \
 	$(call signoff_run,block,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS)); \
-	$(call signoff_step,eco13,$(MAKE) --no-print-directory signoff-eco13); \
-	$(call signoff_step,eco13_return_off_setup_slow,$(MAKE) --no-print-directory signoff-eco13-slack); \
-	$(call signoff_step,r131-build,$(MAKE) --no-print-directory r13-tree r13-synth r131-views r131-picture); \
+	$(call signoff_step,eco13,$(MAKE) --no-print-directory eco13-attempt); \
+	$(call signoff_step,eco13_return_off_setup_slow,$(MAKE) --no-print-directory eco13-attempt-slack); \
 	$(call signoff_step,r131-checks,$(MAKE) --no-print-directory r131-checks); \
-	$(call signoff_step,r131-scan-shift,$(MAKE) --no-print-directory r131-scan-shift); \
-	$(call signoff_step,r131-level-above,$(MAKE) --no-print-directory r131-level-above); \
-	$(call signoff_step,r13-counter-proof,$(MAKE) --no-print-directory r13-counter-proof); \
-	$(call signoff_run,r131,$(SIGNOFF_R13_CONFIG),$(SIGNOFF_FLAGS)); \
+	$(call signoff_step,counter-proof,$(MAKE) --no-print-directory counter-proof); \
+	$(call signoff_run,r131,$(SIGNOFF_R131_CONFIG),$(SIGNOFF_FLAGS)); \
 	python3 scripts/signoff_verdict.py --pending signoff/pending $$opened $$failed
 
 # The verdict must fail on a step that no pending row lists, stay open on
@@ -99,43 +100,6 @@ signoff-verdict-selftest:
 	  | grep '^make signoff: OPEN, pending: menkib_rpf_eco_all:slack:setup/func/SS$$'
 	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) --open menkib_rpf_eco_all:faults \
 	  | grep '^make signoff: FAIL, not in signoff/pending: menkib_rpf_eco_all:faults$$'
-
-# The release 1.3 metal-only attempt on the routed layout above: the
-# patched RTL and bench, the netlist patch and its proof, and the edit with
-# its global routes. The edit stage's DEF is judged by the sign-off's
-# frozen check and by its netlist checks: equivalence with the synthesized
-# patched RTL, the RTL compare, structure, crossings and the patched bench
-# on the edited netlist. Its slack on the global routes is judged alone,
-# and misses, as its pending row says.
-signoff-eco13: eco13-tree eco13-synth
-	$(MAKE) --no-print-directory eco13-points
-	$(MAKE) --no-print-directory eco13-scan
-	$(MAKE) --no-print-directory check-reset-x XCHECK_TREE=$(ECO13_TREE) CHECKS_OUT=$(ECO13_WORK)/checks
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults -j 4 \
-	  --out build/signoff_eco13_rtl
-	$(MAKE) --no-print-directory eco13-edit
-	signoff run $(SIGNOFF_ECO_CONFIG) --only frozen,equiv,rtl,structure,crossings,gatesim \
-	  -D eco_stage=eco_1_edit -j 4 --out build/signoff_eco13_edit
-
-signoff-eco13-slack:
-	tclsh scripts/check_eco_slack.tcl $(ECO_REPORTS)/eco_1_edit.rpt
-
-# Release 1.3 in new base layers: the own checks on its layout and views,
-# which release 1.3.1 replaces in make signoff
-.PHONY: r13-checks r13-scan-shift r13-level-above
-R13_MAKE = $(MAKE) --no-print-directory $(R13_VIEW_SETTINGS)
-
-r13-checks:
-	$(R13_MAKE) checks CHECKS_OUT=$(R13_WORK)/checks XCHECK_TREE=$(R13_TREE) \
-	  CHECK_FINAL_DEF=$(R13_ECO_RESULTS)/6_final.def CHECK_CLOCK_DEF=$(R13_ECO_RESULTS)/6_final.def \
-	  CHECK_CLOCK_SPEF=$(R13_WORK)/views/menkib_rpf.spef
-
-r13-scan-shift:
-	tclsh scripts/scan_shift_sim.tcl -netlist $(R13_ECO_RESULTS)/6_final.v \
-	  -chains $(R13_ECO_RESULTS)/scan_chains.tsv -work $(R13_WORK)/scan
-
-r13-level-above:
-	$(R13_MAKE) level-above
 
 bumps-current:
 	python3 scripts/bump_sources.py $(SIGNOFF_RESULTS)/6_final.def build/bumps.toml

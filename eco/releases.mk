@@ -1,0 +1,91 @@
+# ===========================================================================
+# releases.mk : releases 1.2 to 1.3.1 from their build commit
+# ===========================================================================
+
+# Releases 1.2, 1.3 and 1.3.1 are built by the files of commit a496761, the
+# build inputs of release 1.3.1, whose rtl/ and tb/ are those of the release
+# 1.2 commit f994b64. Its own Makefile lays out release 1.2 from that RTL,
+# applies the patches of eco/ for release 1.3 and swaps flavors for 1.3.1,
+# and checks each start by its checksums. A clone without that history
+# cannot build them.
+RELEASE_CHAIN = a4967618813cb754c6e4b6565a1e3ac3a311c223
+CHAIN_WORK    = $(CURDIR)/build/release_chain
+CHAIN_MAKE    = $(MAKE) --no-print-directory -C $(CHAIN_WORK)
+
+R12_RESULTS  = $(CHAIN_WORK)/build/flow/results/asap7/menkib_rpf/base
+R131_RESULTS = $(CHAIN_WORK)/build/eco_131/results/asap7/menkib_rpf/base
+R131_SUMS    = eco/release_1_3_1.sha256
+
+$(CHAIN_WORK)/Makefile:
+	rm -rf $(CHAIN_WORK) && mkdir -p $(CHAIN_WORK)
+	git archive --format=tar $(RELEASE_CHAIN) | tar -x -C $(CHAIN_WORK)
+
+.PHONY: r131 r131-sums r131-sums-write r131-sums-selftest r131-checks eco13-attempt
+
+# Layout, views and picture of release 1.3.1, with the release 1.2 and 1.3
+# layouts under it
+r131: $(CHAIN_WORK)/Makefile
+	$(CHAIN_MAKE) views
+	$(CHAIN_MAKE) r13-tree r13-synth r131-views r131-picture
+	$(MAKE) --no-print-directory r131-sums
+
+# The routed release 1.3.1 must be that of run s26, byte for byte
+r131-sums:
+	cd $(R131_RESULTS) && sha256sum --check --strict $(CURDIR)/$(R131_SUMS)
+
+r131-sums-write:
+	cd $(R131_RESULTS) && sha256sum 6_final.def 6_final.v 6_final.sdc scan_chains.tsv \
+	  > $(CURDIR)/$(R131_SUMS)
+
+# The check must refuse a DEF that differs; the case holds the checksums
+# with one digit of the DEF's changed
+r131-sums-selftest:
+	@if (cd $(R131_RESULTS) && sha256sum --check --strict --quiet \
+	      $(CURDIR)/tests/cases/r131_final_wrong.sha256) > /dev/null 2>&1; then \
+	  echo "r131-sums-selftest: FAIL, a wrong DEF checksum was accepted"; exit 1; \
+	else \
+	  echo "r131-sums-selftest: PASS, a wrong DEF checksum was refused"; \
+	fi
+
+# Own checks of release 1.3.1 on its layout and views, by the build
+# commit's scripts
+r131-checks: $(CHAIN_WORK)/Makefile
+	$(CHAIN_MAKE) r131-checks r131-scan-shift r131-level-above
+
+# The metal-only attempt at release 1.3 on the routed release 1.2 layout,
+# judged by the build commit's own sign-off configuration, and its slack
+# check, which misses as signoff/pending states
+eco13-attempt: $(CHAIN_WORK)/Makefile
+	$(CHAIN_MAKE) signoff-eco13
+
+.PHONY: eco13-attempt-slack
+eco13-attempt-slack: $(CHAIN_WORK)/Makefile
+	$(CHAIN_MAKE) signoff-eco13-slack
+
+# ---------------------------------------------------------------------------
+# Tree check
+# ---------------------------------------------------------------------------
+
+# rtl/, tb/ and design.json must equal release 1.2 from its commit with the
+# release 1.3 patches applied, file for file
+RELEASE_1_2   = f994b64d0fc279af70d5819a182c334f934f93f8
+TREE_PATCHES  = eco/release_1_3_rtl.patch eco/release_1_3_structure.patch eco/release_1_3_bench.patch
+TREE_WORK     = build/tree_check
+
+.PHONY: tree-check tree-check-selftest
+tree-check:
+	bash scripts/tree_check.sh $(RELEASE_1_2) . $(TREE_WORK)/tree $(TREE_PATCHES)
+
+# The check must refuse a tree with one RTL line changed
+tree-check-selftest:
+	@rm -rf $(TREE_WORK)/changed && mkdir -p $(TREE_WORK)/changed
+	@cp -r rtl tb design.json $(TREE_WORK)/changed
+	@patch -s -p1 -d $(TREE_WORK)/changed < tests/cases/tree_check/bank_unhashed.patch
+	@if bash scripts/tree_check.sh $(RELEASE_1_2) $(TREE_WORK)/changed $(TREE_WORK)/selftest \
+	      $(TREE_PATCHES) > $(TREE_WORK)/selftest.out 2>&1; then \
+	  cat $(TREE_WORK)/selftest.out; echo "tree-check-selftest: FAIL, a changed tree passed"; exit 1; \
+	elif grep -q '^tree check: rtl differs' $(TREE_WORK)/selftest.out; then \
+	  echo "tree-check-selftest: PASS, a tree with one RTL line changed was refused"; \
+	else \
+	  cat $(TREE_WORK)/selftest.out; echo "tree-check-selftest: FAIL, the check did not run"; exit 1; \
+	fi

@@ -1,130 +1,0 @@
-# ===========================================================================
-# menkib_rpf_eco.toml : sign-off configuration of the release 1.3 ECO
-# ===========================================================================
-
-include = ["signoff/menkib_rpf_eco.limits.toml", "signoff/bumps.toml"]
-design  = "build/eco13/design.json"
-
-# Release 1.3, CTRL.RETURN_OFF made from the spare cells of release 1.2 in
-# the metal layers alone. The RTL and bench are the release 1.2 tree with
-# the patches of eco/ applied, and the netlist to compare is the patched
-# RTL synthesized.
-[files]
-synth = "build/eco13/synth/menkib_rpf.v"
-def   = "build/eco/results/asap7/menkib_rpf/base/$eco_stage.def"
-gds   = "build/eco/results/asap7/menkib_rpf/base/6_final.gds"
-
-# The final ECO layout by default. The edit stage's database, before any
-# detailed route, can be judged with -D eco_stage=eco_1_edit, for the
-# frozen check and its goals alone.
-[vars]
-eco_stage = "6_final"
-
-# The start is the routed release 1.2 layout that make builds from the
-# tree. Its base layers, abstract and outline stay.
-[frozen]
-start  = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a metal-only ECO on the base layers of release 1.2"
-
-# Own targets of the ECO: no cell added, removed, moved or resized, and at
-# most twice the 128 nets whose pins the plan changes rerouted, the rest
-# for neighbours that the router moves (ECO plan, section 2)
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 256
-
-# Macros with the project's own simulation models
-[[macro]]
-name  = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.v"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/menkib_rpf.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/menkib_rpf.shift.sdc"]
-
-# Scan is stitched after global placement
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched into 16 chains after global placement"
-
-# Macro power on top of their Liberty's own (about 2.4 mW a clock pin at
-# 900 MHz): 4 mW less one clock pin for the tier macros. The region
-# buffers' two clock pins already exceed their stated 2 mW, so they get
-# nothing added.
-[power]
-macro_mw.fakeram_256x64 = 1.6
-
-# Scan lockup latches
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from core flops into the control domain, added by the stitching script"
-
-# Port bits that the function does not need
-[[allow]]
-what   = "unread_input"
-names  = ["lkp_pc[0]", "lkp_pc[1]", "lkp_pc[32]", "lkp_pc[33]", "lkp_pc[34]", "lkp_pc[35]", "lkp_pc[36]", "lkp_pc[37]", "lkp_pc[38]", "lkp_pc[39]", "lkp_pc[40]", "lkp_pc[41]"]
-reason = "lookups are of 4-byte aligned PCs, the tag is PC[31:12] and the target's upper bits come from PC[47:42] (block specification, sections 4.6 and 4.7), so PC[1:0] and PC[41:32] select nothing"
-
-[[allow]]
-what   = "unread_input"
-names  = ["miss_pc[0]", "miss_pc[1]", "miss_pc[2]", "miss_pc[3]", "miss_pc[4]", "miss_pc[5]"]
-reason = "a miss names its 256-byte region PC[47:8] and its missed line PC[7:6] (block specification, section 4.1), so PC[5:0] selects nothing"
-
-[[allow]]
-what   = "unread_input"
-names  = ["l2_fill_data[21]", "l2_fill_data[53]", "l2_fill_data[85]", "l2_fill_data[117]", "l2_fill_data[149]", "l2_fill_data[181]", "l2_fill_data[213]", "l2_fill_data[245]", "l2_fill_data[277]", "l2_fill_data[309]", "l2_fill_data[341]", "l2_fill_data[373]", "l2_fill_data[405]", "l2_fill_data[437]", "l2_fill_data[469]", "l2_fill_data[501]"]
-reason = "instruction bit 21 of each slot is immediate bit 1 of a JAL, which moves only target bit 1; records keep target[41:2] of a 4-byte aligned PC, so the bit can never reach them (block specification, section 4.4)"
-
-# Faults planted in the new logic of the patched RTL, which the patched
-# bench must catch. The sign-off's random mutants drew none there. The
-# last one raises l2_fill_ready one cycle early after a core reset, which
-# the reset case of test=return_off pins to edge b+3 (interface
-# definition, sections 2.2 and 9.1).
-[[fault]]
-patch = "tests/cases/faults/return_off_not_stored.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/rec_off_without_returns.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/slot_kept_by_returns.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/returns_ranked.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/fill_ready_early.patch"
-fails = "bench"
