@@ -556,7 +556,10 @@ A group whose kept records do not fit waits, with its returns, and is
 judged again in the cycle in which it is taken. A write of ``CTRL`` that
 commits at ``ctl_clk`` edge *E* therefore applies to every group accepted
 at core edge *E*\ +1 or later, and a group accepted at edge *E* or earlier
-was judged under the old value.
+was judged under the old value. Groups are accepted one at a time in the
+order of their records in the region buffers (block specification, section
+4.5), so in that order every return judged under the old value comes before
+every return judged under the new one.
 
 Each reset alone clears ``RETURN_OFF`` with the rest of ``CTRL``. A core
 reset discards every record in flight (section 9.1), so the first groups
