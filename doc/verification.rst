@@ -543,11 +543,12 @@ Release 1.3 adds ``CTRL.RETURN_OFF`` (interface definition, sections 7.3
 and 8.6). It is built for new base layers, with each lane's return kill at
 the root of its install-side valid term and a carry-select ``REC_OFF``
 whose returns sum is selected last by the group's entry into its queues
-(ECO plan, section 9). The testbench and reference model changes stand as
-``eco/release_1_3_bench.patch``, which applies after the RTL patches to a
-copy of the tree, so the tree's own bench stays that of release 1.2. The
-same patch applies to the metal-only attempt, which takes the function
-patch alone. The tests were written from the interface definition and the
+(ECO plan, section 9). The testbench and reference model changes were made as
+``eco/release_1_3_bench.patch``, which the tree has since taken with the
+RTL of release 1.3 and which stays as the record of the release. The same
+patch applies to the metal-only attempt, which takes the function patch
+alone. The model of section 9.1 for returns of unknown judging edge came
+later and is in the tree alone. The tests were written from the interface definition and the
 block specification.
 
 9.1 Model
@@ -580,11 +581,45 @@ at every quiet point where the counts are exact.
 
 In a hold stretch the order of tier writes across banks decides when a
 group finds room, and the specification leaves that order free (section
-6.1). A return that a change meets there stays unknown until it is
-settled at a quiet point by a lookup of the drained tier, by the rule that
-returns are judged in ring order, or by the ``REC_OFF`` count. Lookups of
-its bank are checked loosely meanwhile. The schedule is taken up again
-once the engine has drained after the stretch.
+6.1), so the judging edge of a return that a change meets there is not
+known. The order of judging is fixed, because groups are accepted one at
+a time in ring order (interface definition, section 8.6). The changes of a
+stretch divide the ring into segments, each judged under one value of the
+bit, and the model keeps for each such return the set of segments in which
+its group may have been accepted. The sets never decrease along the ring.
+The observations in the following table narrow them.
+
+==========================================  ======================================================
+Observation                                 What it settles
+==========================================  ======================================================
+Line accepted at or after the change's      The return is judged under the new value
+commit edge
+Slot allocated to a new region at edge *t*  Every record up to the last record of the slot's
+                                            previous region was judged by edge *t* (block
+                                            specification, section 4.1)
+Hit of type 6 during traffic, with only     The return was kept
+one return in the set that can give it
+Probe of the drained tier with a clear      The return's fate
+view of its entry
+``REC_OFF`` read at a settling point        The number of open returns that were discarded, when
+                                            the model's range for the read is wide by those
+                                            returns alone
+Drain after the stretch                     Every return of the stretch was judged by then
+==========================================  ======================================================
+
+A return is settled once every segment left in its set gives it the same
+fate. With a ``REC_OFF`` count the model keeps only the segments for which
+the returns before and after it in the ring can still make up the count.
+An empty set, or a count that no choice meets, fails the run. Lookups of a
+bank with an open return are checked loosely meanwhile. The range of a
+``REC_OFF`` read is also wide by each settled return that was kept while
+its discard was possible since the last clear, and the model counts these
+before it takes the reading. The settling point reads ``REC_OFF`` 16
+cycles after its probes, so that the fates the probes settle lie behind
+the counter's 12-cycle counting lag. The core reset step of the random run
+settles open returns first, because the reset would discard them unjudged.
+The schedule is taken up again once the engine has drained after the
+stretch.
 
 The testbench reads no signal inside the block. The sign-off's rules for a
 testbench forbid it, and the synthesized and routed netlists keep only
@@ -593,7 +628,10 @@ acceptance would not build on them. The schedule was compared once with
 the installer's ring read pointer in a probe copy of the testbench, which
 is not kept: on the RTL of release 1.3, in the ten runs and random seeds 3
 to 5, each of 52,536 records outside hold stretches was accepted at its
-scheduled edge.
+scheduled edge. A second probe copy, also not kept, compared the fate that
+the model gave each return with the installer's return kill at the group's
+acceptance, at the 16 settling points and at the end of random seeds 1 to
+20. No fate differed, and the ends of the runs alone held 5,650 returns.
 
 The same schedule gives the edges at which ``RECORDS`` (the ring write)
 and ``REC_OFF`` (the judging edge) count. A read of either after a clear
@@ -671,25 +709,91 @@ Command                                                                        R
                                                                                PASS
 =============================================================================  ===========================================
 
-The unknown returns of the runs are given in the following table. The
-first release 1.3 bench left 5 of 31 returns unknown in the traffic case
-of ``test=return_off`` until the next core reset.
+The bench with the model of section 9.1 was run on the release 1.3 tree on
+2026-12-22 with the sign-off commands of the following table, each with
+``-j 4`` and an output folder of its own. The ten runs took 3.8 s of
+simulation together, timed one after another on the bench check's
+Verilator build, against the 40 s that the sign-off allows.
 
-==============================================  ==========================  ================================
-Run or case                                     Returns judged again at a   Unknown, and left open after
-                                                change                      probes and ``REC_OFF``
-==============================================  ==========================  ================================
-``test=return_off``, traffic case               14                          0
-``test=return_off``, whole run                  29                          6, none left open
-``test=random +seed=1`` and ``+seed=2``         9 and 3                     0
-``test=random``, seeds 1 to 20                  85                          31 to 572 in 11 seeds, some left
-                                                                            open in seeds 7, 12, 14 and 16
-==============================================  ==========================  ================================
+===================================================================================  ========================================
+Command                                                                              Result
+===================================================================================  ========================================
+``signoff run signoff/menkib_rpf.toml --only lock,design,bench``                     Lock and design PASS, 10 of 10 runs PASS
+``signoff run signoff/menkib_rpf.toml --only lock,design,bench,coverage,mutants``    Lines 99.6% (566 of 568), branches 99.5%
+                                                                                     (187 of 188), 30 of 30 and 20 of 20
+                                                                                     mutants caught, PASS
+The same with ``--seed 2``                                                           29 of 30 and 19 of 20 mutants caught,
+                                                                                     one more proved equivalent, PASS
+===================================================================================  ========================================
+
+The survivors of the second draw are 23 and 90 of section 6, which no
+test can catch without a rule that the specification does not give
+(section 6.1) or that follows from the design (section 6.2). The first
+draw's mutant in the new logic, bit 21 of the ``REC_OFF`` increment
+inverted, was caught by ``test=random +seed=1``.
+
+The unknown returns of the runs are given in the following table, before
+and after the model kept them as sets of segments (section 9.1). The
+earlier figures are those of the first release 1.3 bench. The later ones
+come from ``make bench-seeds`` of 2026-12-22 in the simulator, and the
+``test=return_off`` row from the sign-off's bench check of the same day.
+The first release 1.3 bench had also left 5 of 31 returns unknown in the
+traffic case of ``test=return_off`` until the next core reset.
+
+==============================================  ===============================  ===============================
+Run or case                                     Before: judged again, unknown,   After: judged again, unknown,
+                                                left open                        left open
+==============================================  ===============================  ===============================
+``test=return_off``, whole run                  29, 6, none                      29, 6, none
+``test=random +seed=1`` and ``+seed=2``         9 and 3, 0, none                 9 and 3, 0, none
+``test=random``, seeds 1 to 20                  85, 31 to 572 in 11 seeds, some  79, 3 to 72 in 11 seeds (299
+                                                in seeds 7, 12, 14 and 16        in all), none
+==============================================  ===============================  ===============================
 
 The six unknown returns of ``test=return_off`` are those of the two cases
 in which a group waits for a held queue, which the probes settle. In the
 random run the unknown returns come from dense stretches, which the run
-treats as hold stretches, with the bit flipped.
+treats as hold stretches, with the bit flipped. The random run's stimulus
+changed with the model, because its settling points depend on the open
+returns, so the seeds of the two columns draw other traffic. Seeds 1 and 2
+run 5,719 and 5,654 cycles.
+
+The figures of each seed are given in the following table. Open means left
+open at the end of the run, and lost means open when a core reset
+discarded the records.
+
+====  ==============  =======  ====  ====
+Seed  Judged again    Unknown  Open  Lost
+====  ==============  =======  ====  ====
+1     9               0        0     0
+2     3               0        0     0
+3     2               25       0     0
+4     0               39       0     0
+5     0               0        0     0
+6     6               0        0     0
+7     2               72       0     0
+8     3               50       0     0
+9     0               0        0     0
+10    9               12       0     0
+11    3               0        0     0
+12    7               19       0     0
+13    12              0        0     0
+14    0               37       0     0
+15    0               18       0     0
+16    7               7        0     0
+17    4               3        0     0
+18    7               0        0     0
+19    3               0        0     0
+20    2               17       0     0
+====  ==============  =======  ====  ====
+
+The same 20 seeds in the sign-off's Verilator build of the testbench
+printed the same returns line and passed. ``make bench-seeds`` runs the
+random test for seeds 1 to 20 in the simulator and fails on an error, a
+time-out, a missing result line or a return left open or lost, and ``make
+bench-seeds-selftest`` requires it to fail on two planted model defects:
+one that never narrows a set (11 seeds fail with returns open) and one that
+settles each probed return to the other fate (10 seeds fail the bench).
 
 The sign-off plants each fault of the following table in a copy of the
 release 1.3 tree and requires a run of the testbench to fail, or for the
@@ -800,12 +904,19 @@ of bits 2:0 (``counts_modulo``) and on the returns sum selected by
 9.5 Weaknesses
 --------------
 
-- Returns that a ``RETURN_OFF`` change meets in a hold stretch are unknown
-  until a quiet point, and their banks' lookups are checked loosely
-  meanwhile, because the specification leaves the order of tier writes
-  across banks free. The random run flips the bit in dense stretches, and
-  in seeds 7, 12, 14 and 16 of 20 some returns stay open until the next
-  core reset. Seeds 1 and 2 of ``design.json`` leave none unknown.
+- Returns that a ``RETURN_OFF`` change meets in a hold stretch stay
+  unknown until an observation settles them, and their banks' lookups are
+  checked loosely meanwhile, because the specification leaves the order of
+  tier writes across banks free. In seeds 1 to 20 every one was settled
+  before the end of its run. The model does not use ``RECORDS`` reads,
+  live ``REC_OFF`` reads or the lowest-free-slot rule, which could also
+  bound judging edges.
+- The sign-off runs seeds 1 and 2 only, which leave no return unknown. The
+  other 18 seeds are run by ``make bench-seeds`` in the simulator, and were
+  run once in the sign-off's Verilator build.
+- The random run settles open returns before its core reset step, so no
+  core reset of that run meets an open return. The reset cases of
+  ``test=return_off`` still do.
 - The ring schedule rests on the chain of the block specification,
   section 7.2, read as exact outside hold stretches. It was compared with
   the RTL once, in a probe copy that is not kept.
@@ -814,9 +925,9 @@ of bits 2:0 (``counts_modulo``) and on the returns sum selected by
   edge, and the path of a ``CTRL`` write to the request are judged by the
   testbench alone, and no run brings a counter near its wrap in the whole
   block.
-- The ring-order rule and what it settles are used only when one change
-  is in flight. A settled return leaves a counter's upper bound one higher
-  until the next clear.
+- A settled return leaves a counter's upper bound one higher until the
+  next clear. A clear while a return is open leaves the ``REC_OFF`` count
+  unused until every return is settled.
 - The clear and queue-room cases time their lines by the same schedule,
   so an error in it would move the stimulus and the expectation together.
   Their exact ``REC_OFF`` and first-hit checks still fail on a wrong
