@@ -352,5 +352,6 @@ include eco/releases.mk
 include eco/counter_proof.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include tools/bench.mk
 include model/model.mk
 include signoff/signoff.mk

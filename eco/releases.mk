@@ -67,10 +67,25 @@ eco13-attempt-slack: $(CHAIN_WORK)/Makefile
 # ---------------------------------------------------------------------------
 
 # rtl/, tb/ and design.json must equal release 1.2 from its commit with the
-# release 1.3 patches applied, file for file
+# release 1.3 patches applied, file for file, and then the bench changes of
+# release 1.4, which touch tb/ alone. Those are written by make
+# tree-bench-patch from the tree's own tb/, so the check holds rtl/ and
+# design.json to release 1.3 exactly and shows every bench change as one
+# reviewable patch.
 RELEASE_1_2   = f994b64d0fc279af70d5819a182c334f934f93f8
-TREE_PATCHES  = eco/release_1_3_rtl.patch eco/release_1_3_structure.patch eco/release_1_3_bench.patch
+R13_PATCHES   = eco/release_1_3_rtl.patch eco/release_1_3_structure.patch eco/release_1_3_bench.patch
+TREE_PATCHES  = $(R13_PATCHES) eco/release_1_4_bench.patch
 TREE_WORK     = build/tree_check
+
+.PHONY: tree-bench-patch
+tree-bench-patch:
+	bash scripts/tree_check.sh $(RELEASE_1_2) . $(TREE_WORK)/release_1_3 $(R13_PATCHES) > /dev/null || true
+	( echo "Bench changes of release 1.4 on release 1.3, written by make tree-bench-patch"; echo; \
+	  diff -ruN $(TREE_WORK)/release_1_3/expected/tb tb \
+	    | sed -E -e 's#^diff -ruN .*##' -e 's#^--- $(TREE_WORK)/release_1_3/expected/(tb/[^\t]*).*#--- a/\1#' \
+	      -e 's#^\+\+\+ (tb/[^\t]*).*#+++ b/\1#' | sed '/^$$/d' ) > eco/release_1_4_bench.patch.new
+	grep -q '^+++ b/tb/' eco/release_1_4_bench.patch.new
+	mv eco/release_1_4_bench.patch.new eco/release_1_4_bench.patch
 
 .PHONY: tree-check tree-check-selftest
 tree-check:

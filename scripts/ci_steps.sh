@@ -4,38 +4,54 @@
 # ===========================================================================
 set -uo pipefail
 
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+rm -f build/ci/*.result build/ci/*.log
 
+# step LANE NAME COMMAND... runs one step and writes its result
 step() {
-  local name="$1"
-  shift
-  echo "=== $name"
+  local lane="$1" name="$2"
+  shift 2
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
+  if "$@" >> "build/ci/$lane.log" 2>&1; then
+    echo "pass ($((SECONDS - start)) s) $name" >> "build/ci/$lane.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    echo "FAIL ($((SECONDS - start)) s) $name" >> "build/ci/$lane.result"
   fi
 }
 
-step "sign-off lock, design, bench, mutants" make --no-print-directory ci-signoff
-step "tree equals release 1.3, selftest"     make --no-print-directory tree-check tree-check-selftest
-step "counter proof, selftest"               make --no-print-directory counter-proof counter-proof-selftest
-step "flow through placement"                make --no-print-directory place
-step "equivalence of the placed netlist"     make --no-print-directory equiv
-step "early sign-off on the placed layout"   make --no-print-directory ci-early
-step "floorplan and scan targets"            make --no-print-directory check-targets
-step "target check fails on bad inputs"      make --no-print-directory check-targets-selftest
-step "sign-off verdict fails on bad steps"   make --no-print-directory signoff-verdict-selftest
+# Checks of the RTL, bench and proofs
+rtl_lane() {
+  step rtl "sign-off lock, design, bench, coverage, mutants" make --no-print-directory ci-signoff
+  step rtl "bench, 20 random seeds, selftest"  make --no-print-directory bench-seeds bench-seeds-selftest
+  step rtl "tree equals release 1.3, selftest" make --no-print-directory tree-check tree-check-selftest
+  step rtl "counter proof, selftest"           make --no-print-directory counter-proof counter-proof-selftest
+  step rtl "sign-off verdict fails on bad steps" make --no-print-directory signoff-verdict-selftest
+}
 
-echo
-for name in "${failures[@]+"${failures[@]}"}"; do
-  echo "failed: $name"
+# Checks of the flow through placement
+layout_lane() {
+  step layout "flow through placement"           make --no-print-directory place
+  step layout "equivalence of the placed netlist" make --no-print-directory equiv
+  step layout "early sign-off on the placed layout" make --no-print-directory ci-early
+  step layout "floorplan and scan targets"       make --no-print-directory check-targets
+  step layout "target check fails on bad inputs" make --no-print-directory check-targets-selftest
+}
+
+# The two lanes share no file and run side by side
+rtl_lane &
+layout_lane &
+wait
+
+for lane in rtl layout; do
+  echo "=== $lane"
+  cat "build/ci/$lane.result"
 done
+failed=$(cat build/ci/*.result | grep -c '^FAIL' || true)
+passed=$(cat build/ci/*.result | grep -c '^pass' || true)
+if [ "$failed" -ne 0 ]; then
+  for lane in rtl layout; do
+    grep -q '^FAIL' "build/ci/$lane.result" && { echo "=== $lane log, last lines"; tail -40 "build/ci/$lane.log"; }
+  done
+fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]

@@ -13,11 +13,11 @@ PLACED_DEF     = build/flow/results/asap7/menkib_rpf/base/3_place.def
 
 # Lock, design, bench, coverage and mutants on every landing
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 
 # Constraints and taps on the placed layout
 ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
 
 # Floorplan and scan targets on the placed layout
 check-targets: place
