@@ -173,7 +173,15 @@ $(UNIT_PICTURE): $(RESULTS)/6_final.odb flow/unit_picture.py
 	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$@ \
 	  klayout -zz -r flow/unit_picture.py > $(LOGS)/6_unit_picture.log 2>&1
 
-final: $(RESULTS)/6_final.odb $(ROUTED_PICTURE) $(UNIT_PICTURE)
+# Gcells that global routing leaves over capacity, over the floorplan
+CONGESTION_PICTURE = $(BUILD)/menkib_rpf.congestion.png
+
+$(CONGESTION_PICTURE): $(RESULTS)/5_route.odb flow/congestion_picture.py
+	DEF_FILE=$(RESULTS)/5_1_grt.def REPORT_FILE=$(REPORTS)/congestion.rpt IMAGE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/congestion_picture.py > $(LOGS)/5_congestion_picture.log 2>&1
+	test -s $@
+
+final: $(RESULTS)/6_final.odb $(ROUTED_PICTURE) $(UNIT_PICTURE) $(CONGESTION_PICTURE)
 
 # ---------------------------------------------------------------------------
 # GDS

@@ -54,12 +54,14 @@ namespace eval floorplan {
   # Region buffers
   # -------------------------------------------------------------------------
 
-  # Two facing pairs under the tier, below the installer's bank crossbar
+  # Two facing pairs under the tier, below the installer's bank crossbar.
+  # The band is 14.04 um tall, because at 8.64 um the lane words that pass
+  # the inner buffer of each pair overflowed it.
   variable buffer_master  [[ord::get_db] findMaster fakeregfile_64x64]
   variable buffer_width   [microns [$buffer_master getWidth]]
   variable buffer_height  [microns [$buffer_master getHeight]]
   variable buffer_channel 18.0
-  variable crossbar_band  8.64
+  variable crossbar_band  14.04
 
   variable buffer_ury [expr {$tier_lly - $crossbar_band}]
   variable buffer_lly [expr {$buffer_ury - $buffer_height}]

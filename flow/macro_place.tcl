@@ -13,7 +13,10 @@ proc snap {value step} {
 }
 
 # Places one macro and keeps a soft blockage along its pin edge, which
-# global placement leaves free for the hold buffers at those pins.
+# global placement leaves free for the hold buffers at those pins. The next
+# 4 um hold cells at 40% density at most, because full rows there left no
+# M2 and M4 for the pin wires, which then overflowed M6 over the macro's
+# edge.
 proc place_ram {inst x y orientation} {
   set y [snap $y 0.048]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -21,12 +24,16 @@ proc place_ram {inst x y orientation} {
   set width  [floorplan::microns [$master getWidth]]
   set height [floorplan::microns [$master getHeight]]
   set halo 2.0
+  set strip 6.0
   if {$orientation eq "MY"} {
     set region [list [expr {$x + $width}] $y [expr {$x + $width + $halo}] [expr {$y + $height}]]
+    set partial [list [expr {$x + $width + $halo}] $y [expr {$x + $width + $strip}] [expr {$y + $height}]]
   } else {
     set region [list [expr {$x - $halo}] $y $x [expr {$y + $height}]]
+    set partial [list [expr {$x - $strip}] $y [expr {$x - $halo}] [expr {$y + $height}]]
   }
   create_blockage -soft -region $region
+  create_blockage -region $partial -max_density 40
 }
 
 # ---------------------------------------------------------------------------

@@ -41,14 +41,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 
 # The sixteen tier macros draw twice the core's power density, so their own
-# grid doubles the M5 and M6 straps over them and adds M7 every 5.4 um. M5
-# takes their M4 pins. With M7 only every 21.6 um, a 16.72 um macro could
-# lie between two VDD straps and drew its current sideways through M6,
-# which gave 84 mV of drop at the worst macro.
+# grid doubles the M5 straps over them and adds M7 every 5.4 um. M5 takes
+# their M4 pins. With M7 only every 21.6 um, a 16.72 um macro could lie
+# between two VDD straps and drew its current sideways through M6, which
+# gave 84 mV of drop at the worst macro. M6 keeps the core's 5.4 um pitch,
+# because it is the only horizontal signal layer over a macro, and doubled
+# straps left global routing over capacity there.
 define_pdn_grid -name tier -macro -cells fakeram_256x64 -voltage_domains CORE \
   -grid_over_boundary
 add_pdn_stripe  -grid tier -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.65
-add_pdn_stripe  -grid tier -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.863
+add_pdn_stripe  -grid tier -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.863
 add_pdn_stripe  -grid tier -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4 -offset 1.0
 add_pdn_connect -grid tier -layers {M4 M5}
 add_pdn_connect -grid tier -layers {M5 M6}
