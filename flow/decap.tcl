@@ -8,6 +8,20 @@ set dbu   [$block getDefUnits]
 set ::decap_dbu $dbu
 
 # ---------------------------------------------------------------------------
+# Density strips
+# ---------------------------------------------------------------------------
+
+# The partial blockages beside the macros' pin edges serve global placement
+# alone. Decap and filler placement take them as full blockages, and rows
+# left empty there broke the n-wells' path to a tap.
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {![$blockage isSoft] && $density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Regions that get decap
 # ---------------------------------------------------------------------------
 
