@@ -431,3 +431,55 @@ R10  No itemized cell count against the goal.        low       The plan gives th
                                                                goals bound added and removed cells.
 R11  Two wordings hid a function.                    low       Reworded in the plan, section 9.3.              --
 ===  ==============================================  ========  ==============================================  ==============================
+
+8 Release 1.4 floorplan review
+==============================
+
+The floorplan and congestion plan of release 1.4 was read by a reviewer
+new to the block before its first layout, with the routed release 1.2
+layout, its congestion report and the macros' views at hand. The review
+measured its findings on that layout. Its findings are given in the
+following table, with the run that answers each (release 1.4 run record,
+runs g1 to g14).
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+F1   All 808 overflowing gcells of the tier lie      high      The plan names M6 over the macros as the        g1 to g3 and g11 (overflow
+     over macros, none in the channels, so the                 cause, and channel padding is dropped. The      map by run)
+     plan's channel padding aims where nothing                 columns were then traced to the macros' pin
+     overflows.                                                edges, where a 40% density strip cleared
+                                                               them.
+F2   The plan's band figures miscounted: 120         medium    The table of the plan was redone by macro and   plan, section 1
+     gcells lie over buffer 1 itself, none in its              band, with tracks and gcells kept apart.
+     pair channel, and the overflow is 1,163
+     tracks on 1,152 edges.
+F3   Buffers side by side in the middle form a 70    high      The move was not taken first. Run g5 placed     g5 (1,121 tracks), g10, g12
+     um block that only M6 crosses, and leave no               the pairs under slices 1 and 2 and crowded
+     rows for the lane logic between the pairs.                the middle. The pairs stay at the slice
+                                                               boundaries.
+F4   The read path gains about 29 um, 15 to 25 ps,   high      Release 1.4 is laid out anew from the RTL, so   g1 and g11 flow timing; the
+     not the 70 ps that release 1.3's miss needs.              its repair builds these paths afresh. Run g1    sign-off slack of g11
+                                                               ended at +41.6 ps by the flow's timing on the
+                                                               1.2 floorplan, with no buffer move.
+F5   The south band has no room for the cells        high      The buffers moved down 5.4 um only (band        g3, g11 utilization and port
+     under a new buffer footprint, and a third of              14.04 um), about 420 cells. The ``l2_fill``     paths in the sign-off slack
+     the ``l2_fill`` pins lie under it.                        port paths are judged by the sign-off.
+F6   Other paths at the buffers (write side, queue   medium    The sign-off's slack check reports every        sign-off slack of g11 (worst
+     load, queue to tier, hold at the macros) are              group; the run record gives the worst paths.    paths in the run record)
+     not assessed.
+F7   The buffers' dense grid fixed their drop; M6    high      Confirmed. With the buffer M6 at 5.4 um the     g6 (ir, VSS 2.05%); the
+     at 5.4 um there breaks it.                                drop on VSS reached 2.05% at buffer 1 (run      sign-off ir of g11
+                                                               g6). The buffers keep the dense grid; only
+                                                               the tier's M6 moves to 5.4 um.
+F8   Halving the tier M6 straps gives back about     medium    Confirmed in part: g2 cut M6 overflow from      g2, g11
+     20% of M6, and most overflowing tier gcells               850 to 488 tracks. The rest went with the
+     are not in strap rows.                                    pin-edge density strip (g11).
+F9   M2 and M4 overflow is small, so a wider band    medium    Band 14.04 um gave 509 tracks against 676;      g3, g6, g13
+     aimed at them gains little.                               19.44 um gave no more (g6, g13).
+F10  A buffer spacing of 37 to 51 um would leave     low       The pairs stay at the slice boundaries, so no   g11 taps in the sign-off
+     rows of under 14 um beside the buffers.                   new short rows arise.
+F11  The acceptance gate relies on the flow's        low       Setup is judged by the sign-off's slack; drop,  g11 sign-off
+     timing, 6 to 13 ps off the sign-off's, and                taps and port slack are in the sign-off.
+     leaves out drop, taps and port slack.
+===  ==============================================  ========  ==============================================  ==============================

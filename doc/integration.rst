@@ -594,3 +594,55 @@ block (``make r131-level-above``). All 48 figures pass and every one
 equals release 1.3's to the last digit, so the table of section 12 holds
 for release 1.3.1 as it stands. The swaps lie on paths between registers of
 the block, which no port path crosses.
+
+14 Release 1.4
+==============
+
+Release 1.4 is the release 1.3 function laid out anew from the tree's
+RTL at 900 MHz, with no ECO and no SLVT cell. For the chip, the register
+map, the ports and their timing budgets are those of release 1.3.1
+(section 12). The abstract is release 1.2's: the LEF of release 1.4
+equals it byte for byte, with no implant obstruction, since no SLVT cell
+is placed. The frozen check of the sign-off compares the routed layout
+with the routed release 1.2 layout and finds the pins, the pin order and
+the outline unchanged. The clock tree is built anew, so the clock
+reports change.
+
+``make views`` writes the views into ``build/views``. The following table
+gives what a chip reads from them beside release 1.3.1.
+
+==========================  ======================  ==========================
+View                        Release 1.3.1           Release 1.4
+==========================  ======================  ==========================
+LEF                         release 1.2's, with     release 1.2's, byte for
+                            ``SLVTN`` and           byte
+                            ``SLVTP`` obstructions
+Liberty, SS and FF          margins of release      margins measured anew;
+                            1.3                     minimum period of ``clk``
+                                                    1,068.2 ps at SS and
+                                                    733.6 ps at FF
+Clock report of the views   release 1.3's           core flops 257.0 to
+                                                    301.7 ps at SS, control
+                                                    flops 263.4 to 267.3 ps
+Spare list                  1,273 spares            renewed, 1,430 spares
+==========================  ======================  ==========================
+
+At the sign-off's power corner the block leaks 2.917 mW (release 1.3.1:
+2.865 mW) and draws 98.74 mW in all (98.68 mW), and the worst drop is
+1.16% on VSS (1.22%), all from run s28.
+
+The views were timed in the chip harness beside flat timing of the routed
+block (``make level-above``), and all 48 figures pass. The worst port
+group at SS is the L2 inputs, at +52.1 ps of setup (release 1.3.1:
++67.2 ps), and at FF the control inputs, at +13.6 ps of hold through the
+views against +15.3 ps flat. The views read at most 0.3 ps above flat
+timing.
+
+The release 1.3.1 views were found to carry input margins measured with
+flat timing that read release 1.2's parasitics for the release 1.3.1
+netlist, because the level-above script took its parasitics from the
+block's own views folder. Timed again with release 1.3.1's own
+parasitics, the margins move by at most 1.4 ps at SS and 0.7 ps at FF,
+and all 48 figures still pass, at most 1.3 ps above flat timing. The
+shipped release 1.3.1 views are kept as built, and release 1.4's margins
+are measured on its own parasitics.

@@ -665,3 +665,77 @@ only, and the release commit is the last of them.
   installer holds stay unknown to the bench until a quiet point
   (verification plan, section 9).
 - The items of sections 3.3 and 4.3 stand.
+
+8 Release 1.4, candidate
+========================
+
+Release 1.4 folds release 1.3 into the tree and lays it out anew. The
+tree's ``rtl/``, ``tb/`` and ``design.json`` are those that make built
+from the release 1.2 commit with the patches of ``eco/``, which stay as
+the record of release 1.3 (tree check, run by make and CI). The reference
+model, the block specification and the interface definition already held
+``RETURN_OFF`` and the first fill at edge *b*\ +3: the model since the
+release 1.3 bench patch, the specification in sections 4.1, 4.6 and 5,
+and the interface definition in sections 7.3 and 8.6 for the bit and
+2.2 and 9.1 for the edge (section 6). The bench now keeps every return
+that a ``RETURN_OFF`` change meets as a set of permitted outcomes, which
+later observations narrow (verification plan, section 9), so no random
+seed of 20 ends with a return open. Releases 1.2, 1.3 and 1.3.1 are
+built by the files of their build commit ``a496761``, and the rebuilt
+release 1.3.1 is that of run s26, byte for byte.
+
+8.1 Layout
+----------
+
+The block was laid out by the whole flow from the tree's RTL at 900 MHz,
+on LVT and RVT cells alone, with the spares and decap of release 1.2.
+The floorplan keeps the outline, the tier and the pins of release 1.2,
+and changes three things (release 1.4 floorplan plan, runs g1 to g14):
+the tier's M6 straps at the core's 5.4 um pitch, the crossbar band at
+14.04 um with the region buffers 5.4 um lower, and at most 40% cell
+density in the 4 um beyond each macro's pin-edge halo during global
+placement. Global routing ends 296 tracks over capacity, against 1,163
+for release 1.2, all around the region buffers, and detailed routing
+ends with no violation. The layout is run g15, run g11 with the density
+strips removed before decap and fill.
+
+The worst slack of each mode and corner is given in the following table
+beside releases 1.2 (run s16) and 1.3.1 (run s26), from the sign-off's
+slack check (run s28).
+
+======  ======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode    Corner  Setup 1.2   Setup       Setup 1.4   Hold 1.2    Hold        Hold 1.4
+                            1.3.1                               1.3.1
+======  ======  ==========  ==========  ==========  ==========  ==========  ==========
+func    SS      +46.3 ps    +47.9 ps    +48.4 ps    +34.9 ps    +35.3 ps    +32.6 ps
+func    TT      +206.8 ps   +206.6 ps   +205.6 ps   +23.5 ps    +23.5 ps    +24.0 ps
+func    FF      +283.7 ps   +283.9 ps   +288.6 ps   +14.6 ps    +14.6 ps    +14.3 ps
+shift   SS      +4,769 ps   +4,769 ps   +4,787 ps   +34.9 ps    +35.3 ps    +32.6 ps
+shift   TT      +4,839 ps   +4,839 ps   +4,845 ps   +23.5 ps    +23.5 ps    +24.0 ps
+shift   FF      +4,879 ps   +4,879 ps   +4,876 ps   +14.6 ps    +14.6 ps    +14.3 ps
+======  ======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst setup path at SS runs from the ``l2_req_ready`` input into
+``u_tracker.order_count[3]``, and the next ones from region buffer 2's
+read pins into the installer's queue clock gates (+49.5 ps), the paths
+that release 1.3 missed by 24.1 ps. Hold at FF is +14.3 ps, 0.3 ps
+under release 1.2's, on the scan hop from ``u_lookup.r4_target[10]`` to
+``u_lookup.r3_target[9]``, whose capture clock arrives 24 ps after the
+launch clock. The own checks pass: utilization 54.5% at the floorplan
+and 58.9% routed, insertion delay 288 to 333 ps at core flops and 295
+to 299 ps at control flops with skew of 52.4 and 3.9 ps, hold buffers
+7.86% of cell area, no SLVT cell, a clean four-state reset and all 16
+scan chains shifting.
+
+8.2 Not yet done
+----------------
+
+Run s28 is a whole sign-off of the build at commit ``ec28d03``, not
+``make signoff`` from a clean clone of a release commit, and it ran
+without ``--record``. It passed 29 checks and failed the record check
+alone, which compares the figures with those recorded for release 1.2
+and found the wire 6.5% longer (690,960 um). The drop is 1.16% on VSS,
+total power 98.74 mW and leakage 2.917 mW at the sign-off's power
+corner. No ``--release`` run was made, and global routing is not yet
+free of overflow (296 tracks). Release 1.4 is therefore a candidate and
+not signed off.

@@ -845,7 +845,7 @@ Tier, north-east                  four bank slices side by side, each two rows o
                                   ``fakeram_256x64`` with their pin edges facing an 18 um
                                   channel (orientations N and MY), the rows 0.096 um apart
 West strip                        region tracker, control registers and counters
-Crossbar band, 8.64 um            installer between the tier and the region buffers
+Crossbar band, 14.04 um           installer between the tier and the region buffers
 Region buffers                    four ``fakeregfile_64x64`` in two facing pairs, 18 um
                                   channels, under the crossbar band
 South band                        fill register, predecoder and compactor
@@ -857,7 +857,9 @@ slices and along the north band, beside the macro pins that they write,
 and the lookup's bank selection lies in the same channels.
 
 Every macro keeps a 2 um soft blockage along its pin edge, where the hold
-buffers of its inputs are placed. The two rows of a bank slice are 0.096 um
+buffers of its inputs are placed, and the next 4 um are filled to 40% at
+most, so that the pin wires find M2 and M4 beside the macro instead of
+running on M6 over its edge. The two rows of a bank slice are 0.096 um
 (two M4 tracks) apart, because the lowest pin of a ``fakeram_256x64`` lies
 0.048 um above its edge, short of the M4 spacing to the obstruction of the
 macro below.
@@ -908,15 +910,17 @@ Layer    Direction      Width (um)   Pitch (um)    Where
 =======  =============  ===========  ============  ===========================
 M1, M2   horizontal     0.018        row           rails
 M5       vertical       0.12         5.4 (2.7)     core (over macros)
-M6       horizontal     0.288        5.4 (2.7)     core (over macros)
+M6       horizontal     0.288        5.4 (2.7)     core (over region buffers)
 M7       vertical       0.544        10.8 (5.4)    core (over macros)
 M8       horizontal     2.0          10.8          core
 M9       vertical       2.0          10.8          core, supply pins
 =======  =============  ===========  ============  ===========================
 
 The pitches in parentheses hold over the tier macros and the region
-buffers, whose own grids double the M5 and M6 straps and add M7 every
-5.4 um. M5 over the macros meets their M4 supply pins. The vias between M6 and M7
+buffers, whose own grids double the M5 straps and add M7 every 5.4 um.
+The region buffers' grid doubles M6 as well. Over the tier M6 keeps the
+core's pitch, because it is the only horizontal signal layer over a
+macro. M5 over the macros meets their M4 supply pins. The vias between M6 and M7
 and between M8 and M9 use a wider cut pitch than the stock arrays, which
 break the cut-spacing rules. The drop analysis feeds each rail at bump
 sites on its own M9 straps, in columns at least 20 um apart and rows 40 um

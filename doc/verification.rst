@@ -36,7 +36,7 @@ File                     Content
 A run is selected by ``+test=NAME`` and, for the random run, ``+seed=N``.
 It passes when its last line is ``BENCH PASS``. The random source is the
 testbench's own, so a run gives the same cycles in every simulator. The
-nine runs pass in Verilator, where the sign-off command runs them, and in
+ten runs pass in Verilator, where the sign-off command runs them, and in
 the project's simulator, which the tool setup names. A watchdog ends a run
 that passes 60,000 cycles. The testbench does not reach inside the block,
 call foreign code or write files.
@@ -92,8 +92,9 @@ must be returned.
 The runs are listed in ``design.json`` and are given in the following
 table. Sections are those of the block specification (S) and of the
 interface definition (I). Cycles and times are those of the sign-off
-command's bench check in Verilator on this machine, which took 44 s with
-its build.
+command's bench check in Verilator at release 1.2, which took 44 s with
+its build. At release 1.4 the ten runs took 3.8 s together, and 156 s
+with their build.
 
 ========================  ==============================================  =================  =======  ======
 Run                       Exercises                                       Sections           Cycles   Time
@@ -141,8 +142,8 @@ Run                       Exercises                                       Sectio
 ``test=random +seed=2``   The same with another seed                      all                5,716    0.08 s
 ========================  ==============================================  =================  =======  ======
 
-All nine runs take about 91,000 cycles and 1.3 s of simulation, well
-inside the 40 s that the sign-off command allows. The cycles of the resets
+At release 1.2 the nine runs took about 91,000 cycles and 1.3 s of
+simulation, well inside the 40 s that the sign-off command allows. The cycles of the resets
 and clear runs, changed in release 1.1, are read from their finish time to
 100 cycles, and the random runs' cycles and times are those of release
 1.2. The sign-off command also runs them
@@ -876,14 +877,15 @@ A second task proves that assumption on ``rpf_installer``, where a group
 enters only with ``INSTALL_EN`` 1.
 
 Both tasks are full proofs by k-induction (the smtbmc engine with Yices,
-depth 2), from any start state. ``make r13-counter-proof`` builds the tree
-and runs them, and ``make r13-counter-proof-run`` proves the tree as it
-stands, which is the target that the sign-off's fault entry runs. A
-counterexample, an undecided induction or a missing status fails the
-target. ``make r13-counter-proof-selftest`` proves a copy of the counters
-in which ``REC_OFF`` takes a group's discarded returns with ``COUNT_EN``
-0, and passes only on a counterexample to ``disabled_holds``. CI runs the
-proof and the selftest after the release 1.3 RTL step. The following
+depth 2), from any start state. ``make counter-proof`` runs them on the
+tree's ``rtl/`` as it stands, which is the target that the sign-off's
+fault entry runs (until release 1.4 it ran on the release 1.3 tree that
+make built, as ``make r13-counter-proof``). A counterexample, an
+undecided induction or a missing status fails the target. ``make
+counter-proof-selftest`` proves a copy of the counters in which
+``REC_OFF`` takes a group's discarded returns with ``COUNT_EN`` 0, and
+passes only on a counterexample to ``disabled_holds``. CI runs the proof
+and the selftest. The following
 table gives the results of 2026-12-22.
 
 ==============================================  ===========================================  ======

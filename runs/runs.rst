@@ -50,6 +50,20 @@ f10    routed hold aim 14 ps       routed      +46.3    0         +14.6      314
 e3     RETURN_OFF from spares      global rt   -581.5   --        +12.3      --        --     8,797     ``e3_return_off.rst``
 e4     RETURN_OFF in new cells     routed      -24.1    -421      +14.6      --        0      8,820     ``e4_return_off_all.rst``
 e5     flavor swaps, 41 ps margin  routed      +47.9    0         +14.6      --        0      8,820     ``e5_vt_swap.rst``
+g1     1.3 RTL, 1.2 floorplan      routed      +41.6    0         +15.7      1,026     0      --        ``g1_to_g14_release_1_4.rst``
+g2     tier M6 at core pitch       routed      +36.7    0         +15.9      676       0      --        ``g1_to_g14_release_1_4.rst``
+g3     crossbar band 14.04 um      routed      +46.7    0         +15.8      509       0      --        ``g1_to_g14_release_1_4.rst``
+g4     buffer M6 at core pitch     global rt   --       --        --         375       --     --        ``g1_to_g14_release_1_4.rst``
+g5     buffer pairs in middle      global rt   --       --        --         1,121     --     --        ``g1_to_g14_release_1_4.rst``
+g6     g4, band 19.44 um           routed      +38.5    0         +15.4      386       0      --        ``g1_to_g14_release_1_4.rst``
+g7     M6 straps 0.16 um           global rt   --       --        --         1,367     --     --        ``g1_to_g14_release_1_4.rst``
+g8     queues fenced in band       global rt   --       --        --         21,881    --     --        ``g1_to_g14_release_1_4.rst``
+g9     placement without timing    global rt   --       --        --         610       --     --        ``g1_to_g14_release_1_4.rst``
+g10    buffers face the middle     global rt   --       --        --         1,144     --     --        ``g1_to_g14_release_1_4.rst``
+g11    40% beside pin edges        routed      +48.5    0         +13.6      296       0      --        ``g1_to_g14_release_1_4.rst``
+g12    g11, buffers face middle    global rt   --       --        --         354       --     --        ``g1_to_g14_release_1_4.rst``
+g13    g11, band 19.44 um          global rt   --       --        --         327       --     --        ``g1_to_g14_release_1_4.rst``
+g14    g11, 40% behind buffers     placement   --       --        --         --        --     --        ``g1_to_g14_release_1_4.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
@@ -140,6 +154,10 @@ s26    f10,    PASS, 29 passed (block);     the metal-only slack check alone; ``
 s27    e5      PASS, 31 passed              none; ``signoff run --release`` of
                                             ``menkib_rpf_eco_all.toml`` on the build of s26,
                                             release bars, record check included
+s28    g15     FAIL, 29 passed              record (wire length 6.5% over release 1.2's
+                                            recorded figure); a whole run of the release 1.4
+                                            candidate's build at ``ec28d03`` without
+                                            ``--record`` (``g1_to_g14_release_1_4.rst``)
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1
