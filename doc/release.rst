@@ -738,4 +738,5 @@ and found the wire 6.5% longer (690,960 um). The drop is 1.16% on VSS,
 total power 98.74 mW and leakage 2.917 mW at the sign-off's power
 corner. No ``--release`` run was made, and global routing is not yet
 free of overflow (296 tracks). Release 1.4 is therefore a candidate and
-not signed off.
+not signed off. CI (``.ci/run``) passed 10 of 10 steps in a fresh clone
+of ``87bb915`` with an empty ``HOME``, in 673 s on a quiet machine.
