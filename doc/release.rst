@@ -739,4 +739,10 @@ total power 98.74 mW and leakage 2.917 mW at the sign-off's power
 corner. No ``--release`` run was made, and global routing is not yet
 free of overflow (296 tracks). Release 1.4 is therefore a candidate and
 not signed off. CI (``.ci/run``) passed 10 of 10 steps in a fresh clone
-of ``87bb915`` with an empty ``HOME``, in 673 s on a quiet machine.
+of ``87bb915`` with an empty ``HOME``, in 673 s on a quiet machine. Release 1.3.1, rebuilt from its build commit, was
+judged by ``signoff/menkib_rpf_eco_all.toml`` with the tree's design and
+synthesis at commit ``f57baa7`` (run s29): SIGNOFF PASS with 31 checks,
+its equivalence check proving the routed release 1.3.1 netlist equal to
+the tree's RTL, the faults check catching all twelve planted faults and
+the record check matching run s26's figures, and ``make r131-checks``
+passed every own check.

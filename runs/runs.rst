@@ -158,6 +158,11 @@ s28    g15     FAIL, 29 passed              record (wire length 6.5% over releas
                                             recorded figure); a whole run of the release 1.4
                                             candidate's build at ``ec28d03`` without
                                             ``--record`` (``g1_to_g14_release_1_4.rst``)
+s29    e5      PASS, 31 passed              none; ``signoff run`` of ``menkib_rpf_eco_all.toml``
+                                            with the tree's design and synthesis on release
+                                            1.3.1 rebuilt from ``a496761`` (DEF equal to s26),
+                                            record check included; own checks by
+                                            ``make r131-checks`` passing
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1
