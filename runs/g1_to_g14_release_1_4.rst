@@ -120,6 +120,9 @@ Global routing still ends over capacity in 296 tracks, against the
 requirement of none. The overflow left is at the region buffers, whose
 dense grid the drop limit needs. No run with the buffers' words taken
 around them (a channel of rows beside each inner buffer, or the lane
-logic split per pair) was made. Runs g1 to g14 were judged by the flow's
+logic split per pair) was made. Runs g16 to g24 (``g16_to_g24_band_stacks.rst``)
+later found a second cause, the supply stacks of the core straps in the
+crossbar band, and brought the overflow to 75 tracks, at a drop over the
+limit. Runs g1 to g14 were judged by the flow's
 own timing, and only g11 (in part) and g15 by the sign-off. Hold at FF
 is 0.3 ps under release 1.2's +14.6 ps.

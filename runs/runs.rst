@@ -64,6 +64,16 @@ g11    40% beside pin edges        routed      +48.5    0         +13.6      296
 g12    g11, buffers face middle    global rt   --       --        --         354       --     --        ``g1_to_g14_release_1_4.rst``
 g13    g11, band 19.44 um          global rt   --       --        --         327       --     --        ``g1_to_g14_release_1_4.rst``
 g14    g11, 40% behind buffers     placement   --       --        --         --        --     --        ``g1_to_g14_release_1_4.rst``
+g15    g11, strips off at fill     routed      +48.4    0         +14.3      296       0      --        ``g1_to_g14_release_1_4.rst``
+g16    g15, no stacks over buffer  global rt   --       --        --         153       --     --        ``g16_to_g24_band_stacks.rst``
+g17    g16, buffer M6 5.4, M7 2.7  global rt   --       --        --         146       --     --        ``g16_to_g24_band_stacks.rst``
+g18    g16, band stacks halved     global rt   --       --        --         169       --     --        ``g16_to_g24_band_stacks.rst``
+g19    g17, band stacks quartered  global rt   --       --        --         88        --     --        ``g16_to_g24_band_stacks.rst``
+g20    g19, 50% band over buffers  global rt   --       --        --         135       --     --        ``g16_to_g24_band_stacks.rst``
+g21    g19, 65% whole band         routed      +44.3    0         +14.4      75        0      --        ``g16_to_g24_band_stacks.rst``
+g22    g21, stacks thinned below   global rt   --       --        --         86        --     --        ``g16_to_g24_band_stacks.rst``
+g23    g21, 65% below buffers      global rt   --       --        --         131       --     --        ``g16_to_g24_band_stacks.rst``
+g24    g22 and g23                 global rt   --       --        --         126       --     --        ``g16_to_g24_band_stacks.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
