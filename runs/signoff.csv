@@ -11,18 +11,18 @@ menkib_rpf,bench_mix3_lines_per_kcycle,987
 menkib_rpf,bench_pattern_5111_lines_per_kcycle,1000
 menkib_rpf,bench_pattern_8000_lines_per_kcycle,1000
 menkib_rpf,bench_records_per_kcycle,4000
-menkib_rpf,cell_area_um2,8797.37
+menkib_rpf,cell_area_um2,8921.66
 menkib_rpf,core_area_um2,35668.5
 menkib_rpf,die_area_um2,37366.3
 menkib_rpf,excepted_endpoints,0
 menkib_rpf,exceptions,2
-menkib_rpf,hold_slack_ns,0.01459
+menkib_rpf,hold_slack_ns,0.014304
 menkib_rpf,period_ns,1.111
-menkib_rpf,power_mw,98.6257
-menkib_rpf,setup_slack_ns,0.046297
-menkib_rpf,synth_cells,39583
-menkib_rpf,timed_endpoints,44294
-menkib_rpf,wire_length_um,648927
+menkib_rpf,power_mw,98.7442
+menkib_rpf,setup_slack_ns,0.048382
+menkib_rpf,synth_cells,39421
+menkib_rpf,timed_endpoints,44300
+menkib_rpf,wire_length_um,690960
 menkib_rpf_eco_all,bench_dense_fill_absent_per_kcycle,0
 menkib_rpf_eco_all,bench_dense_fill_refused_per_kcycle,0
 menkib_rpf_eco_all,bench_dense_inst_stall_per_kcycle,5
