@@ -629,7 +629,8 @@ Spare list                  1,273 spares            renewed, 1,430 spares
 
 At the sign-off's power corner the block leaks 2.917 mW (release 1.3.1:
 2.865 mW) and draws 98.74 mW in all (98.68 mW), and the worst drop is
-1.16% on VSS (1.22%), all from run s28.
+1.16% on VSS (1.22%), all from run s28, which run s30 repeated to the
+last digit.
 
 The views were timed in the chip harness beside flat timing of the routed
 block (``make level-above``), and all 48 figures pass. The worst port

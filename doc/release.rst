@@ -666,8 +666,8 @@ only, and the release commit is the last of them.
   (verification plan, section 9).
 - The items of sections 3.3 and 4.3 stand.
 
-8 Release 1.4, candidate
-========================
+8 Release 1.4
+=============
 
 Release 1.4 folds release 1.3 into the tree and lays it out anew. The
 tree's ``rtl/``, ``tb/`` and ``design.json`` are those that make built
@@ -727,22 +727,39 @@ to 299 ps at control flops with skew of 52.4 and 3.9 ps, hold buffers
 7.86% of cell area, no SLVT cell, a clean four-state reset and all 16
 scan chains shifting.
 
-8.2 Not yet done
-----------------
+8.2 Sign-off
+------------
 
-Run s28 is a whole sign-off of the build at commit ``ec28d03``, not
-``make signoff`` from a clean clone of a release commit, and it ran
-without ``--record``. It passed 29 checks and failed the record check
-alone, which compares the figures with those recorded for release 1.2
-and found the wire 6.5% longer (690,960 um). The drop is 1.16% on VSS,
-total power 98.74 mW and leakage 2.917 mW at the sign-off's power
-corner. No ``--release`` run was made, and global routing is not yet
-free of overflow (296 tracks). Release 1.4 is therefore a candidate and
-not signed off. CI (``.ci/run``) passed 10 of 10 steps in a fresh clone
-of ``87bb915`` with an empty ``HOME``, in 673 s on a quiet machine. Release 1.3.1, rebuilt from its build commit, was
-judged by ``signoff/menkib_rpf_eco_all.toml`` with the tree's design and
-synthesis at commit ``f57baa7`` (run s29): SIGNOFF PASS with 31 checks,
-its equivalence check proving the routed release 1.3.1 netlist equal to
-the tree's RTL, the faults check catching all twelve planted faults and
-the record check matching run s26's figures, and ``make r131-checks``
-passed every own check.
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+``9da201b`` (run s30, ``runs/s30_s31_release_1_4.rst``). The block on the
+release 1.4 layout gave SIGNOFF PASS with 28 checks, its figures equal to
+run s28's (a whole sign-off of the same build at ``ec28d03``) to the last
+digit: drop 1.16% on VSS, total power 98.74 mW, leakage 2.917 mW, wire
+690,960 um, now recorded in ``runs/signoff.csv``. Its lock check was not
+applicable, because no locked limits sat beside the clone. Release 1.3.1, rebuilt from its build
+commit and judged with the tree's design and synthesis, passed 30 checks
+with the lock compared, equivalence to the tree's RTL and all twelve
+planted faults caught, and ``make signoff`` ended ``OPEN, pending:
+eco13_return_off_setup_slow``, the metal-only row alone. Every own check
+passed on both layouts, and the counter proof on the tree. The whole run
+took 3 h 56 min.
+``signoff run signoff/menkib_rpf.toml --release`` on that build (run
+s31), with the locked limits beside it, gave SIGNOFF PASS with 30 checks,
+lock and record included, so release 1.4 is signed off. Its release
+commit is the commit that records runs s30 and s31; its layout's build
+inputs are those of ``ec28d03``, and ``9da201b`` differs from them in
+documents alone. CI (``.ci/run``) passed 10 of 10 steps in a fresh clone
+of ``87bb915`` with an empty ``HOME``, in 673 s on a quiet machine.
+
+8.3 Open
+--------
+
+Global routing ends 296 tracks over capacity, all around the region
+buffers, against the requirement of none; detailed routing ends with no
+violation. Runs g16 to g24 (``runs/g16_to_g24_band_stacks.rst``) found
+that the via stacks of the core straps take M4 tracks in the crossbar
+band's columns. Thinning them and limiting the band's density (run g21)
+gave 75 tracks, but a drop of 3.10% on VDD against the 2% limit, and the
+M6 demand over the inner region buffers stays, so release 1.4 keeps the
+g15 layout. Hold at FF is 0.3 ps under release 1.2's, on the scan hop
+named above.

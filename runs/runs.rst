@@ -173,6 +173,14 @@ s29    e5      PASS, 31 passed              none; ``signoff run`` of ``menkib_rp
                                             1.3.1 rebuilt from ``a496761`` (DEF equal to s26),
                                             record check included; own checks by
                                             ``make r131-checks`` passing
+s30    g15,    PASS, 28 passed (block);     the metal-only slack check alone; ``make signoff``
+       e5      PASS, 30 passed (1.3.1)      from a clean clone of ``9da201b`` with
+                                            ``--record``, block figures equal to s28's, lock
+                                            not applicable for the block
+                                            (``s30_s31_release_1_4.rst``)
+s31    g15     PASS, 30 passed              none; ``signoff run --release`` of the block on
+                                            the build of s30, lock and record included
+                                            (``s30_s31_release_1_4.rst``)
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1
