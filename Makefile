@@ -7,7 +7,35 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-BUILD   := $(CURDIR)/build/flow
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+
+# Release 1.4 runs at 900 MHz in build/, and the 1 GHz grade in a folder of
+# its own, so that both build side by side. Each grade has its own
+# constraint files, which read their period and budgets from one table.
+GRADE ?= 900
+
+ifeq ($(GRADE),900)
+GRADE_DIR   := build
+GRADE_NAME  := menkib_rpf
+FLOW_CONFIG := flow/config.mk
+else ifeq ($(GRADE),1ghz)
+GRADE_DIR   := build/grade_1ghz
+GRADE_NAME  := menkib_rpf_1ghz
+FLOW_CONFIG := flow/config_1ghz.mk
+else
+$(error GRADE is 900 or 1ghz, not $(GRADE))
+endif
+
+FUNC_SDC    := constraints/$(GRADE_NAME).func.sdc
+VIEWS_SDC   := constraints/$(GRADE_NAME).views.sdc
+HARNESS_SDC := constraints/$(GRADE_NAME).harness.sdc
+GRADE_SDC   := $(sort constraints/menkib_rpf.grades.tcl constraints/menkib_rpf.common.sdc \
+  constraints/menkib_rpf.func.sdc constraints/menkib_rpf.shift.sdc $(FUNC_SDC))
+export GRADE_DIR GRADE_NAME FUNC_SDC VIEWS_SDC HARNESS_SDC
+
+BUILD   := $(CURDIR)/$(GRADE_DIR)/flow
 STAMPS  := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/asap7/menkib_rpf/base
 REPORTS := $(BUILD)/reports/asap7/menkib_rpf/base
@@ -39,9 +67,7 @@ FORCE:
 RTL_FILES    = rtl/rtl.f $(shell cat rtl/rtl.f)
 # The SDC of the views and of the chip harness are read only after routing,
 # so synthesis leaves them out
-SDC_FILES    = $(filter-out constraints/menkib_rpf.views.sdc constraints/menkib_rpf.harness.sdc,\
-  $(wildcard constraints/*.sdc))
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(GRADE_SDC) tools/synth.tcl tools/tools.mk
 NETLIST      = $(BUILD)/synth/menkib_rpf.v
 
 $(STAMPS)/synth.key: FORCE
@@ -49,7 +75,7 @@ $(STAMPS)/synth.key: FORCE
 
 $(NETLIST): $(STAMPS)/synth.key
 	@mkdir -p $(BUILD)/synth
-	$(SYNTH_RUN) $(CURDIR) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
+	$(SYNTH_RUN) $(CURDIR) $(BUILD)/synth $(CURDIR)/$(FUNC_SDC) > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log || true
 	@cat $(BUILD)/synth/units.rpt
@@ -63,7 +89,7 @@ synth: $(NETLIST)
 # The netlist above stands in for the flow's own synthesis step, and each
 # stage is started by its do- target, so that the keys here decide reruns.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(BUILD) \
   SYNTH_NETLIST_FILES=$(NETLIST) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
@@ -75,10 +101,11 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CTS_HOOKS   = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_HOOKS = flow/global_route_post.tcl flow/decap.tcl tools/route_repair.tcl flow/fill_post.tcl
 FINAL_HOOKS = flow/final_pre.tcl flow/final_post.tcl
-VIEW_FILES  = flow/views.tcl flow/extract.tcl constraints/menkib_rpf.views.sdc
+VIEW_FILES  = flow/views.tcl flow/extract.tcl $(VIEWS_SDC) constraints/menkib_rpf.views.sdc
 LATE_HOOKS  = $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) $(VIEW_FILES) flow/view_margins.tcl
 
-FLOW_INPUTS = flow/config.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl)) tools/tools.mk
+FLOW_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl)) \
+  tools/tools.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -90,7 +117,7 @@ $(STAMPS)/floorplan.key: $(STAMPS)/synth.key FORCE
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key $(NETLIST)
 	@mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/constraints/menkib_rpf.func.sdc" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(FUNC_SDC)" > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -217,8 +244,8 @@ include flow/release_1_0.mk
 # Each corner's timing view and SPEF is written in a session of its own,
 # because with both corners loaded the fast view takes the slow corner's
 # clock to output.
-VIEWS        = $(CURDIR)/build/views
-VIEW_MODELS  = $(CURDIR)/build/view_models
+VIEWS        = $(CURDIR)/$(GRADE_DIR)/views
+VIEW_MODELS  = $(CURDIR)/$(GRADE_DIR)/view_models
 VIEW_CORNERS = slow fast
 
 VIEW_RESULTS   = $(RESULTS)
@@ -258,7 +285,7 @@ CLOCK_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/menkib_rpf_clock_$(corne
 
 $(VIEWS)/menkib_rpf_clock_%.rpt: $(VIEWS)/menkib_rpf.lef scripts/clock_report.tcl scripts/check_inputs.tcl
 	CHECK_DEF=$(VIEW_RESULTS)/6_final.def CHECK_SPEF=$(VIEWS)/menkib_rpf.spef \
-	  CHECK_SDC=$(CURDIR)/constraints/menkib_rpf.views.sdc \
+	  CHECK_SDC=$(CURDIR)/$(VIEWS_SDC) \
 	  CHECK_CORNER=$(if $(filter slow,$*),SS,FF) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl \
 	  > $(VIEW_LOGS)/7_clock_$*.log 2>&1; status=$$?; \
@@ -270,7 +297,7 @@ $(VIEWS)/menkib_rpf_clock_%.rpt: $(VIEWS)/menkib_rpf.lef scripts/clock_report.tc
 # block, and each input's setup and hold arcs are raised by the amount that
 # the model reads above flat timing (flow/view_margins.tcl).
 TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/menkib_rpf_$(corner).lib)
-LEVEL_WORK   = $(CURDIR)/build/level_above
+LEVEL_WORK   = $(CURDIR)/$(GRADE_DIR)/level_above
 LEVEL_FILES  = scripts/level_above.tcl scripts/check_inputs.tcl
 
 $(VIEWS)/menkib_rpf_%.lib: $(LEVEL_WORK)/flat_%.tsv $(LEVEL_WORK)/model_%_ports.tsv flow/view_margins.tcl
@@ -281,8 +308,7 @@ $(VIEWS)/menkib_rpf_%.lib: $(LEVEL_WORK)/flat_%.tsv $(LEVEL_WORK)/model_%_ports.
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(LEVEL_WORK)/model_$(corner)_ports.tsv)
 
 # Flat timing of the routed block, by port group and by port
-$(LEVEL_WORK)/flat_%.tsv: $(VIEWS)/menkib_rpf.lef $(LEVEL_FILES) constraints/menkib_rpf.func.sdc \
-  constraints/menkib_rpf.common.sdc
+$(LEVEL_WORK)/flat_%.tsv: $(VIEWS)/menkib_rpf.lef $(LEVEL_FILES) $(GRADE_SDC)
 	@mkdir -p $(LEVEL_WORK)
 	LEVEL_SIDE=flat LEVEL_CORNER=$* LEVEL_PORTS=1 LEVEL_RESULTS=$(VIEW_RESULTS) \
 	  $(LAYOUT_EXE) -threads 4 -exit -no_splash scripts/level_above.tcl \
@@ -290,7 +316,7 @@ $(LEVEL_WORK)/flat_%.tsv: $(VIEWS)/menkib_rpf.lef $(LEVEL_FILES) constraints/men
 
 # The raw model in the chip harness, by port
 $(LEVEL_WORK)/model_%_ports.tsv: $(VIEWS)/menkib_rpf_clock_%.rpt $(LEVEL_FILES) \
-  constraints/menkib_rpf.harness.sdc
+  $(HARNESS_SDC) constraints/menkib_rpf.harness.sdc
 	@mkdir -p $(LEVEL_WORK)
 	LEVEL_SIDE=harness LEVEL_CORNER=$* LEVEL_PORTS=1 LEVEL_NAME=model_$* \
 	  LEVEL_MODEL=$(VIEW_MODELS)/menkib_rpf_$*.lib \
@@ -335,7 +361,7 @@ views: view-files $(ROUTED_PICTURE) $(UNIT_PICTURE) $(SPARE_PICTURE)
 LEVEL_TABLES = $(foreach side,flat harness,$(foreach corner,$(VIEW_CORNERS),$(LEVEL_WORK)/$(side)_$(corner).tsv))
 
 $(LEVEL_WORK)/harness_%.tsv: $(VIEWS)/menkib_rpf_%.lib $(VIEWS)/menkib_rpf_clock_%.rpt $(LEVEL_FILES) \
-  constraints/menkib_rpf.harness.sdc
+  $(HARNESS_SDC) constraints/menkib_rpf.harness.sdc
 	@mkdir -p $(LEVEL_WORK)
 	LEVEL_SIDE=harness LEVEL_CORNER=$* \
 	  $(LAYOUT_EXE) -threads 4 -exit -no_splash scripts/level_above.tcl \

@@ -2,11 +2,13 @@
 # menkib_rpf.func.sdc : functional-mode timing constraints
 # ===========================================================================
 
+source [file join [file dirname [info script]] menkib_rpf.grades.tcl]
+
 # ---------------------------------------------------------------------------
 # Core clock
 # ---------------------------------------------------------------------------
 
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period [grade_value period] [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -49,18 +51,18 @@ set core_clock    [at_mean_arrival clk]
 set control_clock [at_mean_arrival ctl_clk]
 
 # Fetch lookup and BTB miss, north edge
-set_port_budget $core_clock 390 lkp_*
-set_port_budget $core_clock 440 miss_*
+set_port_budget $core_clock [grade_value lookup] lkp_*
+set_port_budget $core_clock [grade_value miss]   miss_*
 
 # L2 request and fill, south edge
-set_port_budget $core_clock 555 l2_*
+set_port_budget $core_clock [grade_value l2] l2_*
 
 # Control port and its phase, west edge
-set_port_budget $control_clock 1000 axi_*
-set_port_budget $core_clock    555  ctl_phase
+set_port_budget $control_clock [grade_value control] axi_*
+set_port_budget $core_clock    [grade_value other]   ctl_phase
 
 # Scan, west edge
-set_port_budget $core_clock 555 scan_*
+set_port_budget $core_clock [grade_value other] scan_*
 
 # Core reset, north edge
-set_port_budget $core_clock 555 rst_n
+set_port_budget $core_clock [grade_value other] rst_n

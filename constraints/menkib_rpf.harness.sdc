@@ -2,6 +2,9 @@
 # menkib_rpf.harness.sdc : the block's views in a one-level chip harness
 # ===========================================================================
 
+source [file join [file dirname [info script]] menkib_rpf.grades.tcl]
+set period [grade_value period]
+
 # The chip's registers on either side of a port sit at the common root
 # latency. Its value is free, because every figure below follows it.
 set chip_latency 400
@@ -22,14 +25,15 @@ set control_late  [dict get $::control_insertion latency_mean]
 # latency too.
 set pin_latency [expr { $chip_latency - ($core_early + $core_late) / 2.0 }]
 
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_latency -source $pin_latency [get_clocks clk]
 
 # The control registers run on every second clk edge. The model relates
 # their arcs to the clk pin, so a clock of those edges is declared on the
 # same port too, and each port group below is timed against its own clock
 # only. A clock generated on the block's pin was seen to stop clk there.
-create_clock -name ctl_clk -period 2222 -waveform {0 555.5} -add [get_ports clk]
+create_clock -name ctl_clk -period [expr {2 * $period}] -waveform [list 0 [expr {$period / 2.0}]] \
+  -add [get_ports clk]
 set_clock_latency -source $pin_latency [get_clocks ctl_clk]
 
 set_propagated_clock [get_clocks {clk ctl_clk}]
@@ -43,11 +47,12 @@ set_clock_uncertainty -hold  8  [get_clocks {clk ctl_clk}]
 # A chip register at the common latency carries the spread between early
 # and late arrival that the block's own registers have, so that the budget
 # counts from the same edge at both ends of every check.
-create_clock -name chip_clk -period 1111
+create_clock -name chip_clk -period $period
 set_clock_latency -source -early [expr { $pin_latency + $core_early }] [get_clocks chip_clk]
 set_clock_latency -source -late  [expr { $pin_latency + $core_late }]  [get_clocks chip_clk]
 
-create_clock -name chip_ctl_clk -period 2222 -waveform {0 555.5}
+create_clock -name chip_ctl_clk -period [expr {2 * $period}] \
+  -waveform [list 0 [expr {$period / 2.0}]]
 set_clock_latency -source -early [expr { $pin_latency + $control_early }] [get_clocks chip_ctl_clk]
 set_clock_latency -source -late  [expr { $pin_latency + $control_late }]  [get_clocks chip_ctl_clk]
 
@@ -87,13 +92,13 @@ proc set_chip_budget {clock budget ports} {
   }
 }
 
-set_chip_budget chip_clk     390  lkp_*
-set_chip_budget chip_clk     440  miss_*
-set_chip_budget chip_clk     555  l2_*
-set_chip_budget chip_ctl_clk 1000 axi_*
-set_chip_budget chip_clk     555  ctl_phase
-set_chip_budget chip_clk     555  scan_*
-set_chip_budget chip_clk     555  rst_n
+set_chip_budget chip_clk     [grade_value lookup]  lkp_*
+set_chip_budget chip_clk     [grade_value miss]    miss_*
+set_chip_budget chip_clk     [grade_value l2]      l2_*
+set_chip_budget chip_ctl_clk [grade_value control] axi_*
+set_chip_budget chip_clk     [grade_value other]   ctl_phase
+set_chip_budget chip_clk     [grade_value other]   scan_*
+set_chip_budget chip_clk     [grade_value other]   rst_n
 
 # Functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -22,7 +22,12 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $results/6_final.odb
 
-read_sdc $root/constraints/menkib_rpf.views.sdc
+# The grade's own views constraints, where make names them
+if {[info exists ::env(VIEWS_SDC)]} {
+  read_sdc $root/$::env(VIEWS_SDC)
+} else {
+  read_sdc $root/constraints/menkib_rpf.views.sdc
+}
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------

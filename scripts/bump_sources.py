@@ -2,7 +2,7 @@
 # ===========================================================================
 # bump_sources.py : bump feed points for the drop analysis
 # ===========================================================================
-"""Write signoff/bumps.toml from the final DEF's M9 straps.
+"""Write a grade's bump feed points from the final DEF's M9 straps.
 
 Each rail is fed at bump sites on its own M9 straps, in columns at least
 20 um apart (every strap that lies 20 um or more east of the last column
@@ -11,6 +11,7 @@ site is a 16 um landing pad, given as five points along the strap inside
 the pad.
 """
 
+import os
 import re
 import sys
 
@@ -57,7 +58,8 @@ def main():
     found = straps(sys.argv[1])
     if set(found) != set(FIRST_ROW_UM):
         sys.exit(f"bump_sources: M9 straps found only for {sorted(found)}")
-    lines = ["# bumps.toml : bump feed points, written by scripts/bump_sources.py", "", "[power.sources]"]
+    name = os.path.basename(sys.argv[2])
+    lines = [f"# {name} : bump feed points, written by scripts/bump_sources.py", "", "[power.sources]"]
     for net in ("VDD", "VSS"):
         points = []
         columns = []

@@ -5,8 +5,9 @@
 CHECKS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_SCRIPTS  := $(CHECKS_ROOT)/scripts
 CHECKS_CASES    := $(CHECKS_ROOT)/tests/cases
-CHECKS_OUT      := $(CHECKS_ROOT)/build/checks
-CHECKS_RESULTS  ?= $(CHECKS_ROOT)/build/flow/results/asap7/menkib_rpf/base
+CHECKS_GRADE    := $(CHECKS_ROOT)/$(or $(GRADE_DIR),build)
+CHECKS_OUT      := $(CHECKS_GRADE)/checks
+CHECKS_RESULTS  ?= $(CHECKS_GRADE)/flow/results/asap7/menkib_rpf/base
 CHECKS_OPENROAD ?= openroad
 CHECKS_STA      ?= sta
 CHECKS_FLAGS    := -no_init -no_splash -exit
@@ -18,7 +19,7 @@ export FLOW_HOME
 # ---------------------------------------------------------------------------
 
 CHECK_FLOORPLAN_DEF ?= $(CHECKS_RESULTS)/2_floorplan.def
-CHECK_SYNTH_REPORT  ?= $(CHECKS_ROOT)/build/flow/synth/units.rpt
+CHECK_SYNTH_REPORT  ?= $(CHECKS_GRADE)/flow/synth/units.rpt
 CHECK_CLOCK_DEF     ?= $(CHECKS_RESULTS)/4_cts.def
 CHECK_CLOCK_SPEF    ?=
 CHECK_FINAL_DEF     ?= $(CHECKS_RESULTS)/6_final.def

@@ -43,7 +43,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set def     [setting CHECK_DEF ""]
 set netlist [setting CHECK_NETLIST ""]
 set spef    [setting CHECK_SPEF ""]
-set sdc     [setting CHECK_SDC [file join $root constraints menkib_rpf.func.sdc]]
+set sdc     [setting CHECK_SDC [file join $root [setting FUNC_SDC constraints/menkib_rpf.func.sdc]]]
 set top     [setting CHECK_TOP menkib_rpf]
 
 if { [catch {

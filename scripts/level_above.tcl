@@ -7,9 +7,12 @@ source [file join [file dirname [info script]] check_inputs.tcl]
 set root    [file dirname [file dirname [file normalize [info script]]]]
 set side    [setting LEVEL_SIDE harness]
 set view    [setting LEVEL_CORNER slow]
-set views   [setting LEVEL_VIEWS [file join $root build views]]
-set results [setting LEVEL_RESULTS [file join $root build flow results asap7 menkib_rpf base]]
-set work    [setting LEVEL_WORK [file join $root build level_above]]
+set grade   [setting GRADE_DIR build]
+set views   [setting LEVEL_VIEWS [file join $root $grade views]]
+set results [setting LEVEL_RESULTS [file join $root $grade flow results asap7 menkib_rpf base]]
+set work    [setting LEVEL_WORK [file join $root $grade level_above]]
+set func_sdc    [file join $root [setting FUNC_SDC constraints/menkib_rpf.func.sdc]]
+set harness_sdc [file join $root [setting HARNESS_SDC constraints/menkib_rpf.harness.sdc]]
 set model   [setting LEVEL_MODEL [file join $views menkib_rpf_$view.lib]]
 set name    [setting LEVEL_NAME ${side}_$view]
 set process [dict get {slow SS fast FF} $view]
@@ -46,7 +49,7 @@ set kit_libs [concat \
 # cell, its early and late derates moved the clock arrivals apart by about
 # 4 ps, which the views never see.
 proc load_flat {} {
-  global kit_libs results views view root
+  global kit_libs results views view root func_sdc
   foreach lib $kit_libs {
     read_liberty $lib
   }
@@ -59,7 +62,7 @@ proc load_flat {} {
     set ports [lsearch -all -inline -not -exact [lindex $args end] [get_ports clk]]
     flat_set_driving_cell {*}[lrange $args 0 end-1] $ports
   }
-  read_sdc [file join $root constraints menkib_rpf.func.sdc]
+  read_sdc $func_sdc
   rename set_driving_cell {}
   rename flat_set_driving_cell set_driving_cell
 
@@ -194,7 +197,7 @@ proc load_harness {} {
   set latencies [clock_latencies [file join $views menkib_rpf_clock_$view.rpt]]
   set ::core_insertion    [dict get $latencies core_flops]
   set ::control_insertion [dict get $latencies control_flops]
-  read_sdc [file join $root constraints menkib_rpf.harness.sdc]
+  read_sdc $::harness_sdc
 }
 
 # ---------------------------------------------------------------------------

@@ -13,7 +13,7 @@ set root     [file dirname [file dirname [file normalize [info script]]]]
 
 read_checked_design $lefs $libs $def "" menkib_rpf
 read_spef $spef
-read_sdc [file join $root constraints menkib_rpf.views.sdc]
+read_sdc [file join $root [setting VIEWS_SDC constraints/menkib_rpf.views.sdc]]
 set_propagated_clock [all_clocks]
 sta::find_timing_cmd 1
 
