@@ -19,15 +19,16 @@ EQUIV_TOP     = menkib_rpf
 EQUIV_REMOVED = scan_out
 EQUIV_RTL     = $(addprefix $(CURDIR)/,$(shell grep -v -E '^[[:space:]]*(\#|//|$$)' rtl/rtl.f))
 EQUIV_STAGES  = $(BUILD)/synth/stages
-EQUIV_BUILD   = $(CURDIR)/build/equiv
+EQUIV_BUILD   = $(CURDIR)/$(GRADE_DIR)/equiv
 EQUIV_THREADS = 4
 EQUIV_WALL_S ?= 1800
 
-# Libraries as synthesis reads them. The checker refuses paths through a
+# Libraries as synthesis reads them, and the SLVT cells that the 1 GHz
+# layout takes on its setup paths. The checker refuses paths through a
 # symbolic link, so each one is resolved.
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS    = $(realpath \
-  $(foreach flavor,LVT RVT, \
+  $(foreach flavor,LVT RVT SLVT, \
     $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib \
     $(foreach group,AO INVBUF OA SIMPLE, \
       $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib.gz))) \

@@ -2,8 +2,9 @@
 # synth.tcl : flat synthesis of menkib_rpf
 # ===========================================================================
 
-# Words: project root, then the folder for the netlist and its reports
-lassign $argv root out
+# Words: project root, the folder for the netlist and its reports, and the
+# functional constraints of the speed grade
+lassign $argv root out sdc
 file mkdir $out
 set_thread_count 4
 
@@ -60,7 +61,7 @@ close $list
 read_rtl -top menkib_rpf {*}$sources
 
 set ::env(SCAN_ENABLE_FREE) 1
-read_sdc -read_dir /opt/signoff $root/constraints/menkib_rpf.func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Every clock gate of the RTL stays, also one whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*} *]
