@@ -79,6 +79,13 @@ estimate_parasitics -placement
 
 # Setup is judged at the slow corner and hold at the fast one, both loaded
 repair_timing_helper
+
+# Faster flavors on the late paths, in a grade that sets a margin for them
+if {[info exists ::env(VT_SETUP_MARGIN)]} {
+  set ::env(VT_REPORT) $::env(REPORTS_DIR)/4_cts_vt_assign.rpt
+  source [file join [file dirname [info script]] vt_assign.tcl]
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

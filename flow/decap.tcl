@@ -87,7 +87,7 @@ set occupied {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set flavor R
-  regexp {_(L|R)$} [[$inst getMaster] getName] -> flavor
+  regexp {_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor
   lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $flavor]
 }
 foreach blockage [$block getBlockages] {

@@ -21,6 +21,7 @@ die = [int(value) for value in re.search(
 sizes = {}
 platform = "/opt/orfs/flow/platforms/asap7/lef"
 for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef",
              "fakeram_256x64.lef", "fakeregfile_64x64.lef"):
     with open(os.path.join(platform, name)) as lef:
         for macro, width, height in re.findall(

@@ -66,6 +66,7 @@ outline      = 6
 lef_files = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x64.lef",
     "fakeregfile_64x64.lef",
 ]
