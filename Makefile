@@ -20,13 +20,23 @@ ifeq ($(GRADE),900)
 GRADE_DIR   := build
 GRADE_NAME  := menkib_rpf
 FLOW_CONFIG := flow/config.mk
+GRADE_BUMPS := signoff/bumps.toml
+GRADE_FLOORPLAN_HOOKS :=
+GRADE_CTS_HOOKS       :=
 else ifeq ($(GRADE),1ghz)
 GRADE_DIR   := build/grade_1ghz
 GRADE_NAME  := menkib_rpf_1ghz
 FLOW_CONFIG := flow/config_1ghz.mk
+GRADE_BUMPS := signoff/bumps_1ghz.toml
+GRADE_FLOORPLAN_HOOKS := flow/floorplan_pre.tcl
+GRADE_CTS_HOOKS       := flow/vt_assign.tcl
 else
 $(error GRADE is 900 or 1ghz, not $(GRADE))
 endif
+
+# Hooks that only the 1 GHz configuration names, kept out of the keys of
+# the 900 MHz stages
+GRADE_HOOKS := flow/floorplan_pre.tcl flow/vt_assign.tcl
 
 FUNC_SDC    := constraints/$(GRADE_NAME).func.sdc
 VIEWS_SDC   := constraints/$(GRADE_NAME).views.sdc
@@ -98,14 +108,14 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Hooks of the stages from the clock tree on, which the floorplan key
 # leaves out so that a change to them starts at their own stage
-CTS_HOOKS   = flow/cts_pre.tcl flow/cts_post.tcl
+CTS_HOOKS   = flow/cts_pre.tcl flow/cts_post.tcl $(GRADE_CTS_HOOKS)
 ROUTE_HOOKS = flow/global_route_post.tcl flow/decap.tcl tools/route_repair.tcl flow/fill_post.tcl
 FINAL_HOOKS = flow/final_pre.tcl flow/final_post.tcl
 VIEW_FILES  = flow/views.tcl flow/extract.tcl $(VIEWS_SDC) constraints/menkib_rpf.views.sdc
 LATE_HOOKS  = $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) $(VIEW_FILES) flow/view_margins.tcl
 
-FLOW_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl)) \
-  tools/tools.mk
+FLOW_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) $(GRADE_FLOORPLAN_HOOKS) \
+  $(filter-out $(LATE_HOOKS) $(GRADE_HOOKS),$(wildcard flow/*.tcl)) tools/tools.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -385,6 +395,7 @@ clean-flow:
 include eco/releases.mk
 include eco/counter_proof.mk
 include scripts/checks.mk
+include scripts/gap.mk
 include tools/equiv.mk
 include tools/bench.mk
 include model/model.mk

@@ -20,7 +20,12 @@ $(CHAIN_WORK)/Makefile:
 	rm -rf $(CHAIN_WORK) && mkdir -p $(CHAIN_WORK)
 	git archive --format=tar $(RELEASE_CHAIN) | tar -x -C $(CHAIN_WORK)
 
-.PHONY: r131 r131-sums r131-sums-write r131-sums-selftest r131-checks eco13-attempt
+.PHONY: r12 r131 r131-sums r131-sums-write r131-sums-selftest r131-checks eco13-attempt
+
+# Routed release 1.2, checked by the build commit against the checksums of
+# its sign-off builds. It is the start of the frozen abstract of the block.
+r12: $(CHAIN_WORK)/Makefile
+	$(CHAIN_MAKE) r13-start
 
 # Layout, views and picture of release 1.3.1, with the release 1.2 and 1.3
 # layouts under it

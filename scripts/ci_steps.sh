@@ -37,21 +37,31 @@ layout_lane() {
   step layout "target check fails on bad inputs" make --no-print-directory check-targets-selftest
 }
 
-# The two lanes share no file and run side by side
+# The 1 GHz grade through placement, in its own build folder
+grade_lane() {
+  step grade "1 GHz sign-off lock, design, bench"         make --no-print-directory ci-signoff-grade
+  step grade "1 GHz flow through placement"               make --no-print-directory GRADE=1ghz place
+  step grade "1 GHz equivalence of the placed netlist"    make --no-print-directory GRADE=1ghz equiv
+  step grade "1 GHz early sign-off on the placed layout"  make --no-print-directory GRADE=1ghz ci-early
+  step grade "1 GHz floorplan and scan targets"           make --no-print-directory GRADE=1ghz check-targets
+}
+
+# The three lanes share no file and run side by side
 rtl_lane &
 layout_lane &
+grade_lane &
 wait
 
-for lane in rtl layout; do
+for lane in rtl layout grade; do
   echo "=== $lane"
   cat "build/ci/$lane.result"
 done
 failed=$(cat build/ci/*.result | grep -c '^FAIL' || true)
 passed=$(cat build/ci/*.result | grep -c '^pass' || true)
 if [ "$failed" -ne 0 ]; then
-  for lane in rtl layout; do
+  for lane in rtl layout grade; do
     grep -q '^FAIL' "build/ci/$lane.result" && { echo "=== $lane log, last lines"; tail -40 "build/ci/$lane.log"; }
   done
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]

@@ -2,10 +2,10 @@
 # signoff.mk : sign-off runs and the floorplan target check
 # ===========================================================================
 
-SIGNOFF_CONFIG = signoff/menkib_rpf.toml
-PLACED_DEF     = build/flow/results/asap7/menkib_rpf/base/3_place.def
+SIGNOFF_CONFIG = signoff/$(GRADE_NAME).toml
+PLACED_DEF     = $(GRADE_DIR)/flow/results/asap7/menkib_rpf/base/3_place.def
 
-.PHONY: ci-signoff ci-early check-targets check-targets-selftest signoff-run signoff-record
+.PHONY: ci-signoff ci-signoff-grade ci-early check-targets check-targets-selftest signoff-run signoff-record
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -15,14 +15,19 @@ PLACED_DEF     = build/flow/results/asap7/menkib_rpf/base/3_place.def
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 
+# Lock, design and bench of the 1 GHz grade, whose bench runs at its period
+ci-signoff-grade:
+	signoff run signoff/menkib_rpf_1ghz.toml --only lock,design,bench -j 4 --out build/grade_1ghz/signoff_ci
+
 # Constraints and taps on the placed layout
 ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(GRADE_DIR)/signoff_early
 
 # Floorplan and scan targets on the placed layout
 check-targets: place
 	$(MAKE) --no-print-directory check-utilization
-	CHECK_DEF=$(CURDIR)/$(PLACED_DEF) openroad -exit -no_splash -no_init scripts/check_targets.tcl
+	CHECK_DEF=$(CURDIR)/$(PLACED_DEF) CHECK_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	  openroad -exit -no_splash -no_init scripts/check_targets.tcl
 
 check-targets-selftest:
 	$(MAKE) --no-print-directory -f tests/check_targets.mk check-targets-test
@@ -31,19 +36,23 @@ check-targets-selftest:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Rebuilds the block to its views, and releases 1.0 and 1.3.1 from their
-# commits beside it, then runs the own checks on each routed layout and its
-# views, and the whole sign-off of each. The bump feed points must be those
-# that the committed signoff/bumps.toml holds, or the drop analysis would
-# read another grid. SIGNOFF_FLAGS passes --record for a release.
-SIGNOFF_RESULTS = build/flow/results/asap7/menkib_rpf/base
+# Rebuilds the block at 900 MHz (release 1.4) and the 1 GHz grade to their
+# views, side by side, with release 1.2 beside them as the start of the
+# block's frozen abstract. It then runs the own checks of each grade on its
+# routed layout and views, and the whole sign-off of each. The bump feed
+# points must be those that the grade's committed bump file holds, or the
+# drop analysis would read another grid. SIGNOFF_FLAGS passes --record for
+# a release.
+SIGNOFF_RESULTS = $(GRADE_DIR)/flow/results/asap7/menkib_rpf/base
 SIGNOFF_FLAGS   =
 
-.PHONY: signoff signoff-builds scan-shift bumps-current signoff-verdict-selftest
+.PHONY: signoff signoff-builds signoff-grade-steps signoff-releases signoff-release-builds \
+  scan-shift bumps-current signoff-verdict-selftest
 # A failing step does not stop the run: every step is judged, and the last
 # line gives one verdict over them all (scripts/signoff_verdict.py). A
 # failed step is named by the key of its pending row, where it has one.
 SIGNOFF_R131_CONFIG = signoff/menkib_rpf_eco_all.toml
+SIGNOFF_1GHZ_CONFIG = signoff/menkib_rpf_1ghz.toml
 
 # signoff_step KEY COMMAND and signoff_run KEY CONFIG FLAGS record a failed
 # step, and a sign-off run that ends SIGNOFF OPEN, for the verdict
@@ -54,60 +63,71 @@ signoff_run  = signoff run $(2) $(3) > build/signoff_$(1).out 2>&1; status=$$?; 
     checks=$$(tail -1 build/signoff_$(1).out | sed -n 's/.*; open: \([^;]*\).*/\1/p' | tr -d ' '); \
     opened="$$opened --open $(basename $(notdir $(2))):$$checks"; fi
 
-# The three builds are independent and run side by side, each with its own
-# log. MAKEFLAGS is cleared so that no build takes the others' job slots.
+# signoff_build NAME TARGETS... runs one build in the background with its
+# own log and status. MAKEFLAGS is cleared so that no build takes the
+# others' job slots.
+signoff_build = ( MAKEFLAGS= $(MAKE) --no-print-directory $(2) > build/build_$(1).out 2>&1; \
+  echo $$? > build/build_$(1).status ) &
+signoff_wait  = wait; status=0; \
+  for name in $(1); do \
+    echo "build $$name: exit $$(cat build/build_$$name.status)"; \
+    if [ "$$(cat build/build_$$name.status)" != 0 ]; then tail -20 build/build_$$name.out; status=1; fi; \
+  done; exit $$status
+
 signoff-builds:
 	@mkdir -p build
-	@( MAKEFLAGS= $(MAKE) --no-print-directory r10 > build/build_r10.out 2>&1; echo $$? > build/build_r10.status ) & \
-	( MAKEFLAGS= $(MAKE) --no-print-directory r131 > build/build_r131.out 2>&1; echo $$? > build/build_r131.status ) & \
-	( MAKEFLAGS= $(MAKE) --no-print-directory views synth > build/build_block.out 2>&1; echo $$? > build/build_block.status ) & \
-	wait; status=0; \
-	for name in block r131 r10; do \
-	  echo "build $$name: exit $$(cat build/build_$$name.status)"; \
-	  if [ "$$(cat build/build_$$name.status)" != 0 ]; then tail -20 build/build_$$name.out; status=1; fi; \
-	done; exit $$status
+	@$(call signoff_build,block,views synth) \
+	$(call signoff_build,1ghz,GRADE=1ghz views synth) \
+	$(call signoff_build,r12,r12) \
+	$(call signoff_wait,block 1ghz r12)
+
+# The own checks of one grade, each step recorded under the grade's name
+signoff_grade = \
+  $(call signoff_step,checks$(1),$(MAKE) --no-print-directory GRADE=$(2) checks \
+    CHECK_FINAL_DEF=$(CURDIR)/$(3)/flow/results/asap7/menkib_rpf/base/6_final.def \
+    CHECK_CLOCK_DEF=$(CURDIR)/$(3)/flow/results/asap7/menkib_rpf/base/6_final.def \
+    CHECK_CLOCK_SPEF=$(CURDIR)/$(3)/views/menkib_rpf.spef); \
+  $(call signoff_step,bumps$(1),$(MAKE) --no-print-directory GRADE=$(2) bumps-current); \
+  $(call signoff_step,scan-shift$(1),$(MAKE) --no-print-directory GRADE=$(2) scan-shift); \
+  $(call signoff_step,level-above$(1),$(MAKE) --no-print-directory GRADE=$(2) level-above)
 
 signoff: signoff-builds
-	$(MAKE) --no-print-directory bumps-current
 	@mkdir -p build; failed=""; opened=""; \
-	$(call signoff_step,checks,$(MAKE) --no-print-directory checks \
-	  CHECK_FINAL_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
-	  CHECK_CLOCK_DEF=$(CURDIR)/$(SIGNOFF_RESULTS)/6_final.def \
-	  CHECK_CLOCK_SPEF=$(CURDIR)/build/views/menkib_rpf.spef); \
-	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift); \
-	$(call signoff_step,level-above,$(MAKE) --no-print-directory level-above); \
+	$(call signoff_grade,,900,build); \
 	$(call signoff_step,tree-check,$(MAKE) --no-print-directory tree-check); \
-	$(call signoff_run,block,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS)); \
+	$(call signoff_step,counter-proof,$(MAKE) --no-print-directory counter-proof); \
+	$(call signoff_run,block,signoff/menkib_rpf.toml,$(SIGNOFF_FLAGS)); \
+	$(call signoff_grade,-1ghz,1ghz,build/grade_1ghz); \
+	$(call signoff_run,1ghz,$(SIGNOFF_1GHZ_CONFIG),$(SIGNOFF_FLAGS)); \
+	python3 scripts/signoff_verdict.py --pending signoff/pending $$opened $$failed
+
+# Releases 1.0 and 1.2 to 1.3.1, rebuilt from their commits: the checksums
+# of releases 1.0 and 1.3.1, the metal-only attempt at release 1.3 with its
+# slack check, the own checks of release 1.3.1, and its whole sign-off,
+# judged with the tree's design and synthesis. They stay apart from make
+# signoff, whose time they would double.
+signoff-release-builds:
+	@mkdir -p build
+	@$(call signoff_build,r10,r10) \
+	$(call signoff_build,r131,r131) \
+	$(call signoff_build,block,synth) \
+	$(call signoff_wait,r10 r131 block)
+
+signoff-releases: signoff-release-builds
+	@mkdir -p build; failed=""; opened=""; \
 	$(call signoff_step,eco13,$(MAKE) --no-print-directory eco13-attempt); \
 	$(call signoff_step,eco13_return_off_setup_slow,$(MAKE) --no-print-directory eco13-attempt-slack); \
 	$(call signoff_step,r131-checks,$(MAKE) --no-print-directory r131-checks); \
-	$(call signoff_step,counter-proof,$(MAKE) --no-print-directory counter-proof); \
 	$(call signoff_run,r131,$(SIGNOFF_R131_CONFIG),$(SIGNOFF_FLAGS)); \
 	python3 scripts/signoff_verdict.py --pending signoff/pending $$opened $$failed
 
-# The verdict must fail on a step that no pending row lists, stay open on
-# one that a row lists, and pass on none. Its cases have a pending list of
-# their own, so that they hold whatever the project's list holds.
-VERDICT_PENDING = tests/cases/verdict/pending
-signoff-verdict-selftest:
-	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) no_such_row > build/verdict_selftest.out; \
-	  status=$$?; cat build/verdict_selftest.out; \
-	  test $$status -eq 1 && grep -q '^make signoff: FAIL' build/verdict_selftest.out
-	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) own_check_row \
-	  | grep '^make signoff: OPEN, pending: own_check_row$$'
-	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) | grep '^make signoff: PASS$$'
-	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) --open menkib_rpf_eco_all:slack \
-	  | grep '^make signoff: OPEN, pending: menkib_rpf_eco_all:slack:setup/func/SS$$'
-	@python3 scripts/signoff_verdict.py --pending $(VERDICT_PENDING) --open menkib_rpf_eco_all:faults \
-	  | grep '^make signoff: FAIL, not in signoff/pending: menkib_rpf_eco_all:faults$$'
-
 bumps-current:
-	python3 scripts/bump_sources.py $(SIGNOFF_RESULTS)/6_final.def build/bumps.toml
-	cmp build/bumps.toml signoff/bumps.toml
+	python3 scripts/bump_sources.py $(SIGNOFF_RESULTS)/6_final.def $(GRADE_DIR)/$(notdir $(GRADE_BUMPS))
+	cmp $(GRADE_DIR)/$(notdir $(GRADE_BUMPS)) $(GRADE_BUMPS)
 
 scan-shift:
 	tclsh scripts/scan_shift_sim.tcl -netlist $(SIGNOFF_RESULTS)/6_final.v \
-	  -chains $(SIGNOFF_RESULTS)/scan_chains.tsv -work build/scan/final
+	  -chains $(SIGNOFF_RESULTS)/scan_chains.tsv -work $(GRADE_DIR)/scan/final
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
