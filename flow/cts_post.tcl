@@ -83,6 +83,7 @@ repair_timing_helper
 # Faster flavors on the late paths, in a grade that sets a margin for them
 if {[info exists ::env(VT_SETUP_MARGIN)]} {
   set ::env(VT_REPORT) $::env(REPORTS_DIR)/4_cts_vt_assign.rpt
+  set ::env(VT_STAGE)  "after clock-tree repair"
   source [file join [file dirname [info script]] vt_assign.tcl]
 }
 

@@ -6,6 +6,7 @@
 # and the pins, so the global routes stand.
 if {[info exists ::env(VT_SETUP_MARGIN)]} {
   set ::env(VT_REPORT) $::env(REPORTS_DIR)/5_1_grt_vt_assign.rpt
+  set ::env(VT_STAGE)  "on the global routes"
   source [file join [file dirname [info script]] vt_assign.tcl]
 }
 

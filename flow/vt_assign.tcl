@@ -317,7 +317,7 @@ foreach swap $swaps {
 }
 
 set report [open $::vt_report w]
-puts $report "Flavor assignment after clock-tree repair"
+puts $report [string trim "Flavor assignment [vt_setting VT_STAGE {}]"]
 puts $report ""
 puts $report [format "%-34s %s ps" "Setup margin" $::vt_setup_margin]
 puts $report [format "%-34s %s ps" "Hold margin" $::vt_hold_margin]

@@ -39,7 +39,7 @@ layout_lane() {
 
 # The 1 GHz grade through placement, in its own build folder
 grade_lane() {
-  step grade "1 GHz sign-off lock, design, bench"         make --no-print-directory ci-signoff-grade
+  step grade "1 GHz sign-off lock and design"             make --no-print-directory ci-signoff-grade
   step grade "1 GHz flow through placement"               make --no-print-directory GRADE=1ghz place
   step grade "1 GHz equivalence of the placed netlist"    make --no-print-directory GRADE=1ghz equiv
   step grade "1 GHz early sign-off on the placed layout"  make --no-print-directory GRADE=1ghz ci-early

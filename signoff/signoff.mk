@@ -15,9 +15,10 @@ PLACED_DEF     = $(GRADE_DIR)/flow/results/asap7/menkib_rpf/base/3_place.def
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 
-# Lock, design and bench of the 1 GHz grade, whose bench runs at its period
+# Lock and design of the 1 GHz grade. Its bench runs the same RTL and
+# cycles as the block's, at the grade's period, in make signoff.
 ci-signoff-grade:
-	signoff run signoff/menkib_rpf_1ghz.toml --only lock,design,bench -j 4 --out build/grade_1ghz/signoff_ci
+	signoff run signoff/menkib_rpf_1ghz.toml --only lock,design -j 4 --out build/grade_1ghz/signoff_ci
 
 # Constraints and taps on the placed layout
 ci-early: place
