@@ -483,3 +483,58 @@ F11  The acceptance gate relies on the flow's        low       Setup is judged b
      timing, 6 to 13 ps off the sign-off's, and                taps and port slack are in the sign-off.
      leaves out drop, taps and port slack.
 ===  ==============================================  ========  ==============================================  ==============================
+
+9 Release 1.5 speed-grade review
+================================
+
+The 1 GHz speed-grade plan was read by a reviewer new to it before the
+grade's layout was taken as a candidate, with the gap of run t1, the
+first 1 GHz layout (run h2) and its sign-off slack at hand. The review
+timed h2 at SS and FF on the sign-off's parasitics, ran the SLVT share
+check and the sign-off's drop check on it, and found no fault that fails
+h2. Its findings are given in the following table, with the run that
+answers each (1 GHz run record, runs h1 to h3).
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+H1   The plan called the clock-gate enables          medium    The plan's row now names the gate's early       sign-off slack of h2 and h3
+     balanced. A gate's clock pin arrives 155 to               clock as the cause and the enable logic as      (worst setup path at the fill
+     159 ps before the reference register's, and               the flavor step's reach. No gate changes        gate)
+     h2's worst path ends at the fill gate's                   cell, because repair may not use one.
+     enable (+39.9 ps), out of the flavor step's
+     reach.
+H2   The 10% macro derate acts on cell delays, not   medium    None in the constraints: the grade keeps the    sign-off slack of h3 at FF
+     on the macros' own checks. With it on the                 derate of the 900 MHz block, as the grade's
+     50 ps hold check, region buffer 2's                       definition requires. The plan names the
+     ``wdata_in[39]`` at FF falls from +17.5 to                write-side hold at the region buffers and
+     +12.5 ps.                                                 the margin under that derate.
+H3   The plan said the chip keeps release 1.4's      medium    The plan and the integration notes state the    frozen check (pins, pin order,
+     abstract, but the grade's LEF adds ``SLVTN``              LEF difference, as for release 1.3.1. No LEF    outline) and the LEF compared
+     and ``SLVTP`` obstructions over the block.                flavor check was added.                         with ``cmp`` in run h3
+H4   The crossing hazard rested on +338 ps, but      medium    The plan names the tightest crossing in each    sign-off slack of h3; gap
+     ``u_ctl_regs.ctrl[0]`` into                               direction. The gap report keeps crossings in    report unchanged
+     ``u_counters.count[127]`` has +112.6 ps at                the unit groups.
+     SS in one core period.
+H5   Skew in the clk domain is 67.8 ps on h2         low       Recorded in the plan, with the 12 ps left for   own clock report of h3
+     against 52.4 ps in release 1.4, so little                 any later use of skew.
+     room is left under 80 ps.
+H6   Gap figures: one failing macro read starts at   low       Corrected in the plan, section 3.               run t1 record
+     region buffer 1, the 64 gates total
+     -2,637.1 ps (61 from buffer 2), and the
+     ``l2_req_ready`` loss is the period's 111 ps
+     less the budget's 55 ps, not the budget.
+H7   The tier macro adder of 1.78 mW assumed         low       1.75 mW, the 900 MHz rule (4.44 mW less one     sign-off power and the macro
+     2.67 mW a clock pin, where the Liberty gives              clock pin) with the Liberty's figure. The       power goal of h3
+     2.69 mW. The analysis carries 96 mW of                    drop analysis stays pessimistic.
+     macro power against the 80.0 mW goal.
+H8   The flavor step swapped 32 hold buffers RVT     low       Hold buffers are left out of the step.          flavor reports of h3, sign-off
+     to LVT, a chain of three in one round, each                                                               hold at FF
+     judged on its hold before the round (all
+     kept +25.8 ps or more at FF).
+H9   The plan quoted the repair aim of 14 ps as      low       The plan quotes the sign-off figure.            sign-off slack of h3
+     hold on the routed wires; sign-off gives
+     +13.9 ps at FF on h2.
+H10  The flavor report of global routing was         low       The title takes the stage from the hook.        flavor reports of h3
+     titled as the clock-tree stage's.
+===  ==============================================  ========  ==============================================  ==============================

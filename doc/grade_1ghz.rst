@@ -12,8 +12,9 @@ Menkib-RPF 1 GHz speed-grade plan
 The 1 GHz grade (release 1.5) is the block of release 1.4 closed for the
 chip's next speed grade, whose cores run at 1 GHz. The function, the RTL,
 the ports, the pins, the pin order and the outline are those of release
-1.4, and the chip places it in the same slot with the abstract of release
-1.4. Release 1.4 stays the 900 MHz hand-off: it is built and signed off
+1.4, and the chip places it in the same slot. Its LEF is that of release
+1.4 with ``SLVTN`` and ``SLVTP`` implant obstructions over the whole
+block, as release 1.3.1's was, because SLVT cells are placed. Release 1.4 stays the 900 MHz hand-off: it is built and signed off
 beside the grade from the same tree, in a build folder of its own.
 
 Both grades read their clock period and port budgets from one table in
@@ -33,8 +34,11 @@ the grade (``signoff/menkib_rpf_1ghz.limits.toml``). Each port budget
 keeps the share of the period that it has at 900 MHz: 390 of 1,111 ps is
 35.1%, 440 is 39.6%, 555 is 50%, and the control port's 1,000 of 2,222 ps
 is 45%. The macro power of the drop analysis scales with the clock, from
-4 mW and 2 mW a macro at 900 MHz to 4.44 mW and 2.22 mW, or 80.0 mW for
-sixteen tier macros and four region buffers. The targets are given in the
+4 mW and 2 mW a macro at 900 MHz to 4.444 mW and 2.222 mW, or 80.0 mW for
+sixteen tier macros and four region buffers. The sign-off configuration
+adds 1.75 mW to each tier macro's own Liberty power, which is about
+2.69 mW a clock pin at 1 GHz (1.345 pJ a cycle), the same rule as the
+1.6 mW of the 900 MHz block. The targets are given in the
 following table beside those of release 1.4.
 
 ==============================================  ==================  ==================
@@ -115,18 +119,21 @@ hop from ``u_lookup.r4_target[10]`` to ``r3_target[9]``, as in release
 1.4. Setup at FF and hold at SS pass.
 
 The two paths that bound release 1.4 fall with the period. The
-``l2_req_ready`` path to ``u_tracker.order_count[3]`` (+48.4 ps at
-900 MHz) ends at -5.6 ps, because its budget shrinks with the period from
-555 to 500 ps; a 48.6 ps hold buffer sits on it. The paths from region
-buffer 2 to the installer's 64 queue clock gates (+49.5 ps at 900 MHz)
-all fail, worst -61.5 ps, total -2,623 ps. Their arrival is the macro's
-clock at 284 ps and its clock-to-output of 240 ps (with the macros' 10%
-derate), then 19 cells of 547 ps, while the gates' clock arrives 155 ps
-before the macro's. No stage on it exceeds 63 ps, so the path is depth
-and the macro's own delay, not wire.
+``l2_req_ready`` path to ``u_tracker.order_count[3]`` has +50.4 ps by the
+same timer at 900 MHz (the sign-off's +48.4 ps) and ends at -5.6 ps,
+because the period loses 111 ps while its budget gives back only 55 ps; a
+48.6 ps hold buffer sits on it. The paths from the region buffers to the
+installer's 64 queue clock gates (+49.5 ps at 900 MHz) all fail, total
+-2,637.1 ps, 61 of them worst from region buffer 2 (-2,499.6 ps) and 3
+from region buffer 3. The worst, -61.5 ps, has the macro's clock at
+284 ps and its clock-to-output of 240 ps (with the macros' 10% derate),
+then 19 cells of 547 ps, while the gate's clock arrives 155 ps before the
+macro's. No stage on it exceeds 63 ps, so the path is depth, the macro's
+own delay and the gate's early clock, not wire.
 
-Every failing macro read starts at region buffer 2 or 3 and about 745 of
-them end in the installer. The register groups are carry chains behind a
+All but one failing macro read start at region buffer 2 or 3 (one starts
+at region buffer 1, -1.6 ps), and about 745 of them end in the
+installer. The register groups are carry chains behind a
 high fanout (the installer's ``queue_head`` compare, the predecoder's
 target adders) and logic depth across the installer and the counters.
 
@@ -147,8 +154,11 @@ Macro read             Synthesis at 1,000 ps, which builds the lane logic after 
 Installer, predecoder  Synthesis at 1,000 ps for the carry chains and the fanout of
 and compactor          ``queue_head`` and ``g_slot[*].valid``, then the flavor step
 Counters               As the installer, since the path starts there
-Clock-gate enable      The flavor step. The enables' clock is the gated tree's, which the tree
-                       builder balances against the free branches, so skew is not spent here.
+Clock-gate enable      The flavor step on the enable logic. A gate's clock pin sits above its own
+                       branch of the tree, so it arrives about 155 ps before the registers'
+                       clock from which the budget and the launch count, and every enable path
+                       loses that. The gates keep their cell, because the step never changes a
+                       clock gate and repair may not use one.
 Macro write            Repair sizes the weak driver and the rebuffered fanout; the hold buffers
                        before the macro pins stay, because those pins need them at FF.
 L2 input               Repair at the new budget, which can size or move the hold buffer, and the
@@ -165,14 +175,18 @@ only a path with no RVT cell left moves its longest LVT stages to SLVT,
 until the estimated gain (16% of the stage's delay, block specification,
 section 7.7) covers the path's shortfall. Registers, clock gates, clock
 tree cells, macros, tie, tap, fill, decap and spare cells keep their
-masters, and a swap is refused where the cell's hold slack at FF is under
-15 ps. The step reports every swap and the share of each flavor by cells
+masters, and so do hold buffers, whose chains would add up faster flavors
+on one short path. A swap is refused where the cell's hold slack at FF is
+under 15 ps. The step reports every swap and the share of each flavor by cells
 and by area. Synthesis and repair never pick an SLVT cell themselves.
 
 Clock skew is not used as a lever at first. The tree keeps the settings
 of release 1.4 (a 50 ps skew bound, the macros' pin latency built as
-skew), so insertion delay and skew stay where release 1.4 has them, well
-inside the limits. The RTL is not changed: the gap is small, it lies in
+skew), so insertion delay and skew stay near release 1.4's. The tree is
+built anew, and the first 1 GHz layout has 67.8 ps of skew in the clk
+domain at SS against 52.4 ps in release 1.4, because the tier banks come
+15 to 19 ps earlier, which leaves only about 12 ps for any later use of
+skew. The RTL is not changed: the gap is small, it lies in
 paths that synthesis and repair build afresh, and no group shows a path
 that is one deep stage or one wire that implementation cannot shorten.
 A change of the RTL would be considered only if a group still failed
@@ -207,20 +221,26 @@ The following hazards are expected at the new period, each with the
 check that judges it.
 
 - Macro paths. The macros' views are typical only, so every path into or
-  out of a macro is an estimate that carries the 10% macro derate. The
-  region-buffer reads are the worst group, and the tier's read paths into
-  the lookup's compare keep +144.7 ps of hold at FF. The sign-off's slack
-  check judges them, with every path that touches a macro marked as an
-  estimate.
+  out of a macro is an estimate. The macros keep the derate of the
+  900 MHz block, 10% on their cell delays, which does not reach their own
+  setup and hold checks. The region-buffer reads are the worst group. The
+  tightest hold at a macro is on the write side, +17.5 ps at region buffer
+  2's ``wdata_in[39]`` at FF on the first 1 GHz layout, which a 10% derate
+  of its 50 ps hold check would take to +12.5 ps. The sign-off's slack
+  check judges every macro path and marks it as an estimate.
 - The divided clock at 500 MHz. ``ctl_clk`` still rises on every second
   ``clk`` edge, so a crossing between the domains has one core period,
   now 1,000 ps, and the control port's own paths have 2,000 ps with a
-  900 ps budget. The control register and port groups pass by +338 ps and
-  more on the release 1.4 layout at 1 GHz.
+  900 ps budget. The crossings fall under the unit groups of the gap
+  report. On the first 1 GHz layout at SS the tightest runs from
+  ``u_ctl_regs.ctrl[0]`` into ``u_counters.count[127]``, +112.6 ps over 18
+  stages, the other direction keeps +323.0 ps, and hold at FF keeps
+  +47.0 ps and +35.6 ps.
 - Hold at FF after the swaps. A faster cell can take hold through it
-  under zero. The flavor step refuses swaps under 15 ps, the flow repairs
-  hold to 10 ps after the tree and to 14 ps on the routed wires, and the
-  sign-off judges hold at SS, TT and FF.
+  under zero. The flavor step refuses swaps under 15 ps and leaves the
+  hold buffers alone, the flow aims hold at 10 ps after the tree and at
+  14 ps on the routed wires, and the sign-off judges hold at SS, TT and
+  FF (+13.9 ps at FF on the first 1 GHz layout).
 - The drop with more current. Power rises with the clock, about 11%, and
   an SLVT cell leaks about 6.3 times its LVT twin. The grid is that of
   release 1.4, whose drop was 1.16% of 2% at 98.7 mW, so about 1.3% is

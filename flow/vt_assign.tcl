@@ -79,9 +79,11 @@ proc vt_physical_only {master} {
 # Cells that may change flavor
 # ---------------------------------------------------------------------------
 
-# Registers, latches, clock gates, tie cells, spares, macros, physical
-# cells and every cell on a clock net keep their masters. The answer
-# depends on the netlist alone, so it is kept for the whole run.
+# Registers, latches, clock gates, tie cells, spares, hold buffers,
+# macros, physical cells and every cell on a clock net keep their masters.
+# A hold buffer is left out because a chain of them is judged cell by
+# cell, and their faster flavors would add up on one short path. The
+# answer depends on the netlist alone, so it is kept for the whole run.
 proc vt_eligible {cell} {
   set name [get_full_name $cell]
   if {[info exists ::vt_eligible_cache($name)]} {
@@ -90,7 +92,7 @@ proc vt_eligible {cell} {
   set inst   [sta::sta_to_db_inst $cell]
   set master [$inst getMaster]
   set ok [expr {[$master getType] eq "CORE" && ![$inst isDoNotTouch] &&
-                ![string match spare_* $name]}]
+                ![string match spare_* $name] && ![string match hold* $name]}]
   if {$ok} {
     set lib_cell [lindex [get_lib_cells -of_objects $cell] 0]
     if {$lib_cell eq "" || [get_property $lib_cell is_sequential]} {

@@ -45,11 +45,11 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched into 16 chains after global placement"
 
 # Macro power on top of their Liberty's own, which runs with the clock
-# (about 2.67 mW a clock pin at 1 GHz): 4.44 mW less one clock pin for the
+# (about 2.69 mW a clock pin at 1 GHz): 4.44 mW less one clock pin for the
 # tier macros. The region buffers' two clock pins already exceed their
 # stated 2.22 mW, so they get nothing added.
 [power]
-macro_mw.fakeram_256x64 = 1.78
+macro_mw.fakeram_256x64 = 1.75
 
 # Scan lockup latches
 [[allow]]
