@@ -25,6 +25,19 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_
 
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_pre.tcl
 
+# Band stacks on one strap in four, fed by M3 stripes, to free M4 in the band
+export BAND_STACKS = fed
+
+# M6 straps over the region buffers at 5.4 um, M7 at 2.7 um for the drop
+export BUFFER_GRID = open_m6
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# Crossbar band at 65% density, to leave M2 and M4 to the lane words
+export BAND_DENSITY = 65
+
 # ---------------------------------------------------------------------------
 # Flavor step
 # ---------------------------------------------------------------------------

@@ -93,3 +93,14 @@ if {$buffer_count != 4} {
 }
 
 check_macros
+
+# ---------------------------------------------------------------------------
+# Crossbar band
+# ---------------------------------------------------------------------------
+
+# BAND_DENSITY caps the cell density of the crossbar band, so that the lane
+# words that cross it keep M2 and M4 beside the cells' own wires.
+if {[info exists ::env(BAND_DENSITY)]} {
+  create_blockage -region [list $floorplan::tier_llx $floorplan::buffer_ury $floorplan::core_urx $floorplan::tier_lly] \
+    -max_density $::env(BAND_DENSITY)
+}

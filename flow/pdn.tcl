@@ -67,8 +67,17 @@ add_pdn_connect -grid tier -layers {M7 M8}
 define_pdn_grid -name buffers -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -grid_over_boundary
 add_pdn_stripe  -grid buffers -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.65
-add_pdn_stripe  -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.863
-add_pdn_stripe  -grid buffers -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4 -offset 1.0
+# BUFFER_GRID open_m6 halves the M6 straps over a buffer, which is the only
+# horizontal layer there, and doubles M7 to keep the drop.
+if {[info exists ::env(BUFFER_GRID)] && $::env(BUFFER_GRID) eq "open_m6"} {
+  set buffer_m6_pitch 5.4
+  set buffer_m7_pitch 2.7
+} else {
+  set buffer_m6_pitch 2.7
+  set buffer_m7_pitch 5.4
+}
+add_pdn_stripe  -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch $buffer_m6_pitch -offset 1.863
+add_pdn_stripe  -grid buffers -layer M7 -width 0.544 -spacing 0.48  -pitch $buffer_m7_pitch -offset 1.0
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
