@@ -31,6 +31,9 @@ export BAND_STACKS = fed
 # M6 straps over the region buffers at 5.4 um, M7 at 2.7 um for the drop
 export BUFFER_GRID = open_m6
 
+# Buffers 2 and 3 east by 8.1 um, where fewer wires cross below the tier
+export EAST_PAIR_SHIFT = 8.1
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------

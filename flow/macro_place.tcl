@@ -69,8 +69,14 @@ if {$tier_count != 16} {
 # ---------------------------------------------------------------------------
 
 # Buffers 0 and 1 face each other under the boundary of slices 0 and 1,
-# buffers 2 and 3 under that of slices 2 and 3.
+# buffers 2 and 3 under that of slices 2 and 3. EAST_PAIR_SHIFT moves
+# buffers 2 and 3 east by that many microns, out of the span where most
+# horizontal wires pass below the tier.
 set pair_width [expr {2 * $floorplan::buffer_width + $floorplan::buffer_channel}]
+set east_shift 0.0
+if {[info exists ::env(EAST_PAIR_SHIFT)]} {
+  set east_shift $::env(EAST_PAIR_SHIFT)
+}
 set buffer_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
@@ -80,6 +86,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     utl::error FLW 913 "Region buffer [$inst getName] has no index in its name."
   }
   set pair_centre [expr {$floorplan::tier_llx + (2 * ($buffer / 2) + 1) * $floorplan::slice_width}]
+  if {$buffer >= 2} {
+    set pair_centre [expr {$pair_centre + $east_shift}]
+  }
   set pair_llx [expr {$pair_centre - $pair_width / 2.0}]
   if {$buffer % 2 == 0} {
     place_ram $inst $pair_llx $floorplan::buffer_lly MY
