@@ -74,6 +74,10 @@ g21    g19, 65% whole band         routed      +44.3    0         +14.4      75 
 g22    g21, stacks thinned below   global rt   --       --        --         86        --     --        ``g16_to_g24_band_stacks.rst``
 g23    g21, 65% below buffers      global rt   --       --        --         131       --     --        ``g16_to_g24_band_stacks.rst``
 g24    g22 and g23                 global rt   --       --        --         126       --     --        ``g16_to_g24_band_stacks.rst``
+o1     g21 at 1 GHz                global rt   -3.9     -9        --         135       --     --        ``o1_to_o4_overflow_1ghz.rst``
+o2     o1, stacks fed by M3        global rt   -15.2    -310      --         125       0      --        ``o1_to_o4_overflow_1ghz.rst``
+o3     o2, buffers face middle     global rt   -21.2    -427      --         198       --     --        ``o1_to_o4_overflow_1ghz.rst``
+o4     o2, pair 2 and 3 east       global rt   -23.8    -745      --         123       0      --        ``o1_to_o4_overflow_1ghz.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
