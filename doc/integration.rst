@@ -647,3 +647,61 @@ parasitics, the margins move by at most 1.4 ps at SS and 0.7 ps at FF,
 and all 48 figures still pass, at most 1.3 ps above flat timing. The
 shipped release 1.3.1 views are kept as built, and release 1.4's margins
 are measured on its own parasitics.
+
+15 Release 1.5, the 1 GHz grade
+===============================
+
+Release 1.5 is the block of release 1.4 closed at 1 GHz for the chip's
+next speed grade. The function, the register map, the ports, the pins, the
+pin order and the outline are those of release 1.4, so the block takes
+the same slot. The control clock runs at 500 MHz from the same divider.
+Each port budget keeps its share of the period, as the following table
+gives beside section 4.
+
+====================  ====================================  ==================  ==============  =========
+Interface             Ports                                 Clock               Outside         Inside
+====================  ====================================  ==================  ==============  =========
+Fetch lookup          ``lkp_*``                             ``clk``, 1,000 ps   0 to 351 ps     614 ps
+BTB miss              ``miss_*``                            ``clk``, 1,000 ps   0 to 396 ps     569 ps
+L2 request and fill   ``l2_*``                              ``clk``, 1,000 ps   0 to 500 ps     465 ps
+Control port          ``axi_*``                             ``ctl_clk``,        0 to 900 ps     1,065 ps
+                                                            2,000 ps
+Reset, phase, scan    ``rst_n``, ``ctl_phase``, ``scan_*``  ``clk``, 1,000 ps   0 to 500 ps     465 ps
+Every port in shift   all                                   ``clk``, 10,000 ps  0 to 4,000 ps   5,965 ps
+====================  ====================================  ==================  ==============  =========
+
+The chip takes the grade's own views, which ``make GRADE=1ghz views``
+writes into ``build/grade_1ghz/views``. The LEF has the pins, pin order
+and outline of release 1.4 (the sign-off's frozen check) and adds
+``SLVTN`` and ``SLVTP`` obstructions over the whole block, as release
+1.3.1's did, because 354 cells are SLVT. The following table gives what
+else a chip reads from the views beside release 1.4, from run h3.
+
+==========================  ==========================  ==========================
+View                        Release 1.4                 Release 1.5, 1 GHz
+==========================  ==========================  ==========================
+LEF                         release 1.2's, byte for     release 1.4's with
+                            byte                        ``SLVTN`` and ``SLVTP``
+                                                        obstructions
+Liberty, SS and FF          minimum period of ``clk``   956.9 ps at SS and
+                            1,068.2 ps at SS and        682.0 ps at FF, margins
+                            733.6 ps at FF              measured at the grade's
+                                                        budgets
+Clock report of the views   core flops 257.0 to         core flops 243.2 to
+                            301.7 ps at SS, control     289.5 ps at SS, control
+                            flops 263.4 to 267.3 ps     flops 249.6 to 265.5 ps
+Spare list                  1,430 spares                1,456 spares in 56
+                                                        clusters
+==========================  ==========================  ==========================
+
+The harness of section 4.1 applies unchanged with the grade's period and
+budgets (``constraints/menkib_rpf_1ghz.harness.sdc``). All 48 figures of
+the level-above table pass: the worst port group at SS is the L2 inputs,
+at +70.8 ps of setup (release 1.4: +52.1 ps), and at FF the control
+inputs, at +16.1 ps of hold (+13.6 ps). The views read at most 1.8 ps
+above flat timing.
+
+The grade draws more power than release 1.4, because its clock is 11%
+faster, and leaks a little more, because of its SLVT cells. The figures
+of the sign-off's power and drop checks are given in the release notes,
+section 9.

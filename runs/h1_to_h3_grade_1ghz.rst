@@ -26,11 +26,11 @@ Run    Change                                    Placed, setup     Tree, setup  
                                                  ps                ps                and hold ps       tracks      cells
 =====  ========================================  ================  ================  ================  ==========  ==========
 h1     release 1.4 flow at 1 GHz, SLVT views     -33.5             +2.4              stopped at fill   419         182 after
-       loaded                                                                                                    the tree
+       loaded                                                                                                      the tree
 h2     restricted cells from the floorplan on,   +12.2             +30.1             +39.9 / +13.9     598         167, 0.27%
        flavor step, SLVT fillers                                                     (sign-off)
-h3     h2, hold buffers kept from the step,      -13.8             +30.0             H3_ROUTED         H3_OVF      H3_SLVT
-       band and buffer grid of runs o1 to o4
+h3     h2, hold buffers kept from the step,      -13.8             +30.1             +43.6 / +14.7     95          354, 0.57%
+       floorplan of run o4                                                           (sign-off)
 =====  ========================================  ================  ================  ================  ==========  ==========
 
 2 Run h1
@@ -81,4 +81,65 @@ on it.
 4 Run h3
 ========
 
-H3_SECTION
+Run h3 is run h2 with the floorplan and grid of run o4
+(``o1_to_o4_overflow_1ghz.rst``: the thinned band stacks fed by M3
+stripes, the region buffers' M6 straps at 5.4 um, the band at 65% density
+during placement and region buffers 2 and 3 moved 8.1 um east), and with
+hold buffers kept out of the flavor step (design review, H8). The east
+pair's reads start 8.1 um further from the lane logic, so placement ended
+at -13.8 ps, and the flavor step after the tree started from -18.3 ps
+with 673 endpoints under 30 ps. The following table gives both steps.
+
+=====================  ==================  ==================
+Figure                 After the tree      On global routes
+=====================  ==================  ==================
+Setup before, after    -18.3, +30.1 ps     +18.5, +30.0 ps
+Hold at FF             +10.0 ps            +10.2 ps
+Endpoints under 30 ps  673                 59
+RVT to LVT             280                 26
+LVT to SLVT            318                 69
+Refused for hold       2                   0
+Rounds                 7                   12
+=====================  ==================  ==================
+
+Global routing ended 95 tracks over capacity (M2 5, M4 12, M6 78), a
+sixth of run h2's 598, and detailed routing with no violation. The
+sign-off's slack, electrical, power and drop checks (``--only
+slack,electrical,power,ir``) passed, and the own checks passed on the
+build. The following table sets the figures of h3 beside those of h2 and
+of release 1.4.
+
+==============================  ==================  ==================  ==================
+Figure                          Release 1.4 (s30)   h2                  h3
+==============================  ==================  ==================  ==================
+Setup, SS / TT / FF             +48.4 / +205.6 /    +39.9 / -- / --     +43.6 / +188.1 /
+                                +288.6 ps                               +252.8 ps
+Hold, SS / TT / FF              +32.6 / +24.0 /     +39.6 / +24.9 /     +38.8 / +23.3 /
+                                +14.3 ps            +13.9 ps            +14.7 ps
+Shift setup, SS                 +4,787 ps           --                  +4,828 ps
+SLVT cells                      0                   167 (0.27%)         354 (0.57%)
+Hold buffers, cell area         7.86%               8.01%               8.15%
+Skew, clk and ctl_clk at SS     52.4 and 3.9 ps     67.8 and 2.5 ps     62.2 and 15.9 ps
+Leakage at SS                   2.917 mW            2.94 mW             2.997 mW
+Total power                     98.74 mW            110.2 mW            109.8 mW
+Drop, VDD / VSS                 1.03% / 1.16%       1.15% / 1.29%       1.23% / 1.55%
+Overflow                        296 tracks          598 tracks          95 tracks
+==============================  ==================  ==================  ==================
+
+The worst setup path of h3 runs from ``u_installer.candidate_key[6]``
+into ``u_counters.count[381]``, and the worst hold at FF is +14.7 ps. The
+worst drop lies inside region buffer 3 on VSS, not in the crossbar band.
+The level-above table passed all 48 figures at the grade's budgets, worst
++70.8 ps of setup (L2 inputs at SS) and +16.1 ps of hold (control inputs
+at FF), with the views at most 1.8 ps above flat timing. The LEF differs
+from release 1.4's by the ``SLVTN`` and ``SLVTP`` obstructions alone
+(``cmp`` and ``diff`` of the two views). Run h3 is the 1.5 candidate; its
+whole sign-off is run s32.
+
+5 Unchecked
+===========
+
+The TT and FF setup of run h2 were not read. The skew figures are the own
+clock check's on the routed layout with the views' parasitics; h2's leakage
+and drop came from a drop check run on its build outside these steps. No
+ECO stage was needed: no sign-off check of h3 failed.
