@@ -101,15 +101,15 @@ o4 ended with no violation.
 4 Open
 ======
 
-Global routing of the 1 GHz grade still ends 123 tracks over capacity.
-What is left is M6 demand over buffer 1 and over the tier macros' pin
-edges, where the vertical lines through the buffers below the tier carry
-nearly as many wires as they have tracks. Zero needs fewer wires across
-those lines, from the lane logic and the compactor placed by pair, which
-none of these runs tried. The 1 GHz fill step stops because the filler
-list has no SLVT filler, and the layouts of o2 and o4 were filled for the
-drop check with the SLVT fillers added to a copy of the configuration
-outside the tree, and taken to their final DEF and GDS without the timing
-views. Their slack, DRC, LVS and the own checks were not
-judged. Setup at global route went from -15.2 to -23.8 ps with the shift
-of o4, and is to be judged again with the flavor step.
+Global routing of the 1 GHz grade still ends 123 tracks over capacity in
+run o4, and 95 in run h3, which is o4 with the grade's flavor step
+(``h1_to_h3_grade_1ghz.rst``). What is left is M6 demand over buffer 1
+and over the tier macros' pin edges, where the vertical lines through the
+buffers below the tier carry nearly as many wires as they have tracks.
+Zero needs fewer wires across those lines, from the lane logic and the
+compactor placed by pair, which none of these runs tried. The runs were
+made on a tree whose fill list had no SLVT filler yet, so the layouts of
+o2 and o4 were filled for the drop check with the SLVT fillers added to a
+copy of the configuration outside the tree, and taken to their final DEF
+and GDS without the timing views. Their slack, DRC, LVS and the own checks
+were not judged; run h3 judged those of the same floorplan.
