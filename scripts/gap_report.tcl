@@ -2,34 +2,6 @@
 # gap_report.tcl : failing endpoints of a routed layout by path group
 # ===========================================================================
 
-# Times a routed layout at one corner with the constraints of a speed grade
-# and puts every timed endpoint into one path group, for setup and hold.
-# Per group: endpoints, negative endpoints, worst slack, total negative
-# slack and the worst path's ends, then the worst full paths of each
-# failing group and two named paths. Settings (environment):
-#
-#   GAP_ODB           routed layout, .odb or .def (a .def is read with the
-#                     kit's LEF)      build/flow/results/asap7/menkib_rpf/base/6_final.odb
-#   GAP_SPEF          parasitics      build/views/menkib_rpf.spef
-#   GAP_SDC           constraints     constraints/menkib_rpf_1ghz.func.sdc
-#   GAP_CORNER        SS, TT or FF    SS
-#   GAP_WORK          output folder   build/gap
-#   GAP_PATHS         full paths per failing group                 3
-#   GAP_JOINT_INPUTS  0 times the inputs of a gate one by one, as OpenSTA
-#                     and the sign-off do; 1 as switching together, the
-#                     layout tool's own default (that tool only)    0
-#
-# Any missing input, empty query or sum that does not add up ends the run
-# with "gap_report: FAIL" and exit 1. The corner's earlier outputs are
-# removed first, so a failed run leaves none of them. Outputs, with C the
-# corner and K setup or hold:
-#
-#   gap_C.rpt              inputs, tables, worst paths, named paths
-#   gap_C_K.tsv            failing groups: group, endpoints_negative,
-#                          wns_ps, tns_ps, worst_start, worst_end
-#   gap_C_K_all.tsv        every group, passing ones with their margin
-#   gap_C_K_endpoints.tsv  every negative endpoint with its group
-
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 # check_inputs.tcl reads its corner from CHECK_CORNER, which follows the
@@ -54,7 +26,10 @@ set sdc         [path_setting GAP_SDC  constraints/menkib_rpf_1ghz.func.sdc]
 set work        [path_setting GAP_WORK build/gap]
 set top         [setting GAP_TOP menkib_rpf]
 set path_count  [setting GAP_PATHS 3]
-set joint       [setting GAP_JOINT_INPUTS 0]
+# GAP_JOINT_INPUTS 1 times the inputs of a gate that one signal drives as
+# switching together, the layout tool's own default. The sign-off's timer
+# does not, and neither does this report unless asked.
+set ::joint     [setting GAP_JOINT_INPUTS 0]
 
 # Path collection bound; a sweep that reaches it is refused as cut short
 set path_cap 10000000
@@ -195,12 +170,9 @@ proc load_design {} {
     fail "[file tail $design_file] holds no $top with a clk port"
   }
 
-  # Inputs of a gate that carry one signal: the layout tool times them as
-  # switching together unless told otherwise, OpenSTA one by one
-  if { [info commands set_joint_inputs] ne "" } {
-    set_joint_inputs $joint
-  } elseif { $joint != 0 } {
-    fail "GAP_JOINT_INPUTS=$joint needs the layout tool; this timer has no set_joint_inputs"
+  # Inputs of a gate that carry one signal, by the timer's own setting
+  if { [catch { source [file join $::root tools gap_timer.tcl] } message] } {
+    fail $message
   }
 
   read_spef $spef
@@ -693,8 +665,8 @@ proc main {} {
   if { ![string is integer -strict $path_count] || $path_count < 1 } {
     fail "GAP_PATHS is a count of paths from 1, not '$path_count'"
   }
-  if { $joint ni { 0 1 } } {
-    fail "GAP_JOINT_INPUTS is 0 or 1, not '$joint'"
+  if { $::joint ni { 0 1 } } {
+    fail "GAP_JOINT_INPUTS is 0 or 1, not '$::joint'"
   }
   file mkdir $work
   foreach file [glob -nocomplain -directory $work gap_${corner}.rpt gap_${corner}_*.tsv] {
@@ -717,7 +689,7 @@ proc main {} {
   puts $report "spef      $spef ($unannotated unannotated drivers, none loaded)"
   puts $report "sdc       $sdc"
   puts $report "libraries [llength $::libs] of corner $corner"
-  puts $report "inputs of a gate on one signal: [expr { $joint ? {switching together} : {one by one} }]"
+  puts $report "inputs of a gate on one signal: [expr { $::joint ? {switching together} : {one by one} }]"
   puts $report [join $constraint_lines \n]
   puts $report "macros [dict size $::macros], clock gates [dict size $::gates]"
   puts $report "groups: in_* and out_* by port ([join [dict keys $::port_groups] {, }]), macro_read,\
