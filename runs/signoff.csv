@@ -23,6 +23,30 @@ menkib_rpf,setup_slack_ns,0.048382
 menkib_rpf,synth_cells,39421
 menkib_rpf,timed_endpoints,44300
 menkib_rpf,wire_length_um,690960
+menkib_rpf_1ghz,bench_dense_fill_absent_per_kcycle,0
+menkib_rpf_1ghz,bench_dense_fill_refused_per_kcycle,0
+menkib_rpf_1ghz,bench_dense_inst_stall_per_kcycle,5
+menkib_rpf_1ghz,bench_dense_lines_per_kcycle,1000
+menkib_rpf_1ghz,bench_dense_miss_refused_per_kcycle,0
+menkib_rpf_1ghz,bench_fill_lines_per_kcycle,1000
+menkib_rpf_1ghz,bench_installs_per_kcycle,3976
+menkib_rpf_1ghz,bench_mix2_lines_per_kcycle,996
+menkib_rpf_1ghz,bench_mix3_lines_per_kcycle,987
+menkib_rpf_1ghz,bench_pattern_5111_lines_per_kcycle,1000
+menkib_rpf_1ghz,bench_pattern_8000_lines_per_kcycle,1000
+menkib_rpf_1ghz,bench_records_per_kcycle,4000
+menkib_rpf_1ghz,cell_area_um2,9170.83
+menkib_rpf_1ghz,core_area_um2,35668.5
+menkib_rpf_1ghz,die_area_um2,37366.3
+menkib_rpf_1ghz,excepted_endpoints,0
+menkib_rpf_1ghz,exceptions,2
+menkib_rpf_1ghz,hold_slack_ns,0.014674
+menkib_rpf_1ghz,period_ns,1
+menkib_rpf_1ghz,power_mw,109.772
+menkib_rpf_1ghz,setup_slack_ns,0.043558
+menkib_rpf_1ghz,synth_cells,39837
+menkib_rpf_1ghz,timed_endpoints,44304
+menkib_rpf_1ghz,wire_length_um,713004
 menkib_rpf_eco_all,bench_dense_fill_absent_per_kcycle,0
 menkib_rpf_eco_all,bench_dense_fill_refused_per_kcycle,0
 menkib_rpf_eco_all,bench_dense_inst_stall_per_kcycle,5
