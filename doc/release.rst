@@ -763,3 +763,84 @@ gave 75 tracks, but a drop of 3.10% on VDD against the 2% limit, and the
 M6 demand over the inner region buffers stays, so release 1.4 keeps the
 g15 layout. Hold at FF is 0.3 ps under release 1.2's, on the scan hop
 named above.
+
+9 Release 1.5, the 1 GHz grade
+==============================
+
+Release 1.5 closes the release 1.3 function of the tree at 1 GHz, under
+the grade's own locked limits, as a speed grade beside release 1.4, which
+stays the 900 MHz hand-off. The RTL, the bench, the ports, the pins, the
+pin order and the outline do not change. Both grades read their period
+and port budgets from one table, build side by side in their own folders,
+and are judged by ``make signoff`` (1 GHz speed-grade plan). Its build
+inputs are those of commit ``e20c408``.
+
+9.1 Layout
+----------
+
+The gap of release 1.4 at 1 GHz was 1,004 failing endpoints, worst
+-61.5 ps, almost all of it in the reads of region buffers 2 and 3 into the
+installer (run t1). The grade is laid out by the whole flow from the RTL,
+with synthesis and repair at 1,000 ps and the grade's budgets, and a
+flavor step after the tree's repair and on the global routes that moves
+cells of paths under 30 ps of setup slack one flavor faster, RVT to LVT
+first and LVT to SLVT only where a path still needs it. The floorplan
+keeps the outline, tier and pins of release 1.4, and changes three things
+for routing (runs o1 to o4): the thinned stacks of the crossbar band are
+fed by M3 stripes, the region buffers' M6 straps are at 5.4 um, and
+region buffers 2 and 3 lie 8.1 um further east. The layout is run h3.
+
+The worst slack of each mode and corner is given in the following table
+beside release 1.4 (run s30), from the sign-off's slack check.
+
+======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  Setup 1.4   Setup 1.5   Hold 1.4    Hold 1.5
+======  ======  ==========  ==========  ==========  ==========
+func    SS      +48.4 ps    +43.6 ps    +32.6 ps    +38.8 ps
+func    TT      +205.6 ps   +188.1 ps   +24.0 ps    +23.3 ps
+func    FF      +288.6 ps   +252.8 ps   +14.3 ps    +14.7 ps
+shift   SS      +4,787 ps   +4,828 ps   +32.6 ps    +38.8 ps
+shift   TT      +4,845 ps   +4,872 ps   +24.0 ps    +23.3 ps
+shift   FF      +4,876 ps   +4,897 ps   +14.3 ps    +14.7 ps
+======  ======  ==========  ==========  ==========  ==========
+
+The worst setup path at SS runs from ``u_installer.candidate_key[6]``
+into ``u_counters.count[381]``. The grade holds 62,056 standard cells,
+of which 354 (0.57%) are SLVT, 37.4% LVT and 62.1% RVT, with hold buffers
+at 8.15% of cell area. Global routing ends 95 tracks over capacity (M2 5,
+M4 12, M6 78), against 598 for the release 1.4 floorplan at 1 GHz (run
+h2) and 296 for release 1.4, and detailed routing ends with no violation.
+
+9.2 Sign-off
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+``259fd14`` beside the locked limits (run s33,
+``runs/s33_s34_release_1_5.rst``). It rebuilt the 900 MHz block to run
+s30's DEF and the grade to run h3's, byte for byte, and gave SIGNOFF PASS
+for ``signoff/menkib_rpf.toml`` and for ``signoff/menkib_rpf_1ghz.toml``,
+29 checks each with the lock compared, every own check passing on both
+layouts, and ``make signoff: PASS``, in 1 h 37 min. The grade's figures
+are now recorded in ``runs/signoff.csv``: setup +43.6 ps, hold +14.7 ps,
+total power 109.77 mW (leakage 2.997 mW, macros 95.75 mW), drop 1.55% on
+VSS, wire 713,004 um. ``signoff run signoff/menkib_rpf_1ghz.toml --release`` on that build
+(run s34), with the locked limits beside it, gave SIGNOFF PASS with 30
+checks, the lock (3 of 3 items) and the record (26 of 26 figures)
+included, so release 1.5 is signed off. Its release commit is the commit
+that records runs s33 and s34; its layout's build inputs are those of
+``e20c408``, and ``259fd14`` differs from them in documents alone.
+Releases 1.0 to 1.3.1 and the metal-only attempt are judged by ``make
+signoff-releases``, which was not run for this release; they were last
+judged in run s30. CI (``.ci/run``) passed 15 of 15 steps in 721 s in a
+clean clone of ``fb0d6cd``, with three lanes side by side on a machine
+that was running other builds.
+
+9.3 Open
+--------
+
+Global routing of the grade ends 95 tracks over capacity, against the
+requirement of none, after three attempts on the causes that runs g16 to
+g24 found. What is left is M6 demand over region buffer 1 and over the
+tier's pin edges (``runs/o1_to_o4_overflow_1ghz.rst``). The grade's
+releases of earlier function (1.0 to 1.3.1) are not rebuilt by ``make
+signoff``; ``make signoff-releases`` judges them, last in run s30.

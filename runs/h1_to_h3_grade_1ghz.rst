@@ -8,7 +8,7 @@ Runs h1 to h3: layouts of the 1 GHz grade
 
 Runs h1 to h3 lay the release 1.3 RTL out at 1 GHz by the whole flow, in
 ``build/grade_1ghz`` beside the 900 MHz block, with ``make GRADE=1ghz``
-at the flow's fixed 8 threads. Synthesis at 1,000 ps gives 39,857 cells
+at the flow's fixed 8 threads. Synthesis at 1,000 ps gives 39,837 cells
 (39,421 at 1,111 ps) and meets the clock with 2 ps to spare by its own
 estimate. The gap before these runs is run t1 (``t1_gap_1ghz.rst``), and
 the plan is the 1 GHz speed-grade plan.
@@ -134,7 +134,8 @@ The level-above table passed all 48 figures at the grade's budgets, worst
 at FF), with the views at most 1.8 ps above flat timing. The LEF differs
 from release 1.4's by the ``SLVTN`` and ``SLVTP`` obstructions alone
 (``cmp`` and ``diff`` of the two views). Run h3 is the 1.5 candidate; its
-whole sign-off is run s32.
+whole sign-off is run s33. A whole sign-off run of h2 (run s32) passed every check but
+the record, which held no figures of the grade yet.
 
 5 Unchecked
 ===========

@@ -78,6 +78,10 @@ o1     g21 at 1 GHz                global rt   -3.9     -9        --         135
 o2     o1, stacks fed by M3        global rt   -15.2    -310      --         125       0      --        ``o1_to_o4_overflow_1ghz.rst``
 o3     o2, buffers face middle     global rt   -21.2    -427      --         198       --     --        ``o1_to_o4_overflow_1ghz.rst``
 o4     o2, pair 2 and 3 east       global rt   -23.8    -745      --         123       0      --        ``o1_to_o4_overflow_1ghz.rst``
+t1     release 1.4 at 1 GHz        routed      -61.5    -13,949   +14.3      --        --     8,922     ``t1_gap_1ghz.rst``
+h1     1 GHz flow, SLVT views      fill        +2.4     --        --         419       0      --        ``h1_to_h3_grade_1ghz.rst``
+h2     h1, flavor step             routed      +39.9    0         +13.9      598       0      --        ``h1_to_h3_grade_1ghz.rst``
+h3     h2 with o4's floorplan      routed      +43.6    0         +14.7      95        0      9,171     ``h1_to_h3_grade_1ghz.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
@@ -185,6 +189,19 @@ s30    g15,    PASS, 28 passed (block);     the metal-only slack check alone; ``
 s31    g15     PASS, 30 passed              none; ``signoff run --release`` of the block on
                                             the build of s30, lock and record included
                                             (``s30_s31_release_1_4.rst``)
+s32    h2      FAIL, 29 passed              record, which held no figures of the 1 GHz grade
+                                            yet; a whole run of ``menkib_rpf_1ghz.toml`` on
+                                            the first 1 GHz layout without ``--record``
+                                            (``h1_to_h3_grade_1ghz.rst``)
+s33    s30,    PASS, 29 passed (block);     none; ``make signoff`` from a clean clone of
+       h3      PASS, 29 passed (1 GHz)      ``259fd14`` beside the locked limits, with
+                                            ``--record``, ending ``make signoff: PASS``;
+                                            block figures equal to s30's
+                                            (``s33_s34_release_1_5.rst``)
+s34    h3      PASS, 30 passed              none; ``signoff run --release`` of
+                                            ``menkib_rpf_1ghz.toml`` on the build of s33,
+                                            lock and record included
+                                            (``s33_s34_release_1_5.rst``)
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1

@@ -37,21 +37,21 @@ Setup misses at 1,004 of 22,150 endpoints, worst -61.5 ps, total
 -13,948.6 ps (open timer: 1,035 endpoints, -61.5 ps, -14,397.3 ps). The
 following table gives the failing groups from both timers.
 
-=====================  ====================  ====================
-Group                  Layout tool           Open timer
-                       (negative, worst,     (negative, worst,
-                       total ps)             total ps)
-=====================  ====================  ====================
-Macro read             771, -61.5, -10,259.9 801, -61.5, -10,708.1
-Installer              49, -48.7, -1,345.7   49, -48.7, -1,346.0
-Counters               36, -47.8, -955.7     36, -47.8, -955.4
-Predecoder             21, -39.2, -367.9     21, -39.1, -366.3
-Clock-gate enable      14, -28.7, -185.5     14, -28.6, -184.9
-Compactor              101, -23.1, -777.2    102, -23.1, -777.3
-Macro write            10, -22.5, -49.3      10, -22.6, -50.2
-L2 input               1, -5.6, -5.6         1, -7.6, -7.6
-Tracker                1, -1.7, -1.7         1, -1.5, -1.5
-=====================  ====================  ====================
+=====================  ========================  ========================
+Group                  Layout tool               Open timer
+                       (negative, worst,         (negative, worst,
+                       total ps)                 total ps)
+=====================  ========================  ========================
+Macro read             771, -61.5, -10,259.9     801, -61.5, -10,708.1
+Installer              49, -48.7, -1,345.7       49, -48.7, -1,346.0
+Counters               36, -47.8, -955.7         36, -47.8, -955.4
+Predecoder             21, -39.2, -367.9         21, -39.1, -366.3
+Clock-gate enable      14, -28.7, -185.5         14, -28.6, -184.9
+Compactor              101, -23.1, -777.2        102, -23.1, -777.3
+Macro write            10, -22.5, -49.3          10, -22.6, -50.2
+L2 input               1, -5.6, -5.6             1, -7.6, -7.6
+Tracker                1, -1.7, -1.7             1, -1.5, -1.5
+=====================  ========================  ========================
 
 The passing groups keep the following worst slack (open timer where the
 two differ): lookup registers +59.3 ps, lookup outputs +127.0 ps, scan
