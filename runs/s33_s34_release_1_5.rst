@@ -63,7 +63,10 @@ at 8.15% of cell area, SLVT at 0.57% of the cells, a starting utilization
 of 52.1%, and the level-above table at the grade's budgets passing all
 48 figures (worst +70.8 ps of setup at the L2 inputs at SS, +16.1 ps of
 hold at the control inputs at FF, views at most 1.8 ps above flat
-timing).
+timing). The grade's clock report by domain and by SRAM bank is kept
+beside this record, at SS from the own check on the routed layout
+(``s33_clock_report_1ghz.txt``) and at FF from the views
+(``s33_clock_report_1ghz_fast.txt``).
 
 
 2 Run s34
