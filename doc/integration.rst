@@ -675,7 +675,8 @@ writes into ``build/grade_1ghz/views``. The LEF has the pins, pin order
 and outline of release 1.4 (the sign-off's frozen check) and adds
 ``SLVTN`` and ``SLVTP`` obstructions over the whole block, as release
 1.3.1's did, because 354 cells are SLVT. The following table gives what
-else a chip reads from the views beside release 1.4, from run h3.
+else a chip reads from the views beside release 1.4, from run h3, whose
+layout run s33 rebuilt byte for byte.
 
 ==========================  ==========================  ==========================
 View                        Release 1.4                 Release 1.5, 1 GHz
@@ -702,6 +703,9 @@ inputs, at +16.1 ps of hold (+13.6 ps). The views read at most 1.8 ps
 above flat timing.
 
 The grade draws more power than release 1.4, because its clock is 11%
-faster, and leaks a little more, because of its SLVT cells. The figures
-of the sign-off's power and drop checks are given in the release notes,
-section 9.
+faster, and leaks a little more, because of its SLVT cells. At the
+sign-off's power corner it leaks 2.997 mW (release 1.4: 2.917 mW) and
+draws 109.77 mW in all (98.74 mW), of which 95.75 mW is in the macros,
+and the worst drop inside the block is 1.55% on VSS (1.16%), all from run
+s33. A chip's grid must leave room for the higher current, and the
+block's own drop adds to the chip's.
