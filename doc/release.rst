@@ -831,9 +831,9 @@ that records runs s33 and s34; its layout's build inputs are those of
 ``e20c408``, and ``259fd14`` differs from them in documents alone.
 Releases 1.0 to 1.3.1 and the metal-only attempt are judged by ``make
 signoff-releases``, which was not run for this release; they were last
-judged in run s30. CI (``.ci/run``) passed 15 of 15 steps in 721 s in a
-clean clone of ``fb0d6cd``, with three lanes side by side on a machine
-that was running other builds.
+judged in run s30. CI (``.ci/run``) passed 15 of 15 steps in 623 s in a
+clean clone of ``456132a`` on a quiet machine, with three lanes side by
+side, and in 721 s in one of ``fb0d6cd`` beside other builds.
 
 9.3 Open
 --------
