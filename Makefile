@@ -30,17 +30,44 @@ FLOW_CONFIG := flow/config_1ghz.mk
 GRADE_BUMPS := signoff/bumps_1ghz.toml
 GRADE_FLOORPLAN_HOOKS := flow/floorplan_pre.tcl
 GRADE_CTS_HOOKS       := flow/vt_assign.tcl
+else ifeq ($(GRADE),compact)
+GRADE_DIR   := build/compact
+GRADE_NAME  := menkib_rpf_compact
+FLOW_CONFIG := flow/config_compact.mk
+GRADE_BUMPS := signoff/bumps_compact.toml
+GRADE_FLOORPLAN_HOOKS := $(wildcard flow/compact/*.tcl)
+GRADE_CTS_HOOKS       :=
 else
-$(error GRADE is 900 or 1ghz, not $(GRADE))
+$(error GRADE is 900, 1ghz or compact, not $(GRADE))
 endif
+
+# Outline targets of each configuration, which the own checks read. The
+# placed figure may lie up to 8 points above the starting range, for scan,
+# repair and hold cells.
+ifeq ($(GRADE),compact)
+UTILIZATION_TARGET     := 60.0
+UTILIZATION_RANGE      := 56.0 64.0
+UTILIZATION_PLACED_MAX := 72.0
+else
+UTILIZATION_TARGET     := 52.0
+UTILIZATION_RANGE      := 48.0 56.0
+UTILIZATION_PLACED_MAX := 64.0
+endif
+export UTILIZATION_TARGET UTILIZATION_RANGE UTILIZATION_PLACED_MAX
 
 # Hooks that only the 1 GHz configuration names, kept out of the keys of
 # the 900 MHz stages
 GRADE_HOOKS := flow/floorplan_pre.tcl flow/vt_assign.tcl
 
-FUNC_SDC    := constraints/$(GRADE_NAME).func.sdc
-VIEWS_SDC   := constraints/$(GRADE_NAME).views.sdc
-HARNESS_SDC := constraints/$(GRADE_NAME).harness.sdc
+# The derivative keeps the 900 MHz constraints, file for file
+ifeq ($(GRADE),compact)
+SDC_NAME := menkib_rpf
+else
+SDC_NAME := $(GRADE_NAME)
+endif
+FUNC_SDC    := constraints/$(SDC_NAME).func.sdc
+VIEWS_SDC   := constraints/$(SDC_NAME).views.sdc
+HARNESS_SDC := constraints/$(SDC_NAME).harness.sdc
 GRADE_SDC   := $(sort constraints/menkib_rpf.grades.tcl constraints/menkib_rpf.common.sdc \
   constraints/menkib_rpf.func.sdc constraints/menkib_rpf.shift.sdc $(FUNC_SDC))
 export GRADE_DIR GRADE_NAME FUNC_SDC VIEWS_SDC HARNESS_SDC
@@ -89,6 +116,15 @@ $(NETLIST): $(STAMPS)/synth.key
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log || true
 	@cat $(BUILD)/synth/units.rpt
+	$(NETLIST_CHECK)
+
+# The derivative is laid out from release 1.4's netlist, so its own
+# synthesis must give that netlist byte for byte
+RELEASE_1_4_NETLIST_SHA256 := e8a5ff9a9be404f65192f6d546dc201123dcde79b7b654b020e0a1059cb14b7f
+ifeq ($(GRADE),compact)
+NETLIST_CHECK = @echo "$(RELEASE_1_4_NETLIST_SHA256)  $(NETLIST)" | sha256sum --check --quiet \
+  || { echo "Netlist differs from release 1.4's synthesis"; rm -f $(NETLIST); exit 1; }
+endif
 
 synth: $(NETLIST)
 

@@ -22,6 +22,9 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # the mean at SS and 4 to 28 ps at FF. At 55 ps they fell out of the 80 ps
 # band of the clk domain.
 set macro_clock_early -25
+if {[info exists ::env(MACRO_CLOCK_EARLY)]} {
+  set macro_clock_early $::env(MACRO_CLOCK_EARLY)
+}
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
