@@ -6,13 +6,6 @@
 # Targets
 # ---------------------------------------------------------------------------
 
-# The starting 52% is judged at the floorplan by check_utilization.tcl.
-# Placement adds scan, repair and hold cells, so the placed figure may lie
-# up to 8 points above the starting range.
-set utilization_range  { 48.0 56.0 }
-if { ![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) != "floorplan" } {
-  set utilization_range { 48.0 64.0 }
-}
 set die_ratio          1.6
 set die_ratio_margin   0.02
 set macro_orients      { R0 MY }
@@ -79,6 +72,30 @@ foreach line [split $printed "\n"] {
   }
 }
 report settings 1 $config
+
+# The utilization range comes from the configuration's own exports. The
+# starting figure is judged at the floorplan by check_utilization.tcl.
+# Placement adds scan, repair and hold cells, so a placed design is held
+# to the range's floor and the configuration's placed ceiling instead.
+set stage [expr { [info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed" }]
+set required [expr { $stage == "floorplan" ? "UTILIZATION_RANGE" : "UTILIZATION_RANGE UTILIZATION_PLACED_MAX" }]
+foreach name $required {
+  if { ![info exists ::env($name)] || [string trim $::env($name)] == "" } {
+    report targets 0 "$name is not set, so the utilization cannot be judged"
+    finish
+  }
+}
+lassign $::env(UTILIZATION_RANGE) low high
+if { $stage != "floorplan" } {
+  set high $::env(UTILIZATION_PLACED_MAX)
+}
+if { [llength $::env(UTILIZATION_RANGE)] != 2 || ![string is double -strict $low]
+     || ![string is double -strict $high] || $low >= $high } {
+  report targets 0 "UTILIZATION_RANGE '$::env(UTILIZATION_RANGE)' with ceiling '$high' is no range"
+  finish
+}
+set utilization_range [list $low $high]
+report targets 1 [format "utilization %.1f to %.1f at stage %s" $low $high $stage]
 
 if { [info exists ::env(CHECK_ODB)] } {
   set design $::env(CHECK_ODB)

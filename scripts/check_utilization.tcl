@@ -3,11 +3,9 @@
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
-# Targets
+# Cell classes
 # ---------------------------------------------------------------------------
 
-set utilization_target  52.0
-set utilization_range   { 48.0 56.0 }
 set excluded_cells      {^FILLER}
 set tap_cells           {^TAPCELL}
 set decap_cells         {^DECAP}
@@ -59,6 +57,23 @@ if { [catch {
 }
 set block [ord::get_db_block]
 report 1 design [file tail $def] "[llength $lefs] abstracts"
+
+# Each configuration exports its own outline targets. Without them the
+# check cannot judge anything, so it fails rather than assume the block's.
+set utilization_target [setting UTILIZATION_TARGET ""]
+set utilization_range  [setting UTILIZATION_RANGE ""]
+if { $utilization_target == "" || $utilization_range == "" } {
+  report 0 targets - "UTILIZATION_TARGET and UTILIZATION_RANGE must be set"
+  finish
+}
+lassign $utilization_range low high
+if { ![string is double -strict $utilization_target] || [llength $utilization_range] != 2
+     || ![string is double -strict $low] || ![string is double -strict $high]
+     || $low > $utilization_target || $high < $utilization_target } {
+  report 0 targets - "target '$utilization_target' within range '$utilization_range'"
+  finish
+}
+report 1 targets [format "%.1f %%" $utilization_target] [format "%.1f to %.1f" $low $high]
 
 # ---------------------------------------------------------------------------
 # Areas
@@ -117,7 +132,6 @@ if { $synth_report != "" && [file readable $synth_report] } {
   }
   close $file
 }
-lassign $utilization_range low high
 if { $synth_area == "" } {
   report 0 starting_utilization - "no cell area in synthesis report '$synth_report'"
 } else {

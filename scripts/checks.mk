@@ -101,6 +101,11 @@ selftest-layout-checks:
 	@mkdir -p $(CHECKS_OUT)/selftest
 	@passed=0; failed=0; $(CHECKS_EXPECT); \
 	expect utilization utilization core_area \
+	  UTILIZATION_TARGET=52.0 UTILIZATION_RANGE="48.0 56.0" \
+	  CHECK_DEF=$(CHECKS_CASES)/utilization_full.def CHECK_STAGE=floorplan \
+	  $(CHECKS_OPENROAD) $(CHECKS_FLAGS) $(CHECKS_SCRIPTS)/check_utilization.tcl; \
+	expect utilization_unset targets design \
+	  -u UTILIZATION_TARGET -u UTILIZATION_RANGE \
 	  CHECK_DEF=$(CHECKS_CASES)/utilization_full.def CHECK_STAGE=floorplan \
 	  $(CHECKS_OPENROAD) $(CHECKS_FLAGS) $(CHECKS_SCRIPTS)/check_utilization.tcl; \
 	expect clock_report 'bank2 +latency_max' 'bank0 +latency_max' \

@@ -5,7 +5,8 @@
 SIGNOFF_CONFIG = signoff/$(GRADE_NAME).toml
 PLACED_DEF     = $(GRADE_DIR)/flow/results/asap7/menkib_rpf/base/3_place.def
 
-.PHONY: ci-signoff ci-signoff-grade ci-early check-targets check-targets-selftest signoff-run signoff-record
+.PHONY: ci-signoff ci-signoff-grade ci-signoff-1ghz ci-signoff-compact ci-early check-targets \
+  check-targets-selftest signoff-run signoff-record
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -15,10 +16,16 @@ PLACED_DEF     = $(GRADE_DIR)/flow/results/asap7/menkib_rpf/base/3_place.def
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 
-# Lock and design of the 1 GHz grade. Its bench runs the same RTL and
-# cycles as the block's, at the grade's period, in make signoff.
-ci-signoff-grade:
-	signoff run signoff/menkib_rpf_1ghz.toml --only lock,design -j 4 --out build/grade_1ghz/signoff_ci
+# Lock and design of the 1 GHz grade and of the compact derivative. Their
+# benches run the same RTL and cycles as the block's, at each one's period,
+# in make signoff. CI runs the two as steps of their own lanes.
+ci-signoff-grade: ci-signoff-1ghz ci-signoff-compact
+
+ci-signoff-1ghz:
+	signoff run $(SIGNOFF_1GHZ_CONFIG) --only lock,design -j 4 --out build/grade_1ghz/signoff_ci
+
+ci-signoff-compact:
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --only lock,design -j 4 --out build/compact/signoff_ci
 
 # Constraints and taps on the placed layout
 ci-early: place
@@ -37,13 +44,15 @@ check-targets-selftest:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Rebuilds the block at 900 MHz (release 1.4) and the 1 GHz grade to their
-# views, side by side, with release 1.2 beside them as the start of the
-# block's frozen abstract. It then runs the own checks of each grade on its
-# routed layout and views, and the whole sign-off of each. The bump feed
-# points must be those that the grade's committed bump file holds, or the
-# drop analysis would read another grid. SIGNOFF_FLAGS passes --record for
-# a release.
+# Rebuilds the block at 900 MHz (release 1.4), the 1 GHz grade (release
+# 1.5) and the compact derivative (release 1.6) to their views, side by
+# side, with release 1.2 beside them as the start of the block's frozen
+# abstract. The routed block is also the start of the derivative's frozen
+# pin order. It then runs the own checks of each configuration on its routed
+# layout and views, and the whole sign-off of each, one at a time. The bump
+# feed points must be those that the configuration's committed bump file
+# holds, or the drop analysis would read another grid. SIGNOFF_FLAGS passes
+# --record for a release.
 SIGNOFF_RESULTS = $(GRADE_DIR)/flow/results/asap7/menkib_rpf/base
 SIGNOFF_FLAGS   =
 
@@ -53,7 +62,8 @@ SIGNOFF_FLAGS   =
 # line gives one verdict over them all (scripts/signoff_verdict.py). A
 # failed step is named by the key of its pending row, where it has one.
 SIGNOFF_R131_CONFIG = signoff/menkib_rpf_eco_all.toml
-SIGNOFF_1GHZ_CONFIG = signoff/menkib_rpf_1ghz.toml
+SIGNOFF_1GHZ_CONFIG    = signoff/menkib_rpf_1ghz.toml
+SIGNOFF_COMPACT_CONFIG = signoff/menkib_rpf_compact.toml
 
 # signoff_step KEY COMMAND and signoff_run KEY CONFIG FLAGS record a failed
 # step, and a sign-off run that ends SIGNOFF OPEN, for the verdict
@@ -79,10 +89,12 @@ signoff-builds:
 	@mkdir -p build
 	@$(call signoff_build,block,views synth) \
 	$(call signoff_build,1ghz,GRADE=1ghz views synth) \
+	$(call signoff_build,compact,GRADE=compact views synth) \
 	$(call signoff_build,r12,r12) \
-	$(call signoff_wait,block 1ghz r12)
+	$(call signoff_wait,block 1ghz compact r12)
 
-# The own checks of one grade, each step recorded under the grade's name
+# The own checks of one configuration, each step recorded under its key
+# suffix
 signoff_grade = \
   $(call signoff_step,checks$(1),$(MAKE) --no-print-directory GRADE=$(2) checks \
     CHECK_FINAL_DEF=$(CURDIR)/$(3)/flow/results/asap7/menkib_rpf/base/6_final.def \
@@ -100,6 +112,8 @@ signoff: signoff-builds
 	$(call signoff_run,block,signoff/menkib_rpf.toml,$(SIGNOFF_FLAGS)); \
 	$(call signoff_grade,-1ghz,1ghz,build/grade_1ghz); \
 	$(call signoff_run,1ghz,$(SIGNOFF_1GHZ_CONFIG),$(SIGNOFF_FLAGS)); \
+	$(call signoff_grade,-compact,compact,build/compact); \
+	$(call signoff_run,compact,$(SIGNOFF_COMPACT_CONFIG),$(SIGNOFF_FLAGS)); \
 	python3 scripts/signoff_verdict.py --pending signoff/pending $$opened $$failed
 
 # Releases 1.0 and 1.2 to 1.3.1, rebuilt from their commits: the checksums

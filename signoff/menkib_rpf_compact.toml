@@ -1,0 +1,75 @@
+# ===========================================================================
+# menkib_rpf_compact.toml : sign-off configuration of the compact derivative
+# ===========================================================================
+
+include = ["signoff/menkib_rpf_compact.limits.toml", "signoff/bumps_compact.toml"]
+design  = "designs/menkib_rpf_compact.json"
+
+# Release 1.6, the netlist of release 1.4 in a smaller die, in a build
+# folder of its own
+[files]
+synth = "build/compact/flow/synth/menkib_rpf.v"
+def   = "build/compact/flow/results/asap7/menkib_rpf/base/6_final.def"
+gds   = "build/compact/flow/results/asap7/menkib_rpf/base/6_final.gds"
+
+# Only the order of the ports along each edge is kept from the routed
+# release 1.4 layout built beside it. The outline, the pin shapes and the
+# LEF are new, so the chip takes a new abstract.
+[frozen]
+start  = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
+keep   = ["pin_order"]
+reason = "every port stays on its edge in the same order as in release 1.4, while the smaller die moves the pin positions and changes the outline and LEF"
+
+# Macros with the project's own simulation models
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/menkib_rpf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/menkib_rpf.shift.sdc"]
+
+# Scan is stitched after global placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched into 16 chains after global placement"
+
+# Macro power on top of their Liberty's own (about 2.4 mW a clock pin at
+# 900 MHz): 4 mW less one clock pin for the tier macros. The region
+# buffers' two clock pins already exceed their stated 2 mW, so they get
+# nothing added.
+[power]
+macro_mw.fakeram_256x64 = 1.6
+
+# Scan lockup latches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from core flops into the control domain, added by the stitching script"
+
+# Port bits that the function does not need
+[[allow]]
+what   = "unread_input"
+names  = ["lkp_pc[0]", "lkp_pc[1]", "lkp_pc[32]", "lkp_pc[33]", "lkp_pc[34]", "lkp_pc[35]", "lkp_pc[36]", "lkp_pc[37]", "lkp_pc[38]", "lkp_pc[39]", "lkp_pc[40]", "lkp_pc[41]"]
+reason = "lookups are of 4-byte aligned PCs, the tag is PC[31:12] and the target's upper bits come from PC[47:42] (block specification, sections 4.6 and 4.7), so PC[1:0] and PC[41:32] select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["miss_pc[0]", "miss_pc[1]", "miss_pc[2]", "miss_pc[3]", "miss_pc[4]", "miss_pc[5]"]
+reason = "a miss names its 256-byte region PC[47:8] and its missed line PC[7:6] (block specification, section 4.1), so PC[5:0] selects nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["l2_fill_data[21]", "l2_fill_data[53]", "l2_fill_data[85]", "l2_fill_data[117]", "l2_fill_data[149]", "l2_fill_data[181]", "l2_fill_data[213]", "l2_fill_data[245]", "l2_fill_data[277]", "l2_fill_data[309]", "l2_fill_data[341]", "l2_fill_data[373]", "l2_fill_data[405]", "l2_fill_data[437]", "l2_fill_data[469]", "l2_fill_data[501]"]
+reason = "instruction bit 21 of each slot is immediate bit 1 of a JAL, which moves only target bit 1; records keep target[41:2] of a 4-byte aligned PC, so the bit can never reach them (block specification, section 4.4)"
