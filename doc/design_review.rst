@@ -538,3 +538,65 @@ H9   The plan quoted the repair aim of 14 ps as      low       The plan quotes t
 H10  The flavor report of global routing was         low       The title takes the stage from the hook.        flavor reports of h3
      titled as the clock-tree stage's.
 ===  ==============================================  ========  ==============================================  ==============================
+
+10 Release 1.6 derivative review
+================================
+
+The floorplan plan of the area-reduced derivative (derivative plan) was
+read against the requirements, the derivative's limits and release
+1.4's floorplan scripts and run records. The first four findings were
+raised on the architecture plan's section on derivatives, before the
+floorplan plan was written. The second reading was made by a reviewer
+new to the plan, who was given it before trial c1, and its findings came
+back after trials c1 to c3 had run (run record, runs c1 to c3), so the
+trials were not held for it. That reading recomputed the outline, the
+pins, the cuts and the tier against the plan, and read the trials' guides,
+flow drop report and clock report. Its findings are given in the
+following table with the run that answers each.
+
+===  ==============================================  ========  ==============================================  ==============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+C1   Under the tier 44 um remain. A region buffer    high      The plan counts the wires across each cut       cut counts of release 1.4 and
+     (28 um) and the crossbar band (14 um) placed              before any trial and moves the buffers out of   c2 (plan, section 5);
+     there as in release 1.4 leave 1 to 2 um, and              the span under the tier, to the south-west      overflow by layer of runs c1
+     a cut through a buffer offers 1,020 to 1,070              corner.                                         to c3
+     tracks against the 1,360 to 1,460 wires that
+     run o2 counted.
+C2   An RTL change for a path the outline cannot     high      The RTL does not change. Synthesis of the       netlist checksum in the
+     close would move both signed-off layouts and              derivative must give release 1.4's netlist      derivative's synthesis step;
+     break the byte-equal netlist.                             byte for byte, or the flow stops.               record checks of releases 1.4
+                                                                                                               and 1.5 in make signoff
+C3   A review placed after the floorplan trials.     medium    The plan was given to its reviewer before the   this section (the findings
+                                                               first trial. Its findings arrived after trials  arrived after trials c1 to
+                                                               c1 to c3, and each is answered by the layout    c3, which were not held)
+                                                               that follows them.
+C4   A core at 1.6:1 gives a die of 1.579:1, and     medium    The die is 1.600:1 (511 rows of 4,136 sites,    target check and utilization
+     the own checks' windows are the 52% block's.              32,394 um2). The own checks read their windows  check of the derivative's
+                                                               from the configuration (56 to 64% starting,     build
+                                                               72% placed).
+D1   The plan gave the cut through a buffer pair     high      The plan counts a cut through a buffer as the   guides of c2 across x = 63.4
+     1,130 tracks, but a line through a buffer                 band above it and M6 over it (850), and names   um; overflow by layer of the
+     crosses only the band above it (570) and M6               the eastern buffer as the tightest cut.         chosen layout (open, README)
+     over it (280). c2 counts 806 nets at x = 63.4
+     um, 95% of 850, where c1 and c2 overflowed.
+D2   The drop analysis charges each buffer its       high      The plan gives the buffers' Liberty power and   sign-off power and drop checks
+     Liberty clock power (19.4 mW for the four in              the bump rows. The drop is judged on every      on the chosen layout
+     the corner), the lowest VSS bump row lies at              routed trial, and the corner's grid is set
+     y = 40 um above them, and c2 thins the M6                 from that check.
+     straps and band stacks over them. The flow's
+     own drop on c2 read 5.78% VDD and 5.68% VSS.
+D3   c2's clk domain skew is 83.0 ps at SS: the      high      The macro clock pins of the derivative are      own clock report at SS and FF
+     corner's region buffers arrive at 226.9 ps                built 15 ps early in place of 25 ps             of the chosen layout
+     against 309.9 ps for the latest core flop.                (``MACRO_CLOCK_EARLY``), a setting of the
+                                                               derivative alone.
+D4   The plan gave a 58 to 62% window and a 70%      medium    The plan and the configuration both use 56 to   target check of the
+     ceiling, the configuration 56 to 64% and 72%.             64% and 72%, the block's rule of 4 and 8        derivative's build
+                                                               points about the new target.
+D5   c2 was taken without the review, and the plan   medium    The plan's grid section names the grid that     this section; plan section 6
+     still described the dense buffer grid.                    the chosen layout uses.
+D6   The plan called the die the smallest on the     low       Reworded: the grid point nearest 60% at 1.6:1,  none (document text)
+     grid that meets the targets (510 rows also                the locked limit's own derivation. The
+     pass), and the farthest buffer clock pin                  farthest clock pin is given as 218 um.
+     lies 218 um from the clock pin, not 250 um.
+===  ==============================================  ========  ==============================================  ==============================
