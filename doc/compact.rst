@@ -111,7 +111,8 @@ west (x = 2.16 to 34.88 um) and 2 and 3 east of them (x = 34.88 to
 lane logic and the bank crossbar of the installer sit in the 15.07 um
 band above the pairs and east of pair 2 and 3, where all four buffer
 words meet. The fill register, the predecoder and the compactor fill the
-rows under the tier east of the pairs (x = 67.6 to 225.5 um).
+rows under the tier east of the pairs (x = 67.6 to 225.5 um). The layout
+raises the pairs off the south edge (section 9).
 
 The west column beside the tier holds the region tracker, the control
 registers, the counters and the clock divider, with the AXI4-Lite and
@@ -209,7 +210,9 @@ charges each its Liberty clock power (2.42 mW a clock pin at 900 MHz,
 to watch. The corner also lies below the lowest VSS bump row (y = 40 um)
 of the bump script. The drop is measured by the sign-off's drop check on
 every routed trial. The bump feed points
-are regenerated for the new die by ``scripts/bump_sources.py``.
+are regenerated for the new die by ``scripts/bump_sources.py``. The
+layout thins the M6 straps over the buffers and raises the buffers
+across the VSS bump row (section 9).
 
 7 Clock tree, scan and spares
 =============================
@@ -220,7 +223,9 @@ farthest corner of the core about 250 um, against 270 um in release 1.4,
 so the insertion limits keep their margin. The skew of the clk domain
 counts the macro clock pins, which are built early, so it is judged on
 every routed trial beside the insertion delay. The tree builder, its buffers and its layers are
-release 1.4's. Scan swaps and stitches 16 chains by location after the
+release 1.4's; the layout changes its slew aim and the macro clock
+pins' offset (section 9), because the margin foreseen here was not
+there. Scan swaps and stitches 16 chains by location after the
 first global placement as before, with core flops at both ends of each
 chain. The spare clusters are placed by ``flow/spare_cells.tcl`` on a
 grid over the free rows that it finds by query, so they follow the new
@@ -238,3 +243,35 @@ pairs fail on the cut through them or on the read paths to bank 3 (about
 130 um from the lane logic against 80 um in release 1.4), the second
 floorplan is the file of four buffers in the west column beside the tier,
 with the tracker and control logic moved under its foot.
+
+9 As built
+==========
+
+The layout (run c7, ``runs/c1_to_c7_compact_floorplan.rst``) differs from
+the plan above in four settings of the derivative alone, each found by a
+trial:
+
+- The region buffers' M6 straps are at 5.4 um and their M7 at 2.7 um
+  (``BUFFER_GRID = open_m6``), as in the 1 GHz grade, because M6 is the
+  only horizontal layer over a buffer and the words of the western pair
+  cross the eastern one there (run c2: overflow 194 to 101 tracks).
+- The two pairs stand 12 rows below the tier, from y = 14.0 to 42.0 um,
+  with 11.9 um of rows under them and 3.2 um of band above them, so that
+  the VDD bump row at y = 20 um and the VSS row at y = 40 um cross them
+  as in release 1.4. On the south edge (run c2) the drop on VSS was
+  2.81% at region buffer 0; raised (run c6) it is 1.57%. The band's
+  logic moves east of the pairs and under them.
+- The macro clock pins are built 15 ps early in place of 25 ps
+  (``MACRO_CLOCK_EARLY``), which took the clk domain skew from 83.0 to
+  72.4 ps with the buffers in the corner nearest the tree's south-west
+  branches.
+- The clock tree aims at a slew of 40 ps at the registers in place of
+  50 ps. At 50 ps the denser rows gave a tree of up to ten levels whose
+  latest core flops, behind the installer queue entries' clock gates,
+  arrived at 375.8 ps at SS (run c6); at 40 ps the tree has up to eight
+  levels, the core flops arrive at 288.8 to 339.0 ps and the clk domain
+  skew is 50.2 ps.
+
+Global routing ends 285 tracks over capacity, which stays open (the
+overflow runs against the cut through the eastern buffer, as section 5
+foresaw at 94% of its tracks, and the channel mouths of banks 2 and 3).

@@ -709,3 +709,71 @@ draws 109.77 mW in all (98.74 mW), of which 95.75 mW is in the macros,
 and the worst drop inside the block is 1.55% on VSS (1.16%), all from run
 s33. A chip's grid must leave room for the higher current, and the
 block's own drop adds to the chip's.
+
+16 Release 1.6, the area-reduced derivative
+===========================================
+
+Release 1.6 is release 1.4's block, ``menkib_rpf``, in a smaller outline.
+The function, the register map, the clocks, the 900 MHz budgets of
+section 4 and the harness of section 4.1 are unchanged, and the netlist
+of synthesis is release 1.4's byte for byte. The module and its ports
+keep their names, so a chip instantiates the derivative as it does
+release 1.4 and takes its views in place of release 1.4's. ``make
+GRADE=compact views`` writes them into ``build/compact/views``.
+
+What changes for the chip is given in the following table. The figures
+are those of run s36 (``runs/s35_to_s37_release_1_6.rst``), whose layout
+equals run c7 byte for byte.
+
+==========================  ==========================  ==========================
+Item                        Release 1.4                 Release 1.6, derivative
+==========================  ==========================  ==========================
+Die                         244.512 x 152.82 um,        227.664 x 142.29 um,
+                            37,366.3 um2                32,394.3 um2 (13.3% less),
+                                                        1.600:1
+Pins                        North 154 on M5, south      the same edges, layers
+                            568 on M5, west 141 on M4   and order (the sign-off's
+                                                        frozen check); positions
+                                                        scaled to the shorter
+                                                        edges: least pitch 0.48
+                                                        um north, 0.288 um south,
+                                                        0.672 um west, the west
+                                                        pins from 43.3 to 139.8 um
+LEF                         release 1.2's               new outline and pin
+                                                        positions; 20 VDD and 21
+                                                        VSS shapes on M9 against
+                                                        22 and 22; pin layers,
+                                                        directions and uses and
+                                                        the obstruction layers
+                                                        equal release 1.4's
+Liberty, SS and FF          minimum period of ``clk``   1,075.4 ps at SS and
+                            1,068.2 ps at SS and        767.7 ps at FF, margins
+                            733.6 ps at FF              measured at the block's
+                                                        budgets
+Clock report of the views   core flops 257.0 to         core flops 259.7 to
+                            301.7 ps at SS, control     310.0 ps at SS, control
+                            flops 263.4 to 267.3 ps     flops 272.6 to 278.1 ps
+Spare list                  1,430 spares in 55          1,404 spares in 54
+                            clusters                    clusters
+Bump feed points            ``signoff/bumps.toml``      ``signoff/bumps_compact.toml``,
+                                                        written by
+                                                        ``scripts/bump_sources.py``
+                                                        for the new die
+==========================  ==========================  ==========================
+
+The level-above table of section 4.1 passes all 48 figures at the block's
+budgets: the worst port group at SS is the L2 inputs, at +91.9 ps of
+setup (release 1.4: +52.1 ps), and at FF the control inputs, at +16.2 ps
+of hold (+13.6 ps). The views read at most 0.9 ps above flat timing.
+
+The macros draw the same power in less area. At the sign-off's power
+corner the derivative leaks 2.947 mW (release 1.4: 2.917 mW) and draws
+99.35 mW in all (98.74 mW), of which 86.90 mW is in the macros, and the
+worst drop inside the block is 1.57% (9.89 mV) on VSS and 1.21% on VDD
+(1.16% worst), from run s36. The bump feed points of the derivative keep
+release 1.4's pattern on the smaller die, with a VDD row at y = 20 um and
+a VSS row at y = 40 um across the region buffers; a chip that moves them
+must run the drop again, as the region buffers' corner is the block's
+densest current (run c2 read 2.81% with the buffers below the VSS row).
+The chip's power density under the block rises by the 13% of area that
+it loses.

@@ -844,3 +844,92 @@ g24 found. What is left is M6 demand over region buffer 1 and over the
 tier's pin edges (``runs/o1_to_o4_overflow_1ghz.rst``). The grade's
 releases of earlier function (1.0 to 1.3.1) are not rebuilt by ``make
 signoff``; ``make signoff-releases`` judges them, last in run s30.
+
+10 Release 1.6, the area-reduced derivative
+===========================================
+
+Release 1.6 is the 900 MHz block of release 1.4 in an outline 13% smaller,
+``menkib_rpf_compact``, for a chip that places 128 engines. The RTL, the
+bench, the 900 MHz constraints, the ports, their edges and their order do
+not change: synthesis of the derivative must give release 1.4's netlist
+byte for byte (its SHA-256 is checked in the synthesis step), and the
+derivative is laid out from it under its own locked limits, which are
+those of the block with the die at most 32,500 um2. Releases 1.4 and 1.5
+stay as they were and are built and judged beside it by ``make signoff``.
+The derivative's floorplan plan is ``doc/compact.rst`` and its review the
+design review, section 10. Its build inputs are those of commit
+``385d5bc``, and ``make GRADE=compact`` builds it in ``build/compact``.
+
+10.1 Layout
+-----------
+
+The die is 227.664 x 142.29 um (32,394.3 um2, 1.600:1), the core 511 rows
+of 4,136 sites (223.344 x 137.97 um, 30,814.8 um2), against 244.512 x
+152.82 um (37,366.3 um2) for release 1.4. The starting utilization is
+60.1% of the core, and 68.9% routed (own utilization check), with the
+standard cells at 49.1% of the core outside the macros (38.0% in release
+1.4). The tier of sixteen SRAMs lies in the north-east with 16 um
+channels, the four region buffers stand as two facing pairs in the
+south-west corner with the L2 request pins under them, and the fill pins
+run along the south edge east of them. The derivative's own settings are
+``flow/config_compact.mk`` and ``flow/compact/``: the outline, the pin,
+macro and tier scripts, M6 straps at 5.4 um over the region buffers, the
+band's stacks fed by M3, the macro clock pins 15 ps early in place of
+25 ps, and a clock-tree slew aim of 40 ps in place of 50 ps. Seven
+floorplan trials chose it (runs c1 to c7,
+``runs/c1_to_c7_compact_floorplan.rst``); the layout is run c7.
+
+The worst slack of each mode and corner is given in the following table
+beside release 1.4 (run s30), from the sign-off's slack check (run s36).
+
+======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  Setup 1.4   Setup 1.6   Hold 1.4    Hold 1.6
+======  ======  ==========  ==========  ==========  ==========
+func    SS      +48.4 ps    +36.5 ps    +32.6 ps    +35.6 ps
+func    TT      +205.6 ps   +217.5 ps   +24.0 ps    +23.3 ps
+func    FF      +288.6 ps   +288.1 ps   +14.3 ps    +14.8 ps
+shift   SS      +4,787 ps   +4,826 ps   +32.6 ps    +35.6 ps
+shift   TT      +4,845 ps   +4,869 ps   +24.0 ps    +23.3 ps
+shift   FF      +4,876 ps   +4,890 ps   +14.3 ps    +14.8 ps
+======  ======  ==========  ==========  ==========  ==========
+
+The worst setup path at SS runs from region buffer 0's read data into the
+clock-gate enable of ``u_installer.g_queue[0].g_entry[8]``. The layout
+holds 62,745 standard cells, none SLVT, 33.3% LVT and 66.7% RVT, with
+hold buffers at 8.85% of cell area. Global routing ends 285 tracks over
+capacity (M2 48, M3 1, M4 133, M6 103), against 296 for release 1.4, and
+detailed routing ends with no violation.
+
+10.2 Sign-off
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+``385d5bc`` beside the locked limits (run s36,
+``runs/s35_to_s37_release_1_6.rst``). It rebuilt the 900 MHz block to run
+s30's DEF, the 1 GHz grade to run h3's and the derivative to run c7's,
+byte for byte, and gave SIGNOFF PASS for ``signoff/menkib_rpf.toml``,
+``signoff/menkib_rpf_1ghz.toml`` and ``signoff/menkib_rpf_compact.toml``,
+29 checks each with the lock compared, every own check passing on all
+three layouts, and ``make signoff: PASS``, in 1 h 15 min. An earlier run
+of the same commit (s35) passed too but lay away from the locked limits,
+so its lock checks compared nothing, and it does not stand for the
+release. The derivative's figures are now recorded in
+``runs/signoff.csv``: setup +36.5 ps, hold +14.8 ps, total power
+99.35 mW (leakage 2.947 mW, macros 86.90 mW), drop 1.57% on VSS, wire
+732,570 um, die 32,394.3 um2. ``signoff run
+signoff/menkib_rpf_compact.toml --release`` on that build (run s37), with
+the locked limits beside it, gave SIGNOFF PASS with 30 checks, the lock
+(3 of 3 items) and the record (26 of 26 figures) included, so release 1.6
+is signed off. Its release commit is the commit that records CI on these
+records; its layout's build inputs are those of ``385d5bc``, and the
+commits after it change documents and run records alone. CI of the records commit had not run when this was written.
+
+10.3 Open
+---------
+
+Global routing of the derivative ends 285 tracks over capacity, against
+the requirement of none, after seven floorplan trials; the best, 101
+tracks, failed the drop and the skew (``signoff/pending``, row
+``compact_global_route_overflow``). Releases 1.0 to 1.3.1 and the
+metal-only attempt were not judged for this release; ``make
+signoff-releases`` last judged them in run s30.

@@ -12,7 +12,7 @@ with a record of its own where one was written. Timing is at the slow corner
 uncertainty, scan flops and clock gates in, and ideal clocks before the
 clock tree. From r4 on, the routed figures are the sign-off command's own
 timing (slack check, extracted parasitics) where it was run, and the flow's
-final report otherwise (r1, r3, q1, f1 to f4, f7). Hold is the worst hold slack at the
+final report otherwise (r1, r3, q1, f1 to f4, f7, c2, c5, c6). Hold is the worst hold slack at the
 fast corner after the tree. Overflow is the routing-grid estimate of the
 congestion step, DRC the router's violation count. Area is standard-cell
 area without macros, taps or fill.
@@ -82,6 +82,12 @@ t1     release 1.4 at 1 GHz        routed      -61.5    -13,949   +14.3      -- 
 h1     1 GHz flow, SLVT views      fill        +2.4     --        --         419       0      --        ``h1_to_h3_grade_1ghz.rst``
 h2     h1, flavor step             routed      +39.9    0         +13.9      598       0      --        ``h1_to_h3_grade_1ghz.rst``
 h3     h2 with o4's floorplan      routed      +43.6    0         +14.7      95        0      9,171     ``h1_to_h3_grade_1ghz.rst``
+c1     derivative, plan's floor    global rt   +22.8    --        +10.0      194       --     --        ``c1_to_c7_compact_floorplan.rst``
+c2     c1, open M6 on buffers      routed      +37.2    0         +15.2      101       0      --        ``c1_to_c7_compact_floorplan.rst``
+c3     c2, buffers 2, 3 west       global rt   +19.5    --        +10.1      171       --     --        ``c1_to_c7_compact_floorplan.rst``
+c5     c2, macro clocks -15 ps     routed      +35.9    0         +16.3      182       0      --        ``c1_to_c7_compact_floorplan.rst``
+c6     c5, buffer pairs raised     routed      +42.6    0         +15.2      347       0      --        ``c1_to_c7_compact_floorplan.rst``
+c7     c6, tree slew aim 40 ps     routed      +36.5    0         +14.8      285       0      9,160     ``c1_to_c7_compact_floorplan.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
@@ -202,6 +208,19 @@ s34    h3      PASS, 30 passed              none; ``signoff run --release`` of
                                             ``menkib_rpf_1ghz.toml`` on the build of s33,
                                             lock and record included
                                             (``s33_s34_release_1_5.rst``)
+s35    s30,    PASS, 28 passed each         none; ``make signoff`` from a clean clone of
+       h3, c7  (block, 1 GHz, derivative)   ``385d5bc`` away from the locked limits, so
+                                            the lock checks compared nothing; not the
+                                            release run (``s35_to_s37_release_1_6.rst``)
+s36    s30,    PASS, 29 passed each         none; ``make signoff`` from a clean clone of
+       h3, c7  (block, 1 GHz, derivative)   ``385d5bc`` beside the locked limits, with
+                                            ``--record``, ending ``make signoff: PASS``;
+                                            the derivative's figures recorded
+                                            (``s35_to_s37_release_1_6.rst``)
+s37    c7      PASS, 30 passed              none; ``signoff run --release`` of
+                                            ``menkib_rpf_compact.toml`` on the build of
+                                            s36, lock and record included
+                                            (``s35_to_s37_release_1_6.rst``)
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1

@@ -47,6 +47,30 @@ menkib_rpf_1ghz,setup_slack_ns,0.043558
 menkib_rpf_1ghz,synth_cells,39837
 menkib_rpf_1ghz,timed_endpoints,44304
 menkib_rpf_1ghz,wire_length_um,713004
+menkib_rpf_compact,bench_dense_fill_absent_per_kcycle,0
+menkib_rpf_compact,bench_dense_fill_refused_per_kcycle,0
+menkib_rpf_compact,bench_dense_inst_stall_per_kcycle,5
+menkib_rpf_compact,bench_dense_lines_per_kcycle,1000
+menkib_rpf_compact,bench_dense_miss_refused_per_kcycle,0
+menkib_rpf_compact,bench_fill_lines_per_kcycle,1000
+menkib_rpf_compact,bench_installs_per_kcycle,3976
+menkib_rpf_compact,bench_mix2_lines_per_kcycle,996
+menkib_rpf_compact,bench_mix3_lines_per_kcycle,987
+menkib_rpf_compact,bench_pattern_5111_lines_per_kcycle,1000
+menkib_rpf_compact,bench_pattern_8000_lines_per_kcycle,1000
+menkib_rpf_compact,bench_records_per_kcycle,4000
+menkib_rpf_compact,cell_area_um2,9160.42
+menkib_rpf_compact,core_area_um2,30814.8
+menkib_rpf_compact,die_area_um2,32394.3
+menkib_rpf_compact,excepted_endpoints,0
+menkib_rpf_compact,exceptions,2
+menkib_rpf_compact,hold_slack_ns,0.014801
+menkib_rpf_compact,period_ns,1.111
+menkib_rpf_compact,power_mw,99.3519
+menkib_rpf_compact,setup_slack_ns,0.036508
+menkib_rpf_compact,synth_cells,39421
+menkib_rpf_compact,timed_endpoints,44302
+menkib_rpf_compact,wire_length_um,732569
 menkib_rpf_eco_all,bench_dense_fill_absent_per_kcycle,0
 menkib_rpf_eco_all,bench_dense_fill_refused_per_kcycle,0
 menkib_rpf_eco_all,bench_dense_inst_stall_per_kcycle,5
