@@ -158,7 +158,20 @@ with the locked limits beside it and the figures that s36 recorded, from
 Under the release bars the lock check passed (3 of 3 items) and the
 record check matched all 26 recorded figures.
 
-4 Unchecked
+4 CI
+====
+
+``.ci/run`` ran with an empty HOME in a clean clone of ``01ee422`` (the
+records of runs s35 to s37) on a quiet machine, from 19:23, and passed 19
+of 19 steps in 353 s, packages included: the rtl lane (lock, design,
+bench, coverage and mutants in 306 s, the 20 seeds, the tree check, the
+counter proof, the verdict's self test), the block's, the 1 GHz grade's
+and the derivative's flows through placement with their early sign-off
+and target checks side by side. The clone lay away from the locked
+limits, so its lock checks compared nothing; runs s36 and s37 compared
+them.
+
+5 Unchecked
 ===========
 
 None of the runs judged releases 1.0 to 1.3.1 or the metal-only attempt,
