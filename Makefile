@@ -118,12 +118,12 @@ $(NETLIST): $(STAMPS)/synth.key
 	@cat $(BUILD)/synth/units.rpt
 	$(NETLIST_CHECK)
 
-# The derivative is laid out from release 1.4's netlist, so its own
-# synthesis must give that netlist byte for byte
-RELEASE_1_4_NETLIST_SHA256 := e8a5ff9a9be404f65192f6d546dc201123dcde79b7b654b020e0a1059cb14b7f
+# The derivative is laid out from the block's netlist of release 1.7, so its
+# own synthesis must give that netlist byte for byte
+RELEASE_1_7_NETLIST_SHA256 := 979314bb85fa5e6b34aded93a708666d7efbe9b1bc854997089fcc1a5318ec6b
 ifeq ($(GRADE),compact)
-NETLIST_CHECK = @echo "$(RELEASE_1_4_NETLIST_SHA256)  $(NETLIST)" | sha256sum --check --quiet \
-  || { echo "Netlist differs from release 1.4's synthesis"; rm -f $(NETLIST); exit 1; }
+NETLIST_CHECK = @echo "$(RELEASE_1_7_NETLIST_SHA256)  $(NETLIST)" | sha256sum --check --quiet \
+  || { echo "Netlist differs from the block's synthesis of release 1.7"; rm -f $(NETLIST); exit 1; }
 endif
 
 synth: $(NETLIST)

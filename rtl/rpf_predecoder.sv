@@ -136,6 +136,12 @@ module rpf_predecoder
   logic [511:0] fill_data;
   logic [4:0]   fill_tag;
   logic         fill_clk;
+  logic         fill_ready_reg;
+
+  // Ready falls in the first cycle of a core reset, when the register still
+  // holds its value from before it, so that no line is taken at the edge at
+  // which the reset acts.
+  assign l2_fill_ready = fill_ready_reg & ~core_reset;
 
   assign fill_take = l2_fill_valid & l2_fill_ready;
 
@@ -384,9 +390,9 @@ module rpf_predecoder
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      l2_fill_ready <= 1'b0;
+      fill_ready_reg <= 1'b0;
     end else begin
-      l2_fill_ready <= ready_next;
+      fill_ready_reg <= ready_next;
     end
   end
 

@@ -245,19 +245,26 @@ module rpf_region_tracker
     end
   end
 
+  logic miss_ready_reg;
+
   // A miss taken now allocates at the next edge, so it holds one of the
   // slots counted here.
   assign ready_next = ~sweep_busy & ((free_next >= 4'd2) | ((free_next == 4'd1) & ~miss_take));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      in_use     <= '0;
-      miss_ready <= 1'b0;
+      in_use         <= '0;
+      miss_ready_reg <= 1'b0;
     end else begin
-      in_use     <= in_use_next;
-      miss_ready <= ready_next;
+      in_use         <= in_use_next;
+      miss_ready_reg <= ready_next;
     end
   end
+
+  // Ready falls in the first cycle of a core reset, when the register still
+  // holds its value from before it, so that no miss is taken at the edge at
+  // which the reset acts.
+  assign miss_ready = miss_ready_reg & ~core_reset;
 
   assign slots_in_use = in_use;
 
@@ -309,6 +316,12 @@ module rpf_region_tracker
   logic [4:0]            next_tag;
   logic [1:0]            next_step;
   logic                  request_clk;
+  logic                  req_valid_reg;
+
+  // Valid falls in the first cycle of a core reset, so that the L2 takes no
+  // request at the edge at which the reset acts. The handshake terms below
+  // use the gated valid.
+  assign l2_req_valid = req_valid_reg & ~core_reset;
 
   assign request_step_last = request_step == 2'd3;
   assign request_continue  = l2_req_valid & ~request_step_last;
@@ -338,9 +351,9 @@ module rpf_region_tracker
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      l2_req_valid <= 1'b0;
+      req_valid_reg <= 1'b0;
     end else if (request_advance) begin
-      l2_req_valid <= next_valid;
+      req_valid_reg <= next_valid;
     end
   end
 
