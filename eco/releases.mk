@@ -8,6 +8,13 @@
 # applies the patches of eco/ for release 1.3 and swaps flavors for 1.3.1,
 # and checks each start by its checksums. A clone without that history
 # cannot build them.
+#
+# From release 1.7 on the tree's RTL gates three handshake outputs with the
+# core reset, so it no longer holds release 1.3. The tree check and make
+# signoff-releases, which judges release 1.3.1 against the tree's RTL and
+# synthesis, run at commit d73e5a4, the last whose rtl/ and synthesis are
+# those of release 1.3. Neither CI nor make signoff runs them. make r12 is
+# still part of make signoff, as the start of the block's frozen abstract.
 RELEASE_CHAIN = a4967618813cb754c6e4b6565a1e3ac3a311c223
 CHAIN_WORK    = $(CURDIR)/build/release_chain
 CHAIN_MAKE    = $(MAKE) --no-print-directory -C $(CHAIN_WORK)

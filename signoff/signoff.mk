@@ -107,7 +107,6 @@ signoff_grade = \
 signoff: signoff-builds
 	@mkdir -p build; failed=""; opened=""; \
 	$(call signoff_grade,,900,build); \
-	$(call signoff_step,tree-check,$(MAKE) --no-print-directory tree-check); \
 	$(call signoff_step,counter-proof,$(MAKE) --no-print-directory counter-proof); \
 	$(call signoff_run,block,signoff/menkib_rpf.toml,$(SIGNOFF_FLAGS)); \
 	$(call signoff_grade,-1ghz,1ghz,build/grade_1ghz); \
@@ -120,7 +119,8 @@ signoff: signoff-builds
 # of releases 1.0 and 1.3.1, the metal-only attempt at release 1.3 with its
 # slack check, the own checks of release 1.3.1, and its whole sign-off,
 # judged with the tree's design and synthesis. They stay apart from make
-# signoff, whose time they would double.
+# signoff, whose time they would double, and run at commit d73e5a4, whose
+# RTL is that of release 1.3 (eco/releases.mk).
 signoff-release-builds:
 	@mkdir -p build
 	@$(call signoff_build,r10,r10) \
