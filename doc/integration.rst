@@ -50,9 +50,9 @@ divider's gate is short.
 Both resets are synchronous and active low, and each is registered at its
 pin before it fans out. ``rst_n`` (core reset, on ``clk``) resets the whole
 block, the control domain included. ``axi_aresetn`` (control reset, on
-``ctl_clk``) resets only the control port and ``CTRL``, while the engine
-and its counters keep running. The two may be asserted and released in any
-order.
+``ctl_clk``) resets only the control port, ``CTRL`` and ``SCRATCH``, while
+the engine and its counters keep running. The two may be asserted and
+released in any order.
 
 ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must be sampled low
 at two successive ``clk`` edges at least, so that the control domain sees a

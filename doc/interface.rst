@@ -101,17 +101,20 @@ a full ``ctl_clk`` period.
 Let the port sample ``rst_n`` low at edge *a* and high again at edge *b*.
 The reset acts at edges *a*\ +1 to *b*, where every register of the core
 domain loads its reset value, and normal operation starts at edge *b*\ +1.
-The divider's gate is held open from edge *a*\ +1 on, so the control
-domain loads its reset values at every ``ctl_clk`` edge in that range, the
-first being *a*\ +1 or *a*\ +2. ``rst_n`` must therefore be sampled low at
-two successive edges at least.
+The divider's gate is held open from edge *a*\ +1 on, and the control
+domain takes the core reset into a ``ctl_clk`` register, so it loads its
+reset values at every ``ctl_clk`` edge from *a*\ +2 (*a*\ +3 when
+``ctl_phase`` is low in cycle *a*\ +1) to *b*\ +1. ``rst_n`` must
+therefore be sampled low at two successive edges at least. After a reset
+of two edges with ``ctl_phase`` low in cycle *a*\ +1, the core uses the
+earlier ``CTRL`` in cycle *b*\ +1, and ``CYCLES`` does not count that
+cycle if ``COUNT_EN`` was 0.
 
 The lookup response outputs and the AXI ready and valid outputs are the
 AND of their registers with the inverted reset register of their domain.
-The lookup outputs fall in cycle *a*\ +1. The control domain takes the
-core reset into a ``ctl_clk`` register, so its outputs fall one
-``ctl_clk`` edge later, and a control transfer that completes before then
-is cancelled with the rest of the control state. ``miss_ready``,
+The lookup outputs fall in cycle *a*\ +1. The AXI outputs fall with the
+reset of the control domain, and a control transfer that completes before
+then is cancelled with the rest of the control state. ``miss_ready``,
 ``l2_req_valid`` and ``l2_fill_ready`` are registers that the reset
 clears, not gated with the reset register: they still carry the values
 loaded at edge *a* in cycle *a*\ +1 and fall in cycle *a*\ +2, and a miss,
@@ -161,11 +164,12 @@ again at ``ctl_clk`` edge *B*. The control domain's reset acts at the
 ``ctl_clk`` edges from *A*\ +2 to *B*, and normal operation starts at
 *B*\ +2. Every AXI ready and valid output is gated with the reset register,
 so it is low in every ``ctl_clk`` period that ends at a reset edge
-(*A*\ +2 to *B*) and no control transfer completes at such an edge, and ``CTRL`` returns to 0x0000000F at edge
-*A*\ +2. The rest of the block keeps running, and the counters are neither
-cleared nor stopped by the reset. A write of ``COUNT_CLR`` that committed at
-edge *A* or earlier has cleared them, whether or not its response was
-given, and one that would commit at edge *A*\ +2 or later is discarded.
+(*A*\ +2 to *B*) and no control transfer completes at such an edge.
+``CTRL`` returns to 0x0000000F and ``SCRATCH`` to 0 at edge *A*\ +2. The
+rest of the block keeps running, and the counters are neither cleared nor
+stopped by the reset. A write of ``COUNT_CLR`` that committed at edge *A*
+or earlier has cleared them, whether or not its response was given, and
+one that would commit at edge *A*\ +2 or later is discarded.
 Edges *A* and *B* are ``ctl_clk`` edges and are numbered, like every edge
 here, in ``clk`` edges.
 
@@ -216,10 +220,12 @@ answered with ``lkp_hit``, ``lkp_type`` and ``lkp_target`` all 0.
 
 The records of a region are returned by every lookup sampled at edge
 *c*\ +12 or later, where edge *c* accepts the region's last line on the
-fill bus, provided that no bank queue is full in that time. They stay
-visible until a later install into the same bank, set and way replaces
-them. A bank that lookups take every cycle receives no install, its queue
-fills and the installer stops, so the 12-cycle bound does not hold then.
+fill bus, provided that no bank queue has been full since the region
+buffers were last empty. They stay visible until a later install into the
+same bank, set and way replaces them. A bank that lookups take every cycle
+receives no install, its queue fills and the installer stops. A stopped
+installer leaves records in the region buffers, and these drain only while
+fewer than four records a cycle arrive. No record is lost.
 
 4 BTB miss
 ==========
@@ -353,14 +359,20 @@ CTRL      5       RETURN_OFF      0      1: records of type 6 (return) are disca
                                          entering a bank queue (section 8.6). From release 1.3
 CTRL      31:6    --              0      Read as 0
 STATUS    0       sweep           1      1 from core reset until the sweep ends
+STATUS    7:1     --              0      Read as 0
 STATUS    15:8    slots in use    0      Bit 8 + *s* is 1 while slot *s* is in use
+STATUS    31:16   --              0      Read as 0
 ========  ======  ==============  =====  ==========================================================
 
 A write of ``CTRL`` commits at the ``ctl_clk`` edge at which
 ``axi_bvalid`` rises, and the core domain uses the new value from the core
 edge that coincides with that edge at the latest, so before the write
 response handshake. Section 8.6 gives the exact edge for ``INSTALL_EN``
-and ``RETURN_OFF``. Bits 3 to 0 and bit 5 are written with
+and ``RETURN_OFF``. With *E* the commit edge, a miss accepted at edge *E*
+or later is judged under the new ``MISS_EN``, a lookup sampled at edge
+*E*\ +1 or later is answered under the new ``LOOKUP_EN``, and the events
+of cycle *E*\ +1 and later count under the new ``COUNT_EN``. Earlier ones
+use the old value. Bits 3 to 0 and bit 5 are written with
 ``axi_wstrb[0]``. Release 1.2 has no ``RETURN_OFF``: its bit 5 reads 0 and
 a write of it has no effect.
 
@@ -380,16 +392,24 @@ at the core edge that coincides with the ``ctl_clk`` edge at which the write
 commits (the clearing edge), and writes bits 3 to 0 as any write does. The
 clear wins over counting, so the events of the cycle that ends at the
 clearing edge are lost, and the events of every later cycle count from 0
-under the new ``COUNT_EN``. A counter read whose data is loaded at the
-clearing edge or earlier returns the count from before the clear, and one
-loaded later returns the count since the clear. The outcome is fixed by
-these edges, and a master with a counter read outstanding while its
-clearing write commits can get either value. A read whose address is sent
-after the clearing write's response returns the count since the clear.
+under the new ``COUNT_EN``. ``MISSES``, ``MISS_TRACKED`` and ``MISS_OFF``
+count a miss, and ``LINES`` and ``FILLS_DROP`` a fill, in the cycle after
+the edge that accepts it, so one accepted at the clearing edge counts after
+the clear. ``REQUESTS`` counts a request in the cycle that ends at its
+handshake, and ``LOOKUPS``, ``HITS`` and ``MULTI_HITS`` count a lookup in
+the cycle in which it is answered.
 
-When the block is idle (no slot in use, every queue empty) and
-``COUNT_EN`` has been 1 since the last core reset, the counters obey these
-relations:
+A counter read whose data is loaded at the clearing edge or earlier
+returns the count from before the clear, and one loaded later returns the
+count since the clear. The outcome is fixed by these edges, and a master
+with a counter read outstanding while its clearing write commits can get
+either value. A read whose address is sent after the clearing write's
+response returns the count since the clear.
+
+When the block is idle (no slot in use, every queue empty), ``COUNT_EN``
+has been 1 since the last core reset, and every clear since then was
+written while the block was idle, the counters obey these relations,
+counted from the last reset or clear:
 
 - ``REQUESTS`` is four times the number of misses that took a slot.
 - ``LINES`` + ``FILLS_DROP`` is the number of fills accepted.
@@ -504,6 +524,8 @@ The following table gives the outcome of fills with each kind of tag.
 Fill                                           Outcome
 =============================================  ===========================================================
 Tag with its outstanding bit set               Taken as that slot's line, bit cleared, ``LINES``
+Fill accepted at the edge that takes its       Taken as that slot's line, ``LINES``
+request
 Tag of a slot not in use                       Dropped, ``FILLS_DROP``
 Tag of a line of a slot in use that has not    Dropped, ``FILLS_DROP``
 been requested yet
@@ -534,11 +556,14 @@ Write of ``CTRL`` while the engine runs        The new value is used no later th
                                                section 7.3
 Write of ``CTRL`` with ``axi_wstrb[0]`` 0      ``CTRL`` is unchanged and no counter is cleared, because
                                                all its bits lie in byte 0. The response is OKAY.
-Clearing write and a counter event in one      The event is lost. The counter is 0 after the clearing
-cycle                                          edge and counts from the next cycle (section 7.4).
+Clearing write and an event counted in the     The event is lost. The counter is 0 after the clearing
+cycle that ends at the clearing edge           edge and counts from the next cycle (section 7.4).
 Clearing write and a counter read              The pre-clear count if the read data is loaded at the
                                                clearing edge or earlier, whenever its data handshake
                                                comes, else the count since the clear
+Read of ``CTRL`` or ``SCRATCH`` whose data is  The value from before the write
+loaded at the edge at which a write to it
+commits
 Access at offsets 0x005 to 0x007               Refused with SLVERR, reads 0 and writes nothing
 Write address and data in different cycles     Both are accepted, and the response follows the later one
 =============================================  ============================================================
@@ -603,9 +628,9 @@ and the sweep then clears the tier.
 ==============  ==================================================  ================================================
 Interface       During the reset                                    First access after it ends
 ==============  ==================================================  ================================================
-Fetch lookup    Lookups sampled at edges *a*\ -3 to *b* get no      The lookup sampled at edge *b*\ +1 is answered
+Fetch lookup    Lookups sampled at edges *a*\ -4 to *b* get no      The lookup sampled at edge *b*\ +1 is answered
                 response. ``lkp_resp_valid`` is low in cycles       at edge *b*\ +6, with no hit because the sweep
-                *a*\ +2 to *b*\ +5.                                 runs.
+                *a*\ +1 to *b*\ +5.                                 runs.
 BTB miss        ``miss_ready`` is low from cycle *a*\ +2. A miss    ``miss_ready`` rises when the sweep ends, no
                 accepted at edge *a*\ +1 or earlier is lost with    later than cycle *b*\ +260. A miss in its first
                 the regions.                                        cycle is accepted.
@@ -647,7 +672,8 @@ Control port    A transfer at edge *A*\ +2 is discarded. Ready and  A request pr
                 that end at edges *A*\ +2 to *B*\ +2, and a         *B*\ +4 at the earliest. A ``COUNT_CLR``
                                                                     write taken then clears at edge *B*\ +6.
                 response not yet given is not given. ``CTRL``
-                returns to 0x0000000F at edge *A*\ +2.
+                returns to 0x0000000F and ``SCRATCH`` to 0 at
+                edge *A*\ +2.
 Fetch lookup,   Unchanged, except that ``CTRL`` is back to all
 BTB miss, L2    enabled with ``RETURN_OFF`` 0 (section 8.6).
 Counters        Keep counting and are not cleared by the reset.

@@ -359,10 +359,10 @@ are 0. When ``lkp_resp_valid`` is low all three are 0.
 
 The records of a region are returned by every lookup sampled at edge
 *c*\ +12 or later, where edge *c* accepts the region's last line, provided
-that the installer is not stopped by a bank queue that lacks room in that
-time (section 4.6). The budget follows from the record
-queue: the line enters it behind at most 16 records, and the compactor moves
-four records a cycle (section 7.2).
+that no bank queue has been full since the region buffers were last empty
+(section 4.6). The budget follows from the record queue: the line enters it
+behind at most 16 records, and the compactor moves four records a cycle
+(section 7.2).
 
 4.9 Reset sweep
 ---------------
@@ -435,9 +435,9 @@ clears all sixteen counters at the core edge that coincides with the
 ``ctl_clk`` edge at which the write commits (the clearing edge). The other
 bits of ``CTRL`` are written as by any other write. ``COUNT_CLR`` is not
 stored and reads 0, and a write with bit 4 at 0 or with ``axi_wstrb[0]`` at
-0 clears nothing. The clear wins over counting: the events of the cycle
-that ends at the clearing edge are not counted, and the events of every
-later cycle count from 0 under the ``COUNT_EN`` just written.
+0 clears nothing. The cycle in which each counter counts its events, and
+so which events a clear loses, is given in the interface definition,
+section 7.4.
 
 A counter read and a clear meet at fixed edges. The read data is loaded at
 one ``ctl_clk`` edge and held until its data handshake, at that edge or
@@ -559,11 +559,17 @@ Edge             Event
 *c*\ +13         end of that lookup's R1, the record is in the queue snapshot
 ===============  ===========================================================
 
-The budget holds only while no bank queue is full, because the installer
-stops reading the ring while a bank queue lacks room (section 4.6). A line
-of 16 records enters the record queue only when the queue has room for all
-of it, so the rule that it waits behind at most 16 records also limits the
-record queue to 32 records. Its depth therefore lies between 16 and 32.
+The installer's budget assumes that it reads each record at the edge after
+its write, which needs empty region buffers. The installer stops reading
+the ring while a bank queue lacks room (section 4.6). A stopped installer
+leaves records in the region buffers, and these drain only while fewer
+than four records a cycle arrive, because the compactor writes four a cycle
+and the installer reads four. No record is lost, but every new record
+waits behind them, so the budget holds again only once the region buffers
+are empty (section 4.8). A line of 16 records enters the record queue only
+when the queue has room for all of it, so the rule that it waits behind at
+most 16 records also limits the record queue to 32 records. Its depth
+therefore lies between 16 and 32.
 
 7.3 Outline
 -----------
