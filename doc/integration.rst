@@ -61,14 +61,12 @@ at two successive ``clk`` edges at least, so that the control domain sees a
 After ``rst_n`` is released the block sweeps its tier for 256 cycles. In
 that time lookups are answered on schedule with no hit and ``miss_ready``
 is low, and ``miss_ready`` is high no later than 260 cycles after release.
-``miss_ready``, ``l2_req_valid`` and ``l2_fill_ready`` are registers that
-the reset clears, not gated with it, so they still hold their values in
-the cycle after ``rst_n`` is first sampled low, and a miss, request or
-line that completes at the next edge is discarded with the rest of the
-engine's state. ``l2_fill_ready`` is first high in the third cycle after
-release. The cycle-level timing of both resets is given in the interface
-definition, sections 2 and 9 (corrected as the release notes, section 6,
-give).
+``miss_ready``, ``l2_req_valid`` and ``l2_fill_ready`` are gated with the
+block's registered core reset, like the lookup outputs. They fall in the
+cycle after ``rst_n`` is first sampled low, and no miss, request or line
+completes at the edge that ends that cycle. ``l2_fill_ready`` is first
+high in the third cycle after release. The cycle-level timing of both
+resets is given in the interface definition, sections 2 and 9.
 
 3.1 L2 across a core reset
 --------------------------
@@ -77,9 +75,9 @@ The L2 must return or drop every line requested before a core reset within
 the 256-cycle sweep that follows it, or be reset with the engine. A fill in
 the sweep is taken and dropped, but one that comes later can be taken as a
 line of a new region whose request carries the same tag. For the same
-reason the L2 must answer each request once. When ``rst_n`` is asserted,
-``l2_req_valid`` can fall while a request waits for ``l2_req_ready``, and
-the L2 must treat that request as never made.
+reason the L2 must answer each request once. A request still waiting for
+``l2_req_ready`` when ``l2_req_valid`` falls in a core reset is withdrawn,
+and the L2 must treat it as never made.
 
 3.2 Control master across a core reset
 --------------------------------------

@@ -110,30 +110,25 @@ of two edges with ``ctl_phase`` low in cycle *a*\ +1, the core uses the
 earlier ``CTRL`` in cycle *b*\ +1, and ``CYCLES`` does not count that
 cycle if ``COUNT_EN`` was 0.
 
-The lookup response outputs and the AXI ready and valid outputs are the
-AND of their registers with the inverted reset register of their domain.
-The lookup outputs fall in cycle *a*\ +1. The AXI outputs fall with the
-reset of the control domain, and a control transfer that completes before
-then is cancelled with the rest of the control state. ``miss_ready``,
-``l2_req_valid`` and ``l2_fill_ready`` are registers that the reset
-clears, not gated with the reset register: they still carry the values
-loaded at edge *a* in cycle *a*\ +1 and fall in cycle *a*\ +2, and a miss,
-request or line that completes at edge *a*\ +1 is discarded with the rest
-of the engine's state (section 9.1). The data outputs are driven by
-registers alone and still carry the values loaded at edge *a* in cycle
-*a*\ +1. From cycle *a*\ +1 on the outputs are as the following table
-gives.
+The lookup response outputs, ``miss_ready``, ``l2_req_valid``,
+``l2_fill_ready`` and the AXI ready and valid outputs are the AND of their
+registers with the inverted reset register of their domain. Those of the
+core domain fall in cycle *a*\ +1, and no miss, request or line completes
+at edge *a*\ +1. The AXI outputs fall with the reset of the control domain,
+and a control transfer that completes before then is cancelled with the
+rest of the control state. The data outputs are driven by registers alone
+and still carry the values loaded at edge *a* in cycle *a*\ +1. From cycle
+*a*\ +1 on the outputs are as the following table gives.
 
 ============================  ============================================================
 Output                        Over a core reset
 ============================  ============================================================
-``lkp_*`` outputs             0 from cycle *a*\ +1 to cycle *b*\ +5 (gated with the
-                              reset register)
-``miss_ready``                Low from cycle *a*\ +2 until the sweep ends, high no later
+``lkp_*`` outputs             0 from cycle *a*\ +1 to cycle *b*\ +5
+``miss_ready``                Low from cycle *a*\ +1 until the sweep ends, high no later
                               than cycle *b*\ +260
-``l2_req_valid``              Low from cycle *a*\ +2 until a miss is accepted after the
+``l2_req_valid``              Low from cycle *a*\ +1 until a miss is accepted after the
                               sweep
-``l2_fill_ready``             Low from cycle *a*\ +2 to cycle *b*\ +2, high from cycle
+``l2_fill_ready``             Low from cycle *a*\ +1 to cycle *b*\ +2, high from cycle
                               *b*\ +3 (the record queue is empty; the queue's room flag
                               is itself a register that the reset clears, so the first
                               edge after the reset, *b*\ +1, still loads it low)
@@ -232,9 +227,9 @@ fewer than four records a cycle arrive. No record is lost.
 
 A miss is accepted at an edge that samples ``miss_valid`` and
 ``miss_ready`` high, and only accepted misses have an effect.
-``miss_ready`` is a register output. It is high only outside core reset and
-the sweep, and only when a slot is certain to be free for any miss that it
-accepts. ``MISSES`` counts every accepted miss.
+``miss_ready`` is high only outside core reset and the sweep, and only when
+a slot is certain to be free for any miss that it accepts. ``MISSES``
+counts every accepted miss.
 
 The region of a miss is PC[47:8], compared on all 40 bits, and its missed
 line is PC[7:6]. An accepted miss is dropped, and makes no request, in
@@ -269,9 +264,10 @@ waiting for ``l2_req_ready`` (section 9.1).
 =========
 
 A fill is accepted at an edge that samples ``l2_fill_valid`` and
-``l2_fill_ready`` high. ``l2_fill_ready`` is a register output, low in core
-reset and while the record queue has no room for another line. Lines of one
-region, and of different regions, may return in any order.
+``l2_fill_ready`` high. ``l2_fill_ready`` is low in core reset, in the two
+cycles after it (section 2.2), and while the record queue has no room for
+another line. Lines of one region, and of different regions, may return in
+any order.
 
 A fill whose tag has its outstanding bit set clears the bit, is counted in
 ``LINES`` and is predecoded as that slot's line. Slot *i* of the line is
@@ -631,16 +627,16 @@ Interface       During the reset                                    First access
 Fetch lookup    Lookups sampled at edges *a*\ -4 to *b* get no      The lookup sampled at edge *b*\ +1 is answered
                 response. ``lkp_resp_valid`` is low in cycles       at edge *b*\ +6, with no hit because the sweep
                 *a*\ +1 to *b*\ +5.                                 runs.
-BTB miss        ``miss_ready`` is low from cycle *a*\ +2. A miss    ``miss_ready`` rises when the sweep ends, no
-                accepted at edge *a*\ +1 or earlier is lost with    later than cycle *b*\ +260. A miss in its first
-                the regions.                                        cycle is accepted.
-L2 request      ``l2_req_valid`` is low from cycle *a*\ +2, also    No request until a miss is accepted after the
-                when a request was waiting for ``l2_req_ready``.    sweep.
-                Requests taken at edge *a*\ +1 or earlier are
-                forgotten.
-L2 fill         ``l2_fill_ready`` is low in cycles *a*\ +2 to       A fill presented in cycle *b*\ +2 is taken at
-                *b*\ +2. Lines accepted at edge *a*\ +1 or earlier  edge *b*\ +3, and during the sweep it is
-                are discarded.                                      dropped into ``FILLS_DROP``.
+BTB miss        ``miss_ready`` is low from cycle *a*\ +1. A miss    ``miss_ready`` rises when the sweep ends, no
+                accepted at edge *a* or earlier is lost with the    later than cycle *b*\ +260. A miss in its first
+                regions.                                            cycle is accepted.
+L2 request      ``l2_req_valid`` is low from cycle *a*\ +1. A       No request until a miss is accepted after the
+                request waiting for ``l2_req_ready`` is withdrawn   sweep.
+                in cycle *a*\ +1. Requests taken at edge *a* or
+                earlier are forgotten.
+L2 fill         ``l2_fill_ready`` is low in cycles *a*\ +1 to       A fill presented in cycle *b*\ +2 is taken at
+                *b*\ +2. Lines accepted at edge *a* or earlier are  edge *b*\ +3, and during the sweep it is
+                discarded.                                          dropped into ``FILLS_DROP``.
 Control port    Ready and valid outputs are low from cycle *a*\ +2  The first full ``ctl_clk`` period ends at edge
                 or *a*\ +3 to cycle *b*\ +3. Every outstanding      *b*\ +3. A request presented in it is accepted
                                                                     at edge *b*\ +5. A ``COUNT_CLR`` write taken

@@ -545,21 +545,20 @@ last of them.
 6 Corrections to the documents
 ==============================
 
-The interface definition, section 2.2, said that every ready and valid
-output is the AND of its register with the inverted reset register, and
-gave ``l2_fill_ready`` high again from cycle *b*\ +2 after a core reset.
-In the RTL of every release, ``miss_ready``, ``l2_req_valid`` and
-``l2_fill_ready`` are registers that the reset clears, not gated with
-it: they carry the value loaded at edge *a* in cycle *a*\ +1 and fall in
-cycle *a*\ +2, as section 9.1 of the definition already gave, and a miss,
-request or line that completes at edge *a*\ +1 is discarded.
-``l2_fill_ready`` rises in cycle *b*\ +3, because the record ring's room
-flag is itself a register that the reset clears. The definition (sections
-2.2 and 9.1) and the block specification (sections 3.2, 4.1 and 4.3) now
-give these edges. No layer and no view changes: the behaviour is that of the
-released layouts. The release 1.3 testbench pins the first fill after a
-core reset to edge *b*\ +3, and a planted fault that raises the ready one
-cycle early fails it (verification plan, section 9.3).
+The interface definition, section 2.2, gave ``l2_fill_ready`` high again
+from cycle *b*\ +2 after a core reset. It rises in cycle *b*\ +3, because
+the record ring's room flag is itself a register that the reset clears,
+and the definition (sections 2.2 and 9.1) and the block specification
+(section 4.3) give that edge. No layer and no view changes. The release
+1.3 testbench pins the first fill after a core reset to edge *b*\ +3, and a
+planted fault that raises the ready one cycle early fails it (verification
+plan, section 9.3).
+
+In the layouts of releases 1.0 to 1.6, ``miss_ready``, ``l2_req_valid``
+and ``l2_fill_ready`` are driven by their registers alone, without the
+core reset gate that the interface definition, section 2.2, gives. In
+these layouts they fall in cycle *a*\ +2, and a miss, request or line that
+completes at edge *a*\ +1 is discarded with the engine's state.
 
 7 Release 1.3.1
 ===============

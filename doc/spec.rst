@@ -117,12 +117,12 @@ Both resets are synchronous and active low, and each is registered once at
 the port before it fans out: ``rst_n`` on ``clk`` and ``axi_aresetn`` on
 ``ctl_clk``. A reset therefore acts from the second edge of its clock after
 the port samples it low, and ends at the second edge after the port samples
-it high. The lookup response and the AXI ready and valid outputs are the
-AND of their registers with the inverted reset register of their domain.
-``miss_ready``, ``l2_req_valid`` and ``l2_fill_ready`` are registers that
-the reset clears, one cycle later, and what they complete at the first
-edge of a core reset is discarded (interface definition, sections 2.2 and
-9.1). The following table gives what each reset does.
+it high. The lookup response outputs, ``miss_ready``, ``l2_req_valid``,
+``l2_fill_ready`` and the AXI ready and valid outputs are the AND of their
+registers with the inverted reset register of their domain, so no port
+completes a transfer at an edge at which the logic behind it is in reset
+(interface definition, sections 2.2 and 9.1). The following table gives
+what each reset does.
 
 ===============  ========================  ============================================  ==================================================
 Reset            Resets                    While asserted                                After release
@@ -174,9 +174,8 @@ of an earlier accepted miss that is still being allocated (counted in
 ``MISS_TRACKED``). Otherwise it takes the lowest free slot, and the slot's
 missed line is PC[7:6].
 
-``miss_ready`` is a register output that the reset register clears. It
-is high only outside reset and the sweep, and only when a slot is certain to be free for any miss that it
-accepts.
+``miss_ready`` is high only outside reset and the sweep, and only when a
+slot is certain to be free for any miss that it accepts.
 
 A slot stays in use until all four of its lines have been accepted and
 predecoded and every kept record of the region has entered a bank install
@@ -203,10 +202,9 @@ A fill is accepted at an edge that samples ``l2_fill_valid`` and
 return in any order. A fill whose tag has its outstanding bit set clears the
 bit and is predecoded. A fill whose tag has no outstanding bit set, a
 duplicate or a fill for a request made before a core reset, is dropped and
-counted in ``FILLS_DROP``. ``l2_fill_ready`` is a register output that the
-reset register clears, and is low in reset, in the two cycles after it (the
-queue's room flag is itself a register that the reset clears), and while
-the record queue has no room for another line.
+counted in ``FILLS_DROP``. ``l2_fill_ready`` is low in reset, in the two
+cycles after it (the queue's room flag is itself a register that the reset
+clears), and while the record queue has no room for another line.
 
 The outstanding bits catch a repeated or stale fill only while the bit of
 its tag is clear. Once the slot has been released and its tag requested
