@@ -448,10 +448,10 @@ write commits can get either of these two values, and it gets the count
 since the clear for every read whose address it sends after the write
 response.
 
-A core reset clears the counters itself. The control port is in reset from
-the first ``ctl_clk`` edge that samples the core reset, so a clearing write
-that has not committed by then is cancelled with the rest of the control
-state. After ``rst_n`` is sampled high at edge *b*, the first write can be
+A core reset clears the counters itself. The control port loads its reset
+values from the ``ctl_clk`` edge after the first one that samples the core
+reset (interface definition, section 2.2), so a clearing write that has not
+committed by then is cancelled with the rest of the control state. After ``rst_n`` is sampled high at edge *b*, the first write can be
 presented in the ``ctl_clk`` period that ends at edge *b*\ +3, and if both
 channels are taken at edge *b*\ +5 it commits and clears at edge *b*\ +7.
 A control reset alone neither clears nor stops the counters. Let the port
