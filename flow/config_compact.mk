@@ -33,3 +33,13 @@ export BUFFER_GRID = open_m6
 # the corner nearest the tree's south-west branches, 25 ps put them 83 ps
 # ahead of the latest core flop at SS, over the domain's 80 ps.
 export MACRO_CLOCK_EARLY = -15
+
+# Sink clusters at most 30 um across. The flops behind a queue entry's clock
+# gate lie both beside the installer and along the north edge, and the
+# entry's tree reached the north ones last: 355.5 ps at SS with the
+# builder's own clusters (run s38), 350.0 ps with these (run k4).
+export CTS_ARGS += -sink_clustering_max_diameter 30
+
+# Scan inputs buffered at their pins (flow/cts_post.tcl), because the
+# views read the longest scan input net 10.8 ps late (run s38)
+export SCAN_INPUT_BUFFERS = 1

@@ -63,6 +63,35 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "Buffers added at $port_buffers output ports."
 
 # ---------------------------------------------------------------------------
+# Scan input buffers
+# ---------------------------------------------------------------------------
+
+# The scan inputs are stitched to their chains after the placer buffers the
+# ports as well, so a scan input can drive the first flop of its chain, or
+# a repair cell before it, over 100 um of wire. The timing views give such a
+# net as one lumped capacitance at the pin, which read scan_in[12] of the
+# derivative 10.8 ps late at SS against flat timing (run s38). Where the
+# settings ask for it, each scan input gets a buffer at its pin, which then
+# drives the wire.
+set scan_buffers 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![info exists ::env(SCAN_INPUT_BUFFERS)] || ![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -location [list $x $y] -buffer_name scan_in_buffer -net_name scan_in_net
+  incr scan_buffers
+}
+if {[info exists ::env(SCAN_INPUT_BUFFERS)] && $scan_buffers != 16} {
+  utl::error FLW 963 "Found $scan_buffers scan inputs, not 16."
+}
+puts "Buffers added at $scan_buffers scan inputs."
+
+# ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
 
