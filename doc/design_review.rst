@@ -135,10 +135,11 @@ it.
 ===  ==============================================  ========  ==============================================  ==============================
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ==============================
-L1   A transfer could complete at the first edge of  medium    Every ready and valid output is gated with the  test=resets, test=random,
-     a reset, because the ready and valid outputs              reset register of its domain, so no transfer    four-state reset check
-     were registers that still held their running              completes at an edge at which the logic behind
-     values in that cycle.                                     the port is in reset.
+L1   A transfer could complete at the first edge of  medium    Every ready and valid output is gated with the  bench check of cycle *a*\ +1
+     a reset, because the ready and valid outputs              reset register of its domain, so no transfer    in every core reset
+     were registers that still held their running              completes at an edge at which the logic behind  (test=resets, test=random,
+     values in that cycle.                                     the port is in reset.                           test=return_off), four-state
+                                                                                                               reset check, run s38
 L2   Gating the AXI outputs with the core-clock      medium    The control domain takes the core reset into a  runs p4 and p5, sign-off
      reset register left 76 ps for that path, and              ``ctl_clk`` register before gating, so its      ``slack``
      the placed design missed timing by 58.6 ps.               outputs fall one ``ctl_clk`` edge later.

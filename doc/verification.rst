@@ -160,9 +160,11 @@ Check                    Rule                                                Sec
 =======================  ==================================================  =============
 Known outputs            No output is unknown once the reset has acted,      I 1.2
                          and data outputs are known with their valid
-Core reset               Ready and valid outputs and the lookup outputs      I 2.2, I 9.1
-                         are 0, the control outputs are low and
-                         ``ctl_phase`` high from one ``ctl_clk`` edge later
+Core reset               ``miss_ready``, ``l2_req_valid`` and                I 2.2, I 9.1
+                         ``l2_fill_ready`` are 0 from cycle *a*\ +1, and
+                         the lookup outputs from *a*\ +2. The control
+                         outputs are low and ``ctl_phase`` high from one
+                         ``ctl_clk`` edge later
 Sweep                    ``miss_ready`` is low for 256 cycles after          S 3.2, I 9.1
                          release and high within 260, and a fill presented
                          in the sweep is taken
@@ -276,8 +278,9 @@ on how installs pair into cycles. The pending set of a lookup is its bank's
 queue in its R1 cycle and the writes of the next two cycles (block
 specification, section 4.7), so a record is returned from the cycle after
 it enters its bank queue whatever the write order. A record enters its
-bank queue later only when a bank queue lacks room, and the 12-cycle bound
-does not hold then (block specification, sections 4.6 and 4.8).
+bank queue later only when a bank queue has been full since the region
+buffers were last empty, and the 12-cycle bound does not hold then (block
+specification, sections 4.6 and 4.8).
 
 The mutant does change what a lookup returns in one case, a lookup of an
 entry that a queued record of another tag will replace. The entry is
