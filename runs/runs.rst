@@ -12,7 +12,7 @@ with a record of its own where one was written. Timing is at the slow corner
 uncertainty, scan flops and clock gates in, and ideal clocks before the
 clock tree. From r4 on, the routed figures are the sign-off command's own
 timing (slack check, extracted parasitics) where it was run, and the flow's
-final report otherwise (r1, r3, q1, f1 to f4, f7, c2, c5, c6). Hold is the worst hold slack at the
+final report otherwise (r1, r3, q1, f1 to f4, f7, c2, c5, c6, k1, k2). Hold is the worst hold slack at the
 fast corner after the tree. Overflow is the routing-grid estimate of the
 congestion step, DRC the router's violation count. Area is standard-cell
 area without macros, taps or fill.
@@ -88,6 +88,16 @@ c3     c2, buffers 2, 3 west       global rt   +19.5    --        +10.1      171
 c5     c2, macro clocks -15 ps     routed      +35.9    0         +16.3      182       0      --        ``c1_to_c7_compact_floorplan.rst``
 c6     c5, buffer pairs raised     routed      +42.6    0         +15.2      347       0      --        ``c1_to_c7_compact_floorplan.rst``
 c7     c6, tree slew aim 40 ps     routed      +36.5    0         +14.8      285       0      9,160     ``c1_to_c7_compact_floorplan.rst``
+s38    1.7 RTL, block              routed      +57.5    0         +14.0      373       0      8,978     ``s38_to_s40_release_1_7.rst``
+s38    1.7 RTL, 1 GHz grade        routed      +41.2    0         +7.1       143       0      9,202     ``s38_to_s40_release_1_7.rst``
+s38    1.7 RTL, derivative         routed      +44.0    0         +14.6      225       0      8,929     ``s38_to_s40_release_1_7.rst``
+k1     s38 block, scan buffers     routed      +37.4    0         --         423       0      --        ``k1_to_k6_release_1_7.rst``
+k2     s38 1 GHz, scan buffers     routed      +36.1    0         --         78        0      --        ``k1_to_k6_release_1_7.rst``
+k3     scan buffers, tree 40 um    views       --       --        --         --        --     --        ``k1_to_k6_release_1_7.rst``
+k4     scan buffers, 30 um         routed      +50.9    0         +8.0       188       0      9,059     ``k1_to_k6_release_1_7.rst``
+       clusters
+k5     k4, clock wires 60 um       views       --       --        --         --        --     --        ``k1_to_k6_release_1_7.rst``
+k6     scan buffers, wires 60 um   views       --       --        --         --        --     --        ``k1_to_k6_release_1_7.rst``
 =====  ==========================  ==========  =======  ========  =========  ========  =====  ========  =================================
 
 The whole sign-off runs are given in the following table. The figures of
