@@ -22,9 +22,11 @@ signed off beside it from the same tree.
 the flow settings of ``flow/config_compact.mk`` and the floorplan scripts
 of ``flow/compact/``. It runs synthesis from the same RTL and constraint
 files as the 900 MHz block and stops unless the netlist is byte-equal to
-release 1.4's (SHA-256 ``e8a5ff9a...``). The RTL does not change in this
-release, because a change would move both signed-off layouts as well. A
-path that the outline cannot close is a floorplan matter.
+the block's (SHA-256 ``e8a5ff9a...`` in release 1.6, ``979314bb...`` from
+release 1.7, whose RTL gates three handshake outputs with the core reset
+and moves all three layouts). The RTL does not change in release 1.6,
+because a change would move both signed-off layouts as well. A path that
+the outline cannot close is a floorplan matter.
 
 2 Targets
 =========

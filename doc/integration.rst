@@ -775,3 +775,57 @@ must run the drop again, as the region buffers' corner is the block's
 densest current (run c2 read 2.81% with the buffers below the VSS row).
 The chip's power density under the block rises by the 13% of area that
 it loses.
+
+17 Release 1.7
+==============
+
+Release 1.7 lays out the block at 900 MHz, the 1 GHz grade and the
+derivative anew from RTL in which the core reset gates ``miss_ready``,
+``l2_req_valid`` and ``l2_fill_ready``. The three outputs are low from
+the cycle after the edge that samples ``rst_n`` low, so no miss, request
+or line completes at the edge at which the reset acts, and an L2 request
+that waits for ``l2_req_ready`` at that edge is withdrawn (section 3.1).
+The layouts of releases 1.0 to 1.6 drive the three outputs one cycle
+later (release notes, section 6). The register map, the clocks, the ports
+and their budgets do not change. The sign-off's frozen checks find the
+pins, the pin order and the outline of the block and of the grade equal
+to release 1.2's, and the derivative's pin order equal to the block's.
+
+``make views`` writes each configuration's views as in earlier releases.
+The following table gives what a chip reads from them, from run s39.
+
+==========================  ====================  ====================  ====================
+View                        900 MHz               1 GHz                 Derivative
+==========================  ====================  ====================  ====================
+Liberty, minimum period of  1,056.4 ps at SS,     958.5 ps at SS,       1,061.3 ps at SS,
+``clk``                     788.0 ps at FF        752.4 ps at FF        715.9 ps at FF
+Clock report of the views,  250.9 to 303.1 ps     241.8 to 291.8 ps     257.5 to 321.6 ps
+core flops at SS
+Clock report of the views,  268.1 to 272.0 ps     278.1 to 282.6 ps     278.1 to 282.5 ps
+control flops at SS
+Level above, worst setup    +75.8 ps, L2 inputs   +42.4 ps, L2 inputs   +83.0 ps, L2 inputs
+at SS
+Level above, worst hold at  +16.7 ps, control     +16.6 ps, control     +9.9 ps, L2 inputs
+FF                          inputs                inputs
+==========================  ====================  ====================  ====================
+
+All 48 figures of the level-above table pass in each configuration, and
+the views read at most 0.8 ps above flat timing. The derivative's scan
+inputs have a buffer at the pin, so their pin capacitance in its views is
+that of one cell.
+
+The following table gives the power and the worst drop inside the block
+at the sign-off's power corner, from run s39.
+
+====================  ==========  ==========  ==========
+Figure                900 MHz     1 GHz       Derivative
+====================  ==========  ==========  ==========
+Leakage               2.922 mW    3.034 mW    2.881 mW
+Total power           98.90 mW    109.4 mW    98.87 mW
+Macro power           86.79 mW    95.75 mW    86.88 mW
+Worst drop, VSS       1.17%       1.54%       1.58%
+Worst drop, VDD       1.04%       1.23%       1.20%
+====================  ==========  ==========  ==========
+
+The LEF of the block equals release 1.6's byte for byte, and so release
+1.2's.

@@ -5,7 +5,7 @@
 include = ["signoff/menkib_rpf.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
-# Layout of release 1.4, laid out anew from the RTL of release 1.3
+# Layout of release 1.7, laid out anew from the tree's RTL
 [files]
 synth = "build/flow/synth/menkib_rpf.v"
 def   = "build/flow/results/asap7/menkib_rpf/base/6_final.def"

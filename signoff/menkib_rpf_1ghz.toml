@@ -5,15 +5,14 @@
 include = ["signoff/menkib_rpf_1ghz.limits.toml", "signoff/bumps_1ghz.toml"]
 design  = "designs/menkib_rpf_1ghz.json"
 
-# Release 1.5, the release 1.3 RTL laid out at 1 GHz in a build folder of
-# its own
+# The 1 GHz grade of release 1.7, the tree's RTL laid out at 1 GHz in a
+# build folder of its own
 [files]
 synth = "build/grade_1ghz/flow/synth/menkib_rpf.v"
 def   = "build/grade_1ghz/flow/results/asap7/menkib_rpf/base/6_final.def"
 gds   = "build/grade_1ghz/flow/results/asap7/menkib_rpf/base/6_final.gds"
 
-# The chip's abstract of release 1.4 is kept, so the grade drops into the
-# same slot. Its start is the routed 900 MHz layout built beside it.
+# The block's abstract is kept, so the grade drops into the same slot. Its start is the routed 900 MHz layout built beside it.
 [frozen]
 start  = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
 keep   = ["pins", "pin_order", "outline"]

@@ -5,15 +5,15 @@
 include = ["signoff/menkib_rpf_compact.limits.toml", "signoff/bumps_compact.toml"]
 design  = "designs/menkib_rpf_compact.json"
 
-# Release 1.6, the netlist of release 1.4 in a smaller die, in a build
-# folder of its own
+# The derivative of release 1.7, the block's netlist in a smaller die, in a
+# build folder of its own
 [files]
 synth = "build/compact/flow/synth/menkib_rpf.v"
 def   = "build/compact/flow/results/asap7/menkib_rpf/base/6_final.def"
 gds   = "build/compact/flow/results/asap7/menkib_rpf/base/6_final.gds"
 
 # Only the order of the ports along each edge is kept from the routed
-# release 1.4 layout built beside it. The outline, the pin shapes and the
+# 900 MHz layout built beside it. The outline, the pin shapes and the
 # LEF are new, so the chip takes a new abstract.
 [frozen]
 start  = "build/flow/results/asap7/menkib_rpf/base/6_final.def"
