@@ -934,3 +934,82 @@ tracks, failed the drop and the skew (``signoff/pending``, row
 ``compact_global_route_overflow``). Releases 1.0 to 1.3.1 and the
 metal-only attempt were not judged for this release; ``make
 signoff-releases`` last judged them in run s30.
+
+11 Release 1.7
+==============
+
+Release 1.7 gates ``miss_ready``, ``l2_req_valid`` and ``l2_fill_ready``
+with the core reset register, so that the three are low from the cycle
+after the edge that samples ``rst_n`` low and no miss, request or line
+completes at the edge at which the reset acts (interface definition,
+sections 2.2 and 9.1; section 6 gives the behaviour of earlier layouts).
+The change is in ``rtl/rpf_region_tracker.sv`` and
+``rtl/rpf_predecoder.sv``, and the handshake terms inside the block use
+the gated outputs. The locked testbench checks the three outputs in every
+cycle of every core reset from that cycle on: it failed ``test=resets``
+with 7 errors on the RTL of release 1.6, and all ten runs pass on release
+1.7's. The 900 MHz block, the 1 GHz grade and the derivative are laid out
+anew from this RTL. Synthesis gives 39,207 cells at 900 MHz (39,421 in
+release 1.6) and 39,753 at 1 GHz (39,837).
+
+11.1 Layout
+-----------
+
+The block and the grade keep their settings. The derivative takes two of
+its own (runs k1 to k6, ``runs/k1_to_k6_release_1_7.rst``): a buffer at
+the pin of each scan input, because its views read the longest scan input
+net 10.8 ps below flat timing, and clock-tree sink clusters at most 30 um
+across, which brought its latest core flop from 355.5 ps to 350.0 ps at
+SS. The worst slack of each configuration, from the sign-off's slack
+check (run s39), is given in the following table.
+
+=============  ==========  ==========  ==========  ==========
+Configuration  Setup SS    Setup FF    Hold SS     Hold FF
+=============  ==========  ==========  ==========  ==========
+900 MHz        +57.5 ps    +283.9 ps   +40.3 ps    +14.0 ps
+1 GHz          +41.2 ps    +234.5 ps   +36.9 ps    +7.1 ps
+Derivative     +50.9 ps    +287.1 ps   +36.7 ps    +8.0 ps
+=============  ==========  ==========  ==========  ==========
+
+Slack is the worst of the functional and scan-shift modes. The 1 GHz
+grade's hold at FF is an input hold in scan shift; in functional mode it
+is +15.6 ps. Global routing ends 373, 143 and 188 tracks over capacity
+(release 1.6: 296, 95 and 285), and detailed routing with no violation.
+
+11.2 Sign-off
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of the build
+inputs, first of ``2d28b96`` (run s38) and then of ``4fcf0c1`` (run s39),
+beside the locked limits, judged the three configurations
+(``runs/s38_to_s40_release_1_7.rst``). In s38 the sign-off runs passed,
+but the derivative's latest core flop (355.5 ps at SS) and its views'
+``scan_in[12]`` (10.8 ps below flat timing) failed its own checks, which
+runs k1 to k6 closed with the derivative's two new settings. s39 gave
+SIGNOFF PASS for ``signoff/menkib_rpf.toml``,
+``signoff/menkib_rpf_1ghz.toml`` and ``signoff/menkib_rpf_compact.toml``,
+29 checks each with the lock compared, every own check passing on all
+three layouts, and ``make signoff: PASS``, in 1 h 18 min. Its routed DEFs
+equal s38's for the block and the grade and k4's for the derivative. The
+new figures are recorded in ``runs/signoff.csv``. ``signoff run --release`` on that build
+(run s40), with the locked limits beside it, gave SIGNOFF PASS with 30
+checks for each of the three configurations, the lock (3 of 3 items) and
+the record (26 of 26 figures) included, so release 1.7 is signed off. Release
+1.7's build inputs are those of ``4fcf0c1``. The block's LEF equals
+release 1.6's byte for byte. CI (``.ci/run``, with an empty HOME)
+passed 18 of 18 steps in 323 s in a clean clone of ``8e30cb8``, with
+random seed 5 of the locked testbench reported open: the bench's
+held-request and core reset checks contradict each other in the first
+cycle of a core reset that meets a waiting request (``signoff/pending``,
+row ``bench-seeds-5``).
+
+11.3 Open
+---------
+
+Random seed 5 of the locked testbench fails on a contradiction of its
+own checks and is listed open. The derivative's latest core flop meets
+the 350 ps insertion limit with no margin, and its global routing ends 188 tracks over capacity
+(``signoff/pending``). The block's and the grade's global routing end
+over capacity too. Releases 1.0 to 1.3.1 and the metal-only attempt are
+judged by ``make signoff-releases`` at commit ``d73e5a4``, which was not
+run for this release.

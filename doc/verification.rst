@@ -798,6 +798,12 @@ time-out, a missing result line or a return left open or lost, and ``make
 bench-seeds-selftest`` requires it to fail on two planted model defects:
 one that never narrows a set (11 seeds fail with returns open) and one that
 settles each probed return to the other fate (10 seeds fail the bench).
+A seed with a row ``bench-seeds-N`` in the pending list is reported open
+while it fails with the one error that its row quotes. Seed 5 is listed:
+in the first cycle of a core reset that meets a request waiting with
+``l2_req_ready`` low, the testbench's held-request check requires
+``l2_req_valid`` high and its core reset check requires it low, so the
+seed cannot pass (record of runs s38 to s40, section 5).
 
 The sign-off plants each fault of the following table in a copy of the
 release 1.3 tree and requires a run of the testbench to fail, or for the

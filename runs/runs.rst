@@ -231,6 +231,18 @@ s37    c7      PASS, 30 passed              none; ``signoff run --release`` of
                                             ``menkib_rpf_compact.toml`` on the build of
                                             s36, lock and record included
                                             (``s35_to_s37_release_1_6.rst``)
+s38    s38     PASS, 29 passed each         none in the sign-off runs; ``make signoff`` from
+               (block, 1 GHz, derivative)   a clean clone of ``2d28b96`` ended FAIL on the
+                                            derivative's own clock check (355.5 ps) and
+                                            level-above table (``scan_in[12]``, 10.8 ps)
+                                            (``s38_to_s40_release_1_7.rst``)
+s39    s38,    PASS, 29 passed each         none; ``make signoff`` from a clean clone of
+       k4      (block, 1 GHz, derivative)   ``4fcf0c1`` beside the locked limits, with
+                                            ``--record``, ending ``make signoff: PASS``
+                                            (``s38_to_s40_release_1_7.rst``)
+s40    s38,    PASS, 30 passed each         none; ``signoff run --release`` of the three
+       k4      (block, 1 GHz, derivative)   configurations on the build of s39, lock and
+                                            record included (``s38_to_s40_release_1_7.rst``)
 =====  ======  ===========================  ======================================================
 
 The views of the layout were timed at the level above in run l1
