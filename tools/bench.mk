@@ -8,7 +8,6 @@ BENCH_OUT    ?= $(BENCH_ROOT)/build/bench/seeds
 BENCH_MODEL  ?= $(BENCH_ROOT)/tb/rpf_ref_model.sv
 BENCH_SEEDS  ?= $(shell seq 1 20)
 BENCH_LIMIT  ?= 300
-BENCH_PENDING ?= $(BENCH_ROOT)/signoff/pending
 SIMULATOR    ?= poppy
 
 # One run of the random test, from the root of the tree, with the model
@@ -20,15 +19,12 @@ BENCH_RUN = cd $(BENCH_ROOT) && timeout $(BENCH_LIMIT) $(SIMULATOR) sim --thread
 
 # A seed passes when its run exits 0, ends with BENCH PASS and prints no
 # BENCH FAIL, and its RETURNS line shows no return left open at the end or
-# discarded open by a core reset. A missing or unparsed line fails. A seed
-# with a row bench-seeds-N in the pending list is open when its run fails
-# with one error whose message the row quotes, and fails otherwise, also
-# when it passes.
+# discarded open by a core reset. A missing or unparsed line fails.
 bench-seeds:
 	@mkdir -p $(BENCH_OUT)
 	@sed 's#^tb/rpf_ref_model.sv$$#$(BENCH_MODEL)#' $(BENCH_ROOT)/tb/bench.f > $(BENCH_OUT)/bench.f
 	@printf 'seed\tstatus\tjudged_again\tunknown\topen\tlost_open\n' > $(BENCH_OUT)/seeds.tsv
-	@passed=0; failed=0; listed=0; \
+	@passed=0; failed=0; \
 	for seed in $(BENCH_SEEDS); do \
 	  log=$(BENCH_OUT)/seed$$seed.log; \
 	  ( $(BENCH_RUN) +seed=$$seed ) > $$log 2>&1; status=$$?; \
@@ -46,19 +42,7 @@ bench-seeds:
 	  elif [ $$open -ne 0 ]; then reason="$$open returns open at the end"; \
 	  elif [ $$lost -ne 0 ]; then reason="$$lost returns open at a core reset"; \
 	  fi; \
-	  row=$$(grep "^bench-seeds-$$seed " $(BENCH_PENDING) 2>/dev/null); \
-	  message=$$(echo "$$reason" | sed -n 's/^BENCH FAIL cycle [0-9]*: //p'); \
-	  if [ -n "$$row" ] && [ -z "$$reason" ]; then \
-	    failed=$$((failed + 1)); \
-	    echo "FAIL  seed=$$seed passes but is listed in the pending list: remove its row"; \
-	    printf '%s\tFAIL\t%s\t%s\t%s\t%s\n' $$seed $$again $$unknown $$open $$lost >> $(BENCH_OUT)/seeds.tsv; \
-	  elif [ -n "$$row" ] && [ -n "$$message" ] && [ "$$(grep -c 'BENCH FAIL cycle' $$log)" -eq 1 ] \
-	       && echo "$$row" | grep -qF "'$$message'"; then \
-	    listed=$$((listed + 1)); \
-	    echo "OPEN  seed=$$seed $$reason, listed in the pending list, see $$log"; \
-	    printf '%s\tOPEN\t%s\t%s\t%s\t%s\n' $$seed "$${again:--}" "$${unknown:--}" "$${open:--}" "$${lost:--}" \
-	      >> $(BENCH_OUT)/seeds.tsv; \
-	  elif [ -z "$$reason" ]; then \
+	  if [ -z "$$reason" ]; then \
 	    passed=$$((passed + 1)); \
 	    echo "PASS  seed=$$seed judged again $$again, unknown $$unknown, open 0"; \
 	    printf '%s\tPASS\t%s\t%s\t%s\t%s\n' $$seed $$again $$unknown $$open $$lost >> $(BENCH_OUT)/seeds.tsv; \
@@ -69,8 +53,8 @@ bench-seeds:
 	      >> $(BENCH_OUT)/seeds.tsv; \
 	  fi; \
 	done; \
-	echo "bench-seeds: $$passed passed, $$listed open and listed, $$failed failed"; \
-	test $$failed -eq 0 -a $$((passed + listed)) -eq $(words $(BENCH_SEEDS))
+	echo "bench-seeds: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(BENCH_SEEDS))
 
 # Each planted model defect must make bench-seeds fail on its own reason
 # while other seeds still pass, so a target that stopped judging the runs
