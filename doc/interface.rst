@@ -643,9 +643,10 @@ Control port    Ready and valid outputs are low from cycle *a*\ +2  The first fu
                                                                     then clears at edge *b*\ +7.
                 transaction is cancelled, and no response is given
                 for an address or data taken before the reset
-                acts. ``CTRL`` returns to its reset value and the
-                counters to 0. A ``COUNT_CLR`` write that has not
-                committed is cancelled.
+                acts. ``CTRL`` and ``SCRATCH`` return to their
+                reset values and the counters to 0. A
+                ``COUNT_CLR`` write that has not committed is
+                cancelled.
 ``ctl_phase``   High from cycle *a*\ +2 to cycle *b*\ +1.           Low in cycle *b*\ +2, then alternating.
 ==============  ==================================================  ================================================
 

@@ -135,10 +135,10 @@ Reset            Resets                    While asserted                       
                                            AXI transactions are cancelled.               is high no later than 260 cycles after ``rst_n``
                                                                                          is sampled high, and a miss in that first cycle is
                                                                                          accepted.
-``axi_aresetn``  the control domain alone  Control register ``CTRL`` returns to its      An AXI request presented in the first ``ctl_clk``
-                                           reset value (all enabled). Every AXI ready    cycle after release is accepted.
-                                           and valid output is low. The engine and its
-                                           counters keep running (section 5).
+``axi_aresetn``  the control domain alone  ``CTRL`` returns to its reset value (all      An AXI request presented in the first ``ctl_clk``
+                                           enabled) and ``SCRATCH`` to 0. Every AXI      cycle after release is accepted.
+                                           ready and valid output is low. The engine
+                                           and its counters keep running (section 5).
 ===============  ========================  ============================================  ==================================================
 
 A core reset cancels every outstanding AXI transaction. The master of the
