@@ -948,7 +948,9 @@ The change is in ``rtl/rpf_region_tracker.sv`` and
 the gated outputs. The locked testbench checks the three outputs in every
 cycle of every core reset from that cycle on: it failed ``test=resets``
 with 7 errors on the RTL of release 1.6, and all ten runs pass on release
-1.7's. The 900 MHz block, the 1 GHz grade and the derivative are laid out
+1.7's. From that cycle on, the testbench no longer holds a waiting request
+to its values, since the request is withdrawn there; random seeds 1 to 20
+pass (run b1). The 900 MHz block, the 1 GHz grade and the derivative are laid out
 anew from this RTL. Synthesis gives 39,207 cells at 900 MHz (39,421 in
 release 1.6) and 39,753 at 1 GHz (39,837).
 
@@ -1006,8 +1008,7 @@ row ``bench-seeds-5``).
 11.3 Open
 ---------
 
-Random seed 5 of the locked testbench fails on a contradiction of its
-own checks and is listed open. The derivative's latest core flop meets
+The derivative's latest core flop meets
 the 350 ps insertion limit with no margin, and its global routing ends 188 tracks over capacity
 (``signoff/pending``). The block's and the grade's global routing end
 over capacity too. Releases 1.0 to 1.3.1 and the metal-only attempt are

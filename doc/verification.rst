@@ -174,8 +174,10 @@ Slots                    ``miss_ready`` is low while all eight slots are     S 4
                          in use
 Misses                   Each accepted miss is dropped, or takes the         S 4.1, I 8.3
                          lowest free slot, as the model gives
-Requests                 Order, address and tag as the model gives, held     S 4.2
-                         until ``l2_req_ready``
+Requests                 Order, address and tag as the model gives, held     S 4.2, I 9.1
+                         until ``l2_req_ready``, except from cycle *a*\ +1
+                         of a core reset, in which a waiting request is
+                         withdrawn
 Fills                    Each fill is taken or dropped by its tag            S 4.3, I 8.4
 Lookup timing            Each lookup sampled outside reset is answered       S 4.7, I 3
                          five cycles later and no response comes without
@@ -797,13 +799,8 @@ random test for seeds 1 to 20 in the simulator and fails on an error, a
 time-out, a missing result line or a return left open or lost, and ``make
 bench-seeds-selftest`` requires it to fail on two planted model defects:
 one that never narrows a set (11 seeds fail with returns open) and one that
-settles each probed return to the other fate (10 seeds fail the bench).
-A seed with a row ``bench-seeds-N`` in the pending list is reported open
-while it fails with the one error that its row quotes. Seed 5 is listed:
-in the first cycle of a core reset that meets a request waiting with
-``l2_req_ready`` low, the testbench's held-request check requires
-``l2_req_valid`` high and its core reset check requires it low, so the
-seed cannot pass (record of runs s38 to s40, section 5).
+settles each probed return to the other fate (9 seeds fail the bench in
+run b1). All 20 seeds pass on release 1.7's RTL (run b1).
 
 The sign-off plants each fault of the following table in a copy of the
 release 1.3 tree and requires a run of the testbench to fail, or for the
