@@ -245,6 +245,11 @@ s40    s38,    PASS, 30 passed each         none; ``signoff run --release`` of t
                                             record included (``s38_to_s40_release_1_7.rst``)
 =====  ======  ===========================  ======================================================
 
+Run b1 (``b1_bench_1_7.rst``) ran the testbench of the locked copy that
+leaves out the held-request check in a core reset on release 1.7's RTL:
+the sign-off's lock, design, bench, coverage and mutant checks and random
+seeds 1 to 20 pass, and the copy still fails release 1.6's RTL.
+
 The views of the layout were timed at the level above in run l1
 (``l1_level_above.rst``), which found the clock-to-output arcs of the
 Liberty views 5% fast and led to their derate.
