@@ -999,11 +999,7 @@ checks for each of the three configurations, the lock (3 of 3 items) and
 the record (26 of 26 figures) included, so release 1.7 is signed off. Release
 1.7's build inputs are those of ``4fcf0c1``. The block's LEF equals
 release 1.6's byte for byte. CI (``.ci/run``, with an empty HOME)
-passed 18 of 18 steps in 323 s in a clean clone of ``8e30cb8``, with
-random seed 5 of the locked testbench reported open: the bench's
-held-request and core reset checks contradict each other in the first
-cycle of a core reset that meets a waiting request (``signoff/pending``,
-row ``bench-seeds-5``).
+passed 18 of 18 steps in 453 s in a clean clone of ``fbb3e6a`` (run b1).
 
 11.3 Open
 ---------

@@ -80,6 +80,10 @@ Seed  Judged again    Unknown  Open  Lost
 20    2               17       0     0
 ====  ==============  =======  ====  ====
 
+CI (``.ci/run`` with an empty HOME, packages included) passed 18 of 18
+steps in 453 s in a clean clone of ``fbb3e6a``; its sign-off step took
+404 s and the random seeds with their selftest 34 s.
+
 3 The bench still fails release 1.6's RTL
 =========================================
 
