@@ -143,7 +143,7 @@ AXI ready and valid outputs   Low from the cycle after the first ``ctl_clk`` edg
 
 After release the installer sweeps the tier, one row a cycle for 256
 cycles, and ``STATUS`` bit 0 is 1 from the reset until the sweep ends.
-``CTRL`` is 0x0000000F and every counter is 0.
+``CTRL`` is 0x0000000F, ``SCRATCH`` is 0 and every counter is 0.
 
 The ``ctl_clk`` period that ends at edge *b*\ +1 is one ``clk`` period long
 and is the last one in reset, so the control domain captures no input at
